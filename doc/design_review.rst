@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases
+through it. A second round of cases came later from a reading of the plan alone. Each row gives
+the failing case, its severity, the fix taken (or the reason for none) and the test or run that
+covers it. Bench runs are named by their ``+test=`` argument in ``tb/llc_slice_tb.sv``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Port delays counted from an ideal clock at the port put the east data of port
+       registers clocked at the bank pins plus the bank budget (about 470 ps) at 594 ps
+       against 432 ps, and west inputs need 150 ps of hold delay each.
+     - high
+     - Port budgets count from the mean clock arrival at the port registers
+       (``at_mean_arrival`` in the SDC). Port registers lie within 30 ps of their mean, and
+       the clock table gives that arrival to the integrator.
+     - ``signoff run`` timing on ``llc_slice`` (sdc, clocks, slack); the clock table
+   * - DR-2
+     - The command port could not refuse a transfer during or just after reset, so a write
+       in the cycle the reset synchronizer released was lost and a later read returned old
+       data.
+     - high
+     - ``w_cmd_ready``, registered, low from the reset's effect until every bank is out of
+       reset.
+     - bench ``core_reset``: reset in mid-traffic, a command in the first ready cycle, and a
+       bench error on any command sent while not ready
+   * - DR-3
+     - At seven banks the rows differ by one stage, so a read of way 12 at cycle 100 and of
+       way 2 at cycle 101 reach the east register together.
+     - high
+     - ``NUM_BANKS`` is 6 or 8 only, refused otherwise at elaboration. Latency is
+       ``4 + C``.
+     - bench ``random``: full-rate reads over every way with exact return and latency checks
+   * - DR-4
+     - A ring reset splits frames: the tail of a frame after the reset is decoded as a header
+       that writes a hint word, and the head before it makes the next stop misframe.
+     - high
+     - Fixed-length frames separated by idle cycles, short runs discarded, nothing accepted
+       or forwarded in a ring reset, and nothing decoded after it until an idle cycle.
+     - bench ``ring_reset``: reset in mid-frame both ways, no register or hint word change,
+       no fragment east
+   * - DR-5
+     - A read of a missing way (six banks) never returned its tag, and a double error in a
+       metadata line gave a false hit that was then written back as good data.
+     - medium
+     - A missing-way read returns with its tag and ``e_rd_err``. An uncorrectable metadata
+       line answers miss, is written back empty and is counted.
+     - bench ``ecc`` (data and metadata, single and double); the missing-way read in the
+       reference model at ``NUM_BANKS`` = 6, since the bench runs eight banks
+   * - DR-6
+     - One five-cycle read-modify-write per bank gave K/5 operations a cycle against 2 to 5
+       operations per miss, so chained lookups were always dropped.
+     - high
+     - Each bank starts an operation every second cycle, reads and write-backs alternating.
+       Only a same-line operation is held. Lookups that miss or hit at position 0 write
+       nothing.
+     - bench ``metadata`` (back-to-back updates to one line); Murphi model ``bank_rmw``
+   * - DR-7
+     - Priority 0 meant an empty entry, but the reference's four accuracy levels include 0,
+       so a level-0 pair was skipped by lookups and evicted by the next insert.
+     - medium
+     - Tag 0 marks an empty entry (a hashed tag of 0 is stored as 1). All four priority levels
+       are stored.
+     - bench ``metadata`` (a level-0 PC's pair is found); model self-test of the eviction
+       order
+   * - DR-8
+     - The insert hint was read too late to filter lookups, so PCs marked useless still took
+       bank slots and sent candidates.
+     - medium
+     - The hint table is read at edge 1 of every op 2 and 3 and travels with the work. Lookup
+       latency is 9 against 10.
+     - bench ``metadata``: latency measured without contention; a non-inserting PC gives no
+       candidate
+   * - DR-9
+     - Mapping triggers by hash mod K moves 75% of them when K goes from 3 to 4, so every
+       borrow throws away most of the table.
+     - medium
+     - A 16-slot table maps hash slots to borrowed banks, and a borrow or return moves only
+       the slots it must.
+     - model self-test of the fraction of pairs kept; bench ``borrow``: a pair in an unmoved
+       slot hits across a borrow
+   * - DR-10
+     - A 12 um east strip cannot hold the north and south merge: 522 nets cross it vertically
+       on about 550 tracks, with the column 3 hold repair on top.
+     - medium
+     - East strip of 24 um, die about 865 x 344 um.
+     - top global route with no overflow in the east strip; ``scripts/check_floorplan.py``
+   * - DR-11
+     - Six banks in the eight-bank outline give a 651 x 344 um die (1.9:1).
+     - medium
+     - The bank outline follows the count: 190 x 158 um at eight, 215 x 140 um at six.
+     - ``scripts/check_floorplan.py`` (aspect ratio, utilization, channel widths)
+   * - DR-12
+     - The SRAM clock and address pins sit at the far end of the pin edge, so with the read
+       data toward the logic strip the clock travels 84 um further.
+     - medium
+     - The orientation keeps the read data at the logic strip, and the bank clock budget
+       includes the extra reach.
+     - bank clock table: every SRAM clock pin within the budget and 20 ps
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - A one-cycle acknowledge can start a second flush: the tag pipeline is idle again in
+       the cycle after its acknowledge and still sees the request. If that flush ends after
+       the block has moved on to the next bank, its acknowledge is taken for the next bank,
+       which is then cleared before its dirty lines are written back.
+     - high
+     - The tag pipeline takes a request only after it has seen ``w_bank_req`` low since its
+       last acknowledge, and the block holds the request low for at least two cycles
+       between requests.
+     - Murphi model ``borrow_return`` (with the rule switched off it finds the case); bench
+       ``borrow`` checks the request timing around each acknowledge
+   * - DR-14
+     - The request and response buses each span about 720 um, estimated at 730 to 810 ps,
+       and fail together, but the lookup limit leaves room for only one extra register.
+     - high
+     - The borrowable (highest-numbered) banks sit in the two west columns, so the buses span
+       about 400 um and need no register.
+     - top placement timing of the request and response buses; bench ``metadata`` latency
+   * - DR-15
+     - A core reset while the ring handshake's acknowledge is on its way back clears the
+       core side, which then sees the request still high and performs the write again after
+       the reset.
+     - high
+     - A core reset cancels a ring request. The core performs a request only after it has
+       seen the request low since its reset, and answers a request that is already high as
+       not done. The ring side drops a request when it sees the core in reset.
+     - bench ``core_reset``: short core resets at several phases of a register write

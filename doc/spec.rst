@@ -1,0 +1,340 @@
+LLC data slice with temporal prefetcher: specification
+======================================================
+
+``llc_slice`` is the data array of one last-level cache slice of a server processor that
+carries 64 slices on its mesh. It holds 16 ways of 256 sets of 64-byte lines (256 KB),
+takes one command per cycle from the tag pipeline on its west side and returns one line per
+cycle to the mesh stop on its east side, 70.4 GB/s at 1.1 GHz. Up to half of its banks can be
+lent to a temporal correlation prefetcher, which stores miss-successor pairs in their ways
+and sends prefetch candidates back west. The ports, registers and the outcome of every
+conflict are in ``interface.rst``. This document gives the structure, the floorplan, the
+clocking and the budgets that follow from them.
+
+The block is built in ASAP7 in two levels. ``llc_bank`` is one hardened bank partition,
+used ``NUM_BANKS`` times. ``llc_slice`` is the top level with the prefetcher, the register
+ring stop, four SRAMs and the banks.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Contents
+   * - Bank partition
+     - ``llc_bank``
+     - Two ways, each four 256x128 SRAMs for data and one 256x64 for check bits. Command
+       and return chain registers, eight SEC-DED (72,64) encoders and decoders, way select,
+       the metadata read-modify-write engine.
+   * - West input registers
+     - top
+     - Edge 0 of every command, the write data and the training stream.
+   * - East output register
+     - top
+     - Edge ``4 + C``, merging the north and south return chains.
+   * - Hint table
+     - top
+     - 128x64 SRAM, 16 hints of 4 bits a word, read at edge 1 of every op 2 and 3.
+   * - Training unit
+     - top
+     - Training FIFO and the 256x64 training window.
+   * - Lookahead queue, update queue, scheduler
+     - top
+     - Metadata work, the 16-slot table and the request bus to the banks.
+   * - Candidate FIFO
+     - top
+     - Eight prefetch addresses toward ``w_pf_*``.
+   * - Samplers and borrow controller
+     - top
+     - Two 64x28 SRAMs, the epoch decision and the ``w_bank_*`` handshake.
+   * - Ring stop and registers
+     - top
+     - The ``ring_clk`` frame handling, the handshake into the core and the registers.
+
+``NUM_BANKS`` is 6 or 8, with two rows of equal length, and the RTL refuses any other value
+at elaboration. With 7 banks one row would be a stage shorter, and two reads one cycle apart
+would reach the east register together. The default is 8. The choice between 6 and 8 is made
+from the first synthesis (see Sizes).
+
+Data path
+---------
+
+A line command enters the west input register at edge 0 and is steered into the row that
+holds its bank. Each bank's command register feeds its own SRAMs and, on its east pins, the
+next bank's command register, and a 2-bit hop count tells a bank whether the command is its
+own. The read data returns through a second chain of registers in the same direction, so every
+read takes the same number of edges whatever its column. Both chains run through the banks
+because the 512-bit buses cannot run over them: above a bank the top owns only M7, which is
+vertical in ASAP7.
+
+.. list-table:: Read pipeline with four columns
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - West input register (top)
+   * - 1 + c
+     - Command register of the bank in column c
+   * - 2 + c
+     - SRAM read, address from the command register
+   * - 3 + c
+     - Way-selected raw line and eight syndromes registered
+   * - 4 + c
+     - Corrected line loaded into the return chain
+   * - 5 to 7
+     - Return register of each later column
+   * - 8
+     - East output register (top)
+
+The read latency is therefore ``4 + C`` cycles, where ``C = NUM_BANKS / 2`` is the number of
+columns: 8 cycles at eight banks against the limit of 8, and 7 at six. Returns leave in the
+order of their commands and need no arbitration. A write encodes its line in the cycle after
+the command register and writes the five SRAMs of its way at edge ``2 + c``.
+
+Each SRAM access, register to register, has about 909 ps less 27 ps of setup uncertainty.
+The SRAM's clock-to-output of 218 ps (240 ps with the 10% derate of a typical-only view)
+leaves about 600 ps for the way select and the syndrome trees before the raw line register.
+
+Metadata path
+-------------
+
+The prefetcher reaches the banks over a narrow request bus in the middle channel (operation,
+line index, tag, successor, priority, error injection and a valid bit per bank), and the
+banks answer on a response bus (valid, hit, successor, error) that is ORed in the channel.
+A lookup takes these edges:
+
+.. list-table:: Lookup pipeline
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - West input register
+   * - 1
+     - Hint table read
+   * - 2
+     - Lookahead queue register
+   * - 3
+     - Scheduler issue register, driving the request bus
+   * - 4
+     - Bank request register
+   * - 5
+     - SRAM read
+   * - 6
+     - Raw line register
+   * - 7
+     - Bank response register
+   * - 8
+     - Top response register, after the OR of the banks
+   * - 9
+     - Candidate register (``w_pf_addr``)
+
+Without contention the candidate leaves 9 cycles after the command, against the limit of
+10. The spare cycle is kept for a register in the middle channel, should either bus miss
+its cycle after placement.
+
+A bank writes a line back at request edge plus 4 and reads at request edge plus 1. A bank
+therefore takes no operation one or three cycles after one it took, and starts one at most
+every second cycle. ``K`` borrowed banks sustain ``K / 2`` operations a cycle, capped at one.
+Because of this the borrowable banks sit in the two west columns (see Floorplan), so that the
+buses span only about 400 um instead of 720 um.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Use
+   * - ``clk``
+     - 0.909 ns (1.1 GHz)
+     - Half the 2.2 GHz clock of the DDR5-4400 channels
+     - Everything but the ring stop
+   * - ``ring_clk``
+     - 4.0 ns (250 MHz)
+     - Asynchronous to ``clk``
+     - Ring stop and its output register
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and
+``scan_en`` is high. Every flop is a scan flop, and large registers are loaded through
+integrated clock gates (ICG cells behind ``llc_clock_gate``) whose test enable is
+``scan_en``. Each bank has one scan chain, and the top has one chain in each clock domain.
+
+The only crossings are in the ring stop. Frames are held in the ``ring_clk`` domain and
+reach the core by a four-phase request and acknowledge pair, each through a two-stage
+synchronizer, with the address and data held stable until the acknowledge is seen. The read
+data comes back the same way. The synchronized core reset is also passed to the ring side,
+so that a frame for a core in reset is answered as not done.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``ring_rst_n`` are each synchronized to their own clock by two stages. The kit's
+scan flops have no asynchronous reset, so every flop has a synchronous reset or none. The
+synchronized core reset reaches the banks through a pipeline register, and ``w_cmd_ready``
+stays low until the last stage has released. Line data and the hint table are never reset.
+A core reset alone ends borrowing, in the block and in the tag pipeline, which shares that
+reset. A ring reset alone leaves the core untouched.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2.5:1 with its long side west to east, fixed at RTL
+freeze. From west to east it holds a 45 um top strip, four columns of banks in two rows, and a
+24 um east strip.
+
+.. list-table:: Outline at eight banks
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - Bank
+     - about 190 x 158 um
+     - (12,640 um2 of SRAMs + about 3,000 um2 of cells) / 52%
+   * - Channel between columns
+     - 12 um
+     - Plain channel, at most 12 um
+   * - Middle channel
+     - about 16 um
+     - Request and response buses, the ring, the clock trunk
+   * - West strip
+     - 45 um
+     - Input registers, prefetcher, ring stop, four top SRAMs
+   * - East strip
+     - 24 um
+     - 522 output nets cross it vertically from both rows
+   * - Die
+     - about 865 x 344 um
+     - 45 + 4 x 190 + 3 x 12 + 24 wide
+
+With six banks a bank is about 215 x 140 um and the die about 726 x 292 um, keeping the
+ratio near 2.5:1.
+
+Bank ``b`` sits in column ``C - 1 - (b >> 1)``. Even banks are in the north row, placed R0,
+and odd banks in the south row, placed MX, so that both logic strips face the middle channel.
+The banks that can be borrowed, ``NUM_BANKS - 1`` down to ``NUM_BANKS / 2``, fill the two west
+columns next to the prefetcher.
+
+Inside a bank the ten SRAMs form one row along the outer edge. The four 256x128 of way 0,
+mirrored, face the four of way 1 in pairs across shared pin channels, so that the way select
+sits between its two inputs, and the two 256x64 are stacked in one column. The SRAMs are
+oriented with their read data pins toward the logic strip, because the read is the critical
+path. Their clock and address pins are then about 84 um further out, which the bank's clock
+budget includes. The logic strip along the inner edge carries both chains west to east, and
+each feedthrough bit leaves the east edge at the height at which it entered the west edge,
+so the crossings of the 12 um channels are straight.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+   * - Top
+     - West
+     - 649: command, write data, training stream, candidates, borrow handshake, ring input
+   * - Top
+     - East
+     - 531: read return, ring output
+   * - Top
+     - South
+     - 25: clocks, resets, scan
+   * - Bank
+     - West
+     - 1,058: command chain in (535), return chain in (523)
+   * - Bank
+     - East
+     - 1,058: the same chains out
+   * - Bank
+     - Channel edge
+     - 73: metadata buses, clock, reset, scan
+
+Partitions route M1 to M6 with their supply pins on M6. The top routes M1 to M7, and M8 and
+M9 carry its power grid, fed from a bump array.
+
+Clock tree and budgets
+----------------------
+
+The top builds a balanced tree from the ``clk`` port in the middle of the south edge to the
+eight bank clock pins, in the middle of each bank's channel edge, and to its own flops. Each
+bank has one internal insertion budget, held within 20 ps in every instance. The top clocks
+its own flops at the bank pins' arrival plus that budget, so that registers on both sides
+of every boundary are within 100 ps.
+
+.. list-table:: Clock budget
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Top tree, port to the farthest bank pin
+     - about 240 ps
+   * - Bank insertion, pin to flop and SRAM clock pin
+     - about 230 ps, within 20 ps in every bank
+   * - Insertion, port to any flop or SRAM clock pin
+     - at most 595 ps
+   * - Skew within a partition
+     - at most 80 ps
+   * - Skew across levels
+     - at most 100 ps
+   * - Port registers against their mean arrival
+     - within 30 ps
+
+Port budgets count from the mean clock arrival at the port registers, which the clock table
+gives to the integrator. With that reference the late top flops cost the ports nothing.
+
+.. list-table:: Port budgets (``func``, slow corner)
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``w_*``
+     - 360 ps
+     - 360 ps
+   * - ``e_*``
+     -
+     - 450 ps
+   * - ``ring_*``
+     - 2.0 ns
+     - 2.0 ns
+
+Power and IR drop
+-----------------
+
+The static IR drop limit of 3% of the supply per rail is shared between the levels, because
+their drops add: 1% inside a bank and 2% in the top grid. The macro power counted is 3 mW per
+256x128, 2 mW per 256x64 and 1 mW per top SRAM.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+   * - ``llc_bank``
+     - 22,000 cells, 10 SRAMs
+   * - Top logic
+     - 16,000 cells, 4 SRAMs
+   * - Slice at eight banks
+     - 192,000 cells, 84 SRAMs
+
+``NUM_BANKS`` is set to 6 or 8, whichever brings the slice nearer 192,000 cells at the first
+synthesis, and the bank outline follows that choice.
+
+Verification
+------------
+
+A Python reference model (``model/llc_model.py``) defines every output from this
+specification. The self-checking SystemVerilog testbench (``tb/``) is written from
+``interface.rst`` and does not read the RTL. Two Murphi models check the borrow and return
+handshake and the bank's read-modify-write pipeline with the scheduler's same-line rule
+(``make model``).

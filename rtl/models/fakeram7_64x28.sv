@@ -1,0 +1,26 @@
+// Simulation model of the kit's fakeram7_64x28 macro, whose own model is an empty stub
+module fakeram7_64x28 (
+  output logic [27:0] rd_out,
+  input  logic [5:0]  addr_in,
+  input  logic        we_in,
+  input  logic [27:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [27:0] memory [0:63];
+
+  // Read before write, and an undefined output after a cycle without enable, as the
+  // kit's other fakeram models do.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
