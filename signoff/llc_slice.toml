@@ -1,0 +1,33 @@
+include = "signoff/llc_slice.limits.toml"
+design = "designs/llc_slice.json"
+
+[files]
+synth = "build/flow/llc_slice/results/asap7/llc_slice/base/1_synth.v"
+odb = "build/flow/llc_slice/results/asap7/llc_slice/base/6_final.odb"
+gds = "build/flow/llc_slice/results/asap7/llc_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/top/llc_slice.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/top/llc_slice.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
