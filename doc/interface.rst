@@ -53,8 +53,12 @@ Clocks, resets and test
      - Scan chain outputs, tied low in the RTL and connected when the chains are inserted.
 
 Both resets are held for at least four cycles of their own clock. Each reset synchronizer
-has two stages, so a reset takes effect two edges after the pin falls and ends two edges
-after it rises.
+has two stages. Counting the first ``clk`` edge that samples ``rst_n`` low as edge 1,
+``w_cmd_ready`` is low after edge 3, the top's registers are in reset from edge 4 and the
+banks from edge 5. On release the same counts apply, and ``w_cmd_ready`` rises at the edge at
+which the banks leave reset, so a command in the first cycle that it is high is taken by logic
+that is already running. A read loaded into a return register before the reset reached it
+may still leave east.
 
 West port: commands
 -------------------
