@@ -2,9 +2,40 @@ include = "signoff/llc_bank.limits.toml"
 design = "designs/llc_bank.json"
 
 [files]
-synth = "build/flow/llc_bank/results/asap7/llc_bank/base/1_synth.v"
+synth = "build/flow/llc_bank/results/asap7/llc_bank/base/1_2_yosys.v"
 odb = "build/flow/llc_bank/results/asap7/llc_bank/base/6_final.odb"
 gds = "build/flow/llc_bank/results/asap7/llc_bank/base/6_final.gds"
+
+# Port budgets, as a share of the period outside the bank: the chains come from a
+# neighbour's register through a 12 um channel, the metadata buses cross the middle
+# channel from the west strip.
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "cmd_*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "ret_*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "md_*"
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[inserted]]
+hold = { scan_en = 0, scan_in = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [[mode]]
 name = "func"

@@ -2,7 +2,7 @@ include = "signoff/llc_slice.limits.toml"
 design = "designs/llc_slice.json"
 
 [files]
-synth = "build/flow/llc_slice/results/asap7/llc_slice/base/1_synth.v"
+synth = "build/flow/llc_slice/results/asap7/llc_slice/base/1_2_yosys.v"
 odb = "build/flow/llc_slice/results/asap7/llc_slice/base/6_final.odb"
 gds = "build/flow/llc_slice/results/asap7/llc_slice/base/6_final.gds"
 

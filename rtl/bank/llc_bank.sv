@@ -70,11 +70,15 @@ module llc_bank (
   logic         command_data_clk;
   logic         command_execute;
 
+  // The execute decision selects about 600 SRAM inputs, so it is decoded ahead of the
+  // register rather than after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      command_valid <= 1'b0;
+      command_valid   <= 1'b0;
+      command_execute <= 1'b0;
     end else begin
-      command_valid <= cmd_in_valid;
+      command_valid   <= cmd_in_valid;
+      command_execute <= cmd_in_valid && cmd_in_hop == 2'd0;
     end
   end
 
@@ -115,8 +119,6 @@ module llc_bank (
   always_ff @(posedge command_data_clk) begin
     command_data <= cmd_in_data;
   end
-
-  assign command_execute = command_valid && command_hop == 2'd0;
 
   // Command to the next column
   assign cmd_out_valid  = command_valid && command_hop != 2'd0;

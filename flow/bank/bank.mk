@@ -1,0 +1,61 @@
+# llc_bank flow targets, run from the repository root:
+#   make -f flow/bank/bank.mk bank-place
+
+BANK_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+BANK_ROOT := $(abspath $(BANK_FLOW_DIR)/../..)
+include $(BANK_ROOT)/flow/common/dont_use.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+BANK_WORK := $(BANK_ROOT)/build/flow/llc_bank
+BANK_RESULTS := $(BANK_WORK)/results/asap7/llc_bank/base
+BANK_REPORTS := $(BANK_WORK)/reports/asap7/llc_bank/base
+BANK_PLACED := $(BANK_RESULTS)/3_3_place_gp.odb
+
+# Runs repeat exactly only at a fixed thread count.
+BANK_CORES := 6
+
+BANK_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(BANK_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(BANK_FLOW_DIR)/config.mk WORK_HOME=$(BANK_WORK) \
+  NUM_CORES=$(BANK_CORES) DONT_USE_CELLS="$(ASAP7_DONT_USE)"
+BANK_PYTHON = openroad -no_init -no_splash -exit -threads $(BANK_CORES) -python
+
+.PHONY: bank-synth bank-place bank-place-checks bank-floorplan-check bank-floorplan-check-fails \
+  bank-early bank-place-timing bank-image bank-clean
+
+bank-synth:
+	mkdir -p $(BANK_WORK)
+	$(BANK_ORFS) synth
+	$(BANK_PYTHON) $(BANK_FLOW_DIR)/cell_count.py $(BANK_RESULTS)/1_synth.odb
+
+# Synthesis through global placement, the flow's own checks, and the early
+# sign-off run on the placed database
+bank-place:
+	mkdir -p $(BANK_WORK)
+	$(BANK_ORFS) $(BANK_PLACED)
+	$(MAKE) -f $(BANK_FLOW_DIR)/bank.mk bank-place-checks bank-floorplan-check bank-early
+
+bank-place-checks:
+	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_FLOW_DIR)/place_checks.tcl RUN_LOG_NAME_STEM=place_checks
+
+bank-floorplan-check:
+	$(BANK_PYTHON) $(BANK_ROOT)/scripts/check_floorplan.py $(BANK_PLACED) $(BANK_FLOW_DIR)/config.mk
+
+# The checker must reject settings that break the floorplan rules.
+bank-floorplan-check-fails:
+	! $(BANK_PYTHON) $(BANK_ROOT)/scripts/check_floorplan.py $(BANK_PLACED) \
+	  $(BANK_ROOT)/tests/cases/bank_floorplan_bad.mk
+
+bank-early:
+	cd $(BANK_ROOT) && signoff run signoff/llc_bank.toml --early $(BANK_PLACED)
+
+# The stock repair after global placement (repair_design, detailed placement,
+# repair_timing), then setup timing at the slow corner
+bank-place-timing:
+	$(BANK_ORFS) $(BANK_RESULTS)/3_6_place_repair_timing.odb
+	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_FLOW_DIR)/place_timing.tcl RUN_LOG_NAME_STEM=place_timing
+
+bank-image:
+	QT_QPA_PLATFORM=offscreen $(BANK_ORFS) run RUN_SCRIPT=$(BANK_FLOW_DIR)/image.tcl RUN_LOG_NAME_STEM=image
+
+bank-clean:
+	rm -rf $(BANK_WORK)/results $(BANK_WORK)/logs $(BANK_WORK)/reports $(BANK_WORK)/objects

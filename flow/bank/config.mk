@@ -1,0 +1,46 @@
+# llc_bank: one bank partition, two ways of the slice
+BANK_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(BANK_DIR)/../..)
+include $(PROJECT_DIR)/flow/common/asap7.mk
+
+export DESIGN_NAME = llc_bank
+export DESIGN_NICKNAME = llc_bank
+
+# Synthesis
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv $(PROJECT_DIR)/rtl/bank/*.sv))
+export SDC_FILE = $(BANK_DIR)/llc_bank.sdc
+
+ASAP7_RAMS = fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS = $(ASAP7_RAM_LEFS)
+export ADDITIONAL_LIBS = $(ASAP7_RAM_LIBS)
+
+# Floorplan
+# The core holds the nine SRAM columns (150.5 um) and five pin channels of
+# 7.8 um. Its height puts the SRAM row's lower edge on a multiple of 2.16 um,
+# where rows and M4 tracks meet, 0.24 um short of the top row edge, and gives
+# 52% of the core to cells and SRAMs. A margin of one row (four sites at the
+# sides) keeps the edge rails, their vias and the core straps inside the die.
+export DIE_AREA = 0 0 190.08 157.95
+export CORE_AREA = 0.216 0.27 189.864 157.68
+export POST_FLOORPLAN_TCL = $(BANK_DIR)/scan_replace.tcl
+
+# SRAM row and keep-out
+# Half a pin channel of halo on each side leaves no rows in the channels, which
+# would be too short for taps.
+export MACRO_PLACEMENT_TCL = $(BANK_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(BANK_DIR)/keepout.tcl
+export MACRO_ROWS_HALO_X = 4.5
+export MACRO_ROWS_HALO_Y = 2.16
+export MACRO_PLACE_HALO = 4.5 2.16
+
+# Power grid, then the pins between its straps
+export PDN_TCL = $(BANK_DIR)/pdn.tcl
+export POST_PDN_TCL = $(BANK_DIR)/pins.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(BANK_DIR)/scan_stitch.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

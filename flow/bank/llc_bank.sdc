@@ -1,0 +1,88 @@
+# llc_bank constraints, in ps and fF
+
+source /opt/signoff/sdc.tcl
+
+# Mode: func by default, shift for scan shift
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# Clock clk
+if {$mode eq "shift"} {
+  set period 10000
+} else {
+  set period 909
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical only, so they get twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+# Test mode
+# Shift mode times scan_en and scan_in like any other input.
+if {$mode eq "func"} {
+  # Functional mode holds scan_en low, so every scan flop takes D and every
+  # clock gate follows its enable, and holds scan_in still, so the first scan
+  # flop's SI is no endpoint.
+  set_case_analysis 0 [get_ports {scan_en scan_in}]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets
+# Delays count from the mean clock arrival at the port registers. Each figure is
+# the share of the period spent outside the bank.
+set outside [at_mean_arrival clk]
+
+# Line command and return chains, west in and east out
+# A chain bit leaves the west neighbour's register and crosses one 12 um channel,
+# so the neighbour's wire from its register to its east edge dominates the outside
+# part. Each bank spends at most 40% of the cycle less uncertainty (336 ps) on
+# each side, and a link between two banks then needs 2 x 336 ps plus the channel.
+set chain_outside [expr {0.60 * $period}]
+set chain_inputs [get_ports {cmd_in_* ret_in_*}]
+set chain_outputs [get_ports {cmd_out_* ret_out_*}]
+set_input_delay {*}$outside -max $chain_outside $chain_inputs
+set_input_delay {*}$outside -min 0 $chain_inputs
+set_output_delay {*}$outside -max $chain_outside $chain_outputs
+set_output_delay {*}$outside -min 0 $chain_outputs
+
+# Metadata request and response
+# Both buses run about 400 um along the middle channel between the top's west
+# strip and the bank, and the response passes the channel's OR tree. Our side is
+# one register next to the south edge, so the outside gets 70% (636 ps).
+set metadata_outside [expr {0.70 * $period}]
+set metadata_inputs [get_ports md_req_*]
+set metadata_outputs [get_ports md_rsp_*]
+set_input_delay {*}$outside -max $metadata_outside $metadata_inputs
+set_input_delay {*}$outside -min 0 $metadata_inputs
+set_output_delay {*}$outside -max $metadata_outside $metadata_outputs
+set_output_delay {*}$outside -min 0 $metadata_outputs
+
+# Reset
+# rst_n comes from the top's reset tree and fans out to every control register
+# here, so each side gets half of the cycle.
+set reset_outside [expr {0.50 * $period}]
+set_input_delay {*}$outside -max $reset_outside [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan ports
+set scan_outside [expr {0.50 * $period}]
+set_input_delay {*}$outside -max $scan_outside [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
+set_output_delay {*}$outside -max $scan_outside [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]
