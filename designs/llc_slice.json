@@ -71,12 +71,15 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=meta",
-      "+test=borrow",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=borrow +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=ring_reset +seed=5",
       "+test=ecc",
-      "+test=ring"
+      "+test=ring",
+      "+test=auto +seed=6",
+      "+test=mixed +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

@@ -66,14 +66,14 @@ First round
      - Each bank starts an operation every second cycle, reads and write-backs alternating.
        Only a same-line operation is held. Lookups that miss or hit at position 0 write
        nothing.
-     - bench ``metadata`` (back-to-back updates to one line); Murphi model ``bank_rmw``
+     - bench ``meta`` (back-to-back updates to one line); Murphi model ``bank_rmw``
    * - DR-7
      - Priority 0 meant an empty entry, but the reference's four accuracy levels include 0,
        so a level-0 pair was skipped by lookups and evicted by the next insert.
      - medium
      - Tag 0 marks an empty entry (a hashed tag of 0 is stored as 1). All four priority levels
        are stored.
-     - bench ``metadata`` (a level-0 PC's pair is found); model self-test of the eviction
+     - bench ``meta`` (a level-0 PC's pair is found); model self-test of the eviction
        order
    * - DR-8
      - The insert hint was read too late to filter lookups, so PCs marked useless still took
@@ -81,7 +81,7 @@ First round
      - medium
      - The hint table is read at edge 1 of every op 2 and 3 and travels with the work. Lookup
        latency is 9 against 10.
-     - bench ``metadata``: latency measured without contention; a non-inserting PC gives no
+     - bench ``meta``: latency measured without contention; a non-inserting PC gives no
        candidate
    * - DR-9
      - Mapping triggers by hash mod K moves 75% of them when K goes from 3 to 4, so every
@@ -139,7 +139,7 @@ Second round
      - high
      - The borrowable (highest-numbered) banks sit in the two west columns, so the buses span
        about 400 um and need no register.
-     - top placement timing of the request and response buses; bench ``metadata`` latency
+     - top placement timing of the request and response buses; bench ``meta`` latency
    * - DR-15
      - A core reset while the ring handshake's acknowledge is on its way back clears the
        core side, which then sees the request still high and performs the write again after

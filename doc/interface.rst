@@ -54,11 +54,12 @@ Clocks, resets and test
 
 Both resets are held for at least four cycles of their own clock. Each reset synchronizer
 has two stages. Counting the first ``clk`` edge that samples ``rst_n`` low as edge 1,
-``w_cmd_ready`` is low after edge 3, the top's registers are in reset from edge 4 and the
-banks from edge 5. On release the same counts apply, and ``w_cmd_ready`` rises at the edge at
-which the banks leave reset, so a command in the first cycle that it is high is taken by logic
-that is already running. A read loaded into a return register before the reset reached it
-may still leave east.
+``w_cmd_ready`` is low after edge 3, the top's registers load their reset values at edge 4
+(so every top output has its reset value after edge 4) and the banks' registers at edge 5.
+A read in flight may therefore still leave east after edge 3, with correct data, and none
+leaves after edge 4. On release the same counts apply, and ``w_cmd_ready`` rises at the edge
+at which the banks leave reset, so a command in the first cycle that it is high is taken by
+logic that is already running.
 
 West port: commands
 -------------------
