@@ -322,8 +322,17 @@ is set, with done clear and the data bytes copied from the request, when the add
 no register. A frame for this slice that arrives while the core is in reset, or whose access
 is cut off by a core reset, leaves with done clear and the data bytes copied from the request.
 
-A stop forwards a frame only once it has seen all of it, so a frame leaves east at least 12
-ring cycles after its first byte arrived.
+A stop forwards a frame only once it has seen all of it. A passing frame leaves east 15
+ring cycles after its first byte arrived, and a frame for this slice a few cycles later,
+after its access in the core. Frames that leave are separated by at least two idle cycles.
+The stop holds one frame in its receive buffer and one in its frame register, and a run that
+starts while both are full is discarded whole. The 24 idle cycles that the master leaves
+between frames keep that from happening.
+
+Addresses 0x86, 0x87 and 0x90 to 0xFF are bad addresses. A write to a read-only register is
+done and changes nothing, and its response carries the current value. The response of a
+write carries the written value with unimplemented bits as zero. A response that is not done
+has a status byte of zero.
 
 Ring reset and core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,7 +347,15 @@ its hint table.
 A core reset alone cancels a register access in progress: the frame leaves marked not done,
 and the access is not repeated after the reset. Frames for this slice during a core reset
 also leave marked not done. Frames for other slices pass unchanged through either reset of
-the core domain.
+the core domain. After its reset the core waits 32 cycles before it carries out a ring
+access, so that a request raised before the ring side saw the reset is answered not done.
+Not done after a core reset means not confirmed: a hint word written just before the reset
+may hold the new value, and every other register has been reset anyway. An access whose
+frame ends after the core reset has ended is carried out normally.
+
+A ring reset during an access lets an access that the core has already taken complete, and
+only its response is lost. One that the core has not seen is dropped. The idle cycle that the
+stop needs after a ring reset may be the first cycle after the reset ends.
 
 Registers
 ---------
@@ -447,8 +464,8 @@ Error injection
 
 With ``INJECT`` bit 0 set, the next line write is stored with bit 0 of its first 64-bit word
 inverted after encoding (bits 0 and 1 with bit 2 set), and bit 0 clears. With bit 1 set, the
-next metadata line that the banks write back (an update or a lookup that moves an entry, not
-a clear) gets the same change, and bit 1 clears. A single error is corrected on every read of
+next metadata update that is issued to a bank gets the same change in its write-back (never a
+lookup or a clear), and bit 1 clears. Bit 2 is not an armed bit and stays as written. A single error is corrected on every read of
 the line. A double error is reported: a data read returns ``e_rd_err``, and a metadata line
 answers miss, is written back empty and is counted in ``CNT_META_ERR``.
 
@@ -493,7 +510,10 @@ training window entry at ``pc[7:0]`` (valid, ``pc[15:8]`` and the previous miss 
 and writes it with the new miss in the next cycle. When the entry is valid, its PC bits match,
 the previous miss differs from the new one and both have the same upper 20 bits, the pair
 (previous miss, new miss) goes to the update queue with the priority that travelled with the
-miss. Until the first miss of a PC, and after a core reset, the entry is invalid.
+miss. Until the first miss of a PC, and after a core reset, the entry is invalid. A core
+reset clears the window by a sweep of 256 cycles, and misses that arrive in that time wait in
+the FIFO (beyond eight they are dropped and counted). With no borrowed bank the window still
+records misses, but the pairs are dropped without a count, and ops 2 and 3 queue no lookup.
 
 Lookahead
 ~~~~~~~~~
@@ -501,7 +521,10 @@ Lookahead
 A lookup of depth ``d`` that hits sends its successor (trigger's upper 20 bits, stored low 20
 bits) to the candidate FIFO and, when ``d`` is below 4, queues a lookup of the successor with
 depth ``d + 1``. A miss ends the chain. The lookahead queue and the update queue hold 8
-entries each. Lookups are issued ahead of updates, oldest first.
+entries each. Lookups are issued ahead of updates, oldest first. A deeper lookup is queued
+ahead of a new one in the same cycle, and it is queued even when its candidate was dropped.
+A queue or FIFO counts as full when it holds eight entries at the start of the cycle, and
+the candidate FIFO's eight include the address on ``w_pf_addr``.
 
 Without contention a lookup of an op 2 or 3 presented at edge 0 reaches ``w_pf_addr`` after
 edge 9. The limit is 10.
@@ -509,7 +532,8 @@ edge 9. The limit is 10.
 Scheduling
 ~~~~~~~~~~
 
-The block issues at most one metadata operation a cycle. A bank takes no operation one or
+The block issues at most one metadata operation a cycle, clears first, then lookups, then
+updates, each queue oldest first. A bank takes no operation one or
 three cycles after one it took, because its SRAMs read one cycle and write back four cycles
 after an operation is taken. A bank therefore starts at most one operation every second cycle.
 An operation is also held back while an operation on the same line of the same bank was
@@ -541,7 +565,10 @@ second cycle and skips what comes in between.
 At the end of each epoch, with ``auto_borrow`` set, the block borrows one bank when the
 metadata reuse exceeds the data reuse by more than the margin and ``K`` is below
 ``NUM_BANKS / 2``, and returns one when the data reuse exceeds the metadata reuse by more
-than the margin and ``K`` is above 0. The counts then restart.
+than the margin and ``K`` is above 0. The counts then restart, and ``REUSE`` takes the
+counts of the epoch that ended whether or not ``auto_borrow`` is set. A decision that falls
+while a borrow or return is in progress is dropped. An epoch length of 0 counts as 1, and a
+new length applies at once. Reuse counts saturate at 0xFFFF.
 
 Requests that meet on one resource
 ----------------------------------
