@@ -6,6 +6,7 @@ module llc_reset_ctrl (
   input  logic ring_rst_n,
   output logic core_rst_n,
   output logic bank_rst_n,
+  output logic east_rst_n,
   output logic ring_sync_rst_n,
   output logic cmd_ready
 );
@@ -32,6 +33,15 @@ module llc_reset_ctrl (
   always_ff @(posedge clk) begin
     core_rst_n <= core_sync_rst_n;
     bank_rst_n <= core_rst_n;
+  end
+
+  // East strip copy
+  // The east output register is 800 um from the synchronizer and resets 512 data flops,
+  // so it takes its own reset register in the east strip. Its release follows the bank
+  // reset, two cycles after the others, which no read can see and which keeps synthesis
+  // from merging it with the west copy.
+  always_ff @(posedge clk) begin
+    east_rst_n <= core_sync_rst_n & bank_rst_n;
   end
 
   // Command port ready

@@ -65,6 +65,7 @@ module llc_slice #(
   // Resets
   logic core_rst_n;
   logic bank_rst_n;
+  logic east_rst_n;
   logic ring_sync_rst_n;
 
   llc_reset_ctrl u_reset_ctrl (
@@ -74,6 +75,7 @@ module llc_slice #(
     .ring_rst_n      (ring_rst_n),
     .core_rst_n      (core_rst_n),
     .bank_rst_n      (bank_rst_n),
+    .east_rst_n      (east_rst_n),
     .ring_sync_rst_n (ring_sync_rst_n),
     .cmd_ready       (w_cmd_ready)
   );
@@ -172,7 +174,9 @@ module llc_slice #(
   assign chain_ret_data[NUM_BANKS+1:NUM_BANKS] = '0;
 
   // Metadata buses
+  // verilator lint_off UNUSEDSIGNAL
   logic [NUM_BANKS-1:0]    md_req_valid;
+  // verilator lint_on UNUSEDSIGNAL
   logic [1:0]              md_req_op;
   logic [8:0]              md_req_index;
   logic [9:0]              md_req_tag;
@@ -185,6 +189,50 @@ module llc_slice #(
   logic [NUM_BANKS-1:0]    md_rsp_err;
 
   logic [NUM_BANKS-1:0]    bank_scan_out;
+
+  // Only the upper half of the banks can be borrowed, so the metadata buses reach only
+  // those, and the others see an idle request bus and have their responses left open.
+  logic [NUM_BANKS-1:0]       bank_md_req_valid;
+  logic [NUM_BANKS-1:0][1:0]  bank_md_req_op;
+  logic [NUM_BANKS-1:0][8:0]  bank_md_req_index;
+  logic [NUM_BANKS-1:0][9:0]  bank_md_req_tag;
+  logic [NUM_BANKS-1:0][19:0] bank_md_req_succ;
+  logic [NUM_BANKS-1:0][1:0]  bank_md_req_prio;
+  logic [NUM_BANKS-1:0][1:0]  bank_md_req_inject;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [NUM_BANKS-1:0]       bank_md_rsp_valid;
+  logic [NUM_BANKS-1:0]       bank_md_rsp_hit;
+  logic [NUM_BANKS*20-1:0]    bank_md_rsp_succ;
+  logic [NUM_BANKS-1:0]       bank_md_rsp_err;
+  // verilator lint_on UNUSEDSIGNAL
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_md_bus
+    if (b >= NUM_BANKS / 2) begin : g_borrowable
+      assign bank_md_req_valid[b]  = md_req_valid[b];
+      assign bank_md_req_op[b]     = md_req_op;
+      assign bank_md_req_index[b]  = md_req_index;
+      assign bank_md_req_tag[b]    = md_req_tag;
+      assign bank_md_req_succ[b]   = md_req_succ;
+      assign bank_md_req_prio[b]   = md_req_prio;
+      assign bank_md_req_inject[b] = md_req_inject;
+      assign md_rsp_valid[b]       = bank_md_rsp_valid[b];
+      assign md_rsp_hit[b]         = bank_md_rsp_hit[b];
+      assign md_rsp_succ[20*b +: 20] = bank_md_rsp_succ[20*b +: 20];
+      assign md_rsp_err[b]         = bank_md_rsp_err[b];
+    end else begin : g_data_only
+      assign bank_md_req_valid[b]  = 1'b0;
+      assign bank_md_req_op[b]     = '0;
+      assign bank_md_req_index[b]  = '0;
+      assign bank_md_req_tag[b]    = '0;
+      assign bank_md_req_succ[b]   = '0;
+      assign bank_md_req_prio[b]   = '0;
+      assign bank_md_req_inject[b] = '0;
+      assign md_rsp_valid[b]       = 1'b0;
+      assign md_rsp_hit[b]         = 1'b0;
+      assign md_rsp_succ[20*b +: 20] = '0;
+      assign md_rsp_err[b]         = 1'b0;
+    end
+  end
 
   // Banks
   // Instance u_bank[b] is bank b, in column COLUMNS - 1 - (b >> 1) of the north row for
@@ -218,17 +266,17 @@ module llc_slice #(
     .ret_out_err    (chain_ret_err[NUM_BANKS-1:0]),
     .ret_out_fix    (chain_ret_fix[NUM_BANKS-1:0]),
     .ret_out_data   (chain_ret_data[NUM_BANKS-1:0]),
-    .md_req_valid   (md_req_valid),
-    .md_req_op      (md_req_op),
-    .md_req_index   (md_req_index),
-    .md_req_tag     (md_req_tag),
-    .md_req_succ    (md_req_succ),
-    .md_req_prio    (md_req_prio),
-    .md_req_inject  (md_req_inject),
-    .md_rsp_valid   (md_rsp_valid),
-    .md_rsp_hit     (md_rsp_hit),
-    .md_rsp_succ    (md_rsp_succ),
-    .md_rsp_err     (md_rsp_err),
+    .md_req_valid   (bank_md_req_valid),
+    .md_req_op      (bank_md_req_op),
+    .md_req_index   (bank_md_req_index),
+    .md_req_tag     (bank_md_req_tag),
+    .md_req_succ    (bank_md_req_succ),
+    .md_req_prio    (bank_md_req_prio),
+    .md_req_inject  (bank_md_req_inject),
+    .md_rsp_valid   (bank_md_rsp_valid),
+    .md_rsp_hit     (bank_md_rsp_hit),
+    .md_rsp_succ    (bank_md_rsp_succ),
+    .md_rsp_err     (bank_md_rsp_err),
     .scan_en        (scan_en),
     .scan_in        (scan_in[NUM_BANKS-1:0]),
     .scan_out       (bank_scan_out)
@@ -257,7 +305,7 @@ module llc_slice #(
 
   llc_east_merge u_east_merge (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (east_rst_n),
     .scan_en       (scan_en),
     .north_valid   (chain_ret_valid[0]),
     .north_tag     (chain_ret_tag[0]),
