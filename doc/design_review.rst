@@ -137,8 +137,8 @@ Second round
      - The request and response buses each span about 720 um, estimated at 730 to 810 ps,
        and fail together, but the lookup limit leaves room for only one extra register.
      - high
-     - The borrowable (highest-numbered) banks sit in the two west columns, so the buses span
-       about 400 um and need no register.
+     - The borrowable (highest-numbered) banks sit in the two west columns and only they are
+       connected to the buses, which then span about 400 um and need no register.
      - top placement timing of the request and response buses; bench ``meta`` latency
    * - DR-15
      - A core reset while the ring handshake's acknowledge is on its way back clears the

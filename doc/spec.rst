@@ -140,7 +140,8 @@ A bank writes a line back at request edge plus 4 and reads at request edge plus 
 therefore takes no operation one or three cycles after one it took, and starts one at most
 every second cycle. ``K`` borrowed banks sustain ``K / 2`` operations a cycle, capped at one.
 Because of this the borrowable banks sit in the two west columns (see Floorplan), so that the
-buses span only about 400 um instead of 720 um.
+buses span only about 400 um instead of 720 um, and only those banks are connected to them.
+The other banks see an idle request bus.
 
 Clocks and modes
 ----------------
@@ -196,14 +197,14 @@ freeze. From west to east it holds a 45 um top strip, four columns of banks in t
      - Size
      - Derivation
    * - Bank
-     - about 190 x 158 um
-     - (12,640 um2 of SRAMs + about 3,000 um2 of cells) / 52%
+     - 190.08 x 157.95 um
+     - (12,640 um2 of SRAMs + about 2,960 um2 of placed cells) / 52%
    * - Channel between columns
      - 12 um
      - Plain channel, at most 12 um
    * - Middle channel
-     - about 16 um
-     - Request and response buses, the ring, the clock trunk
+     - 28 um
+     - Request and response buses, the ring, the clock trunk, reset registers
    * - West strip
      - 45 um
      - Input registers, prefetcher, ring stop, four top SRAMs
@@ -211,8 +212,8 @@ freeze. From west to east it holds a 45 um top strip, four columns of banks in t
      - 24 um
      - 522 output nets cross it vertically from both rows
    * - Die
-     - about 865 x 344 um
-     - 45 + 4 x 190 + 3 x 12 + 24 wide
+     - about 866 x 345 um
+     - 45 + 4 x 190.08 + 3 x 12 + 24 wide, 2 x 157.95 + 28 high
 
 With six banks a bank is about 215 x 140 um and the die about 726 x 292 um, keeping the
 ratio near 2.5:1.
