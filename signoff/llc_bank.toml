@@ -31,6 +31,13 @@ name = "md_*"
 input_pct = [0, 70]
 output_pct = [0, 70]
 
+# Power on the top's workload run, between the figures that the bench prints.
+# The bank is fed over its M6 supply pins.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[inserted]]
 hold = { scan_en = 0, scan_in = 0 }
 ports = ["scan_in", "scan_out"]

@@ -1,5 +1,6 @@
 # llc_bank flow targets, run from the repository root:
 #   make -f flow/bank/bank.mk bank-place
+#   make -f flow/bank/bank.mk bank-route bank-views bank-signoff
 
 BANK_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 BANK_ROOT := $(abspath $(BANK_FLOW_DIR)/../..)
@@ -10,17 +11,19 @@ BANK_WORK := $(BANK_ROOT)/build/flow/llc_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/llc_bank/base
 BANK_REPORTS := $(BANK_WORK)/reports/asap7/llc_bank/base
 BANK_PLACED := $(BANK_RESULTS)/3_3_place_gp.odb
+BANK_VIEWS := $(BANK_WORK)/views
 
 # Runs repeat exactly only at a fixed thread count.
-BANK_CORES := 6
+BANK_CORES := 8
 
-BANK_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(BANK_WORK) -f $(FLOW_HOME)/Makefile \
+BANK_ORFS = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -C $(BANK_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BANK_FLOW_DIR)/config.mk WORK_HOME=$(BANK_WORK) \
   NUM_CORES=$(BANK_CORES) DONT_USE_CELLS="$(ASAP7_DONT_USE)"
 BANK_PYTHON = openroad -no_init -no_splash -exit -threads $(BANK_CORES) -python
 
 .PHONY: bank-synth bank-place bank-place-checks bank-floorplan-check bank-floorplan-check-fails \
-  bank-early bank-place-timing bank-image bank-clean
+  bank-early bank-place-timing bank-cts bank-route bank-route-report bank-views bank-signoff \
+  bank-image bank-route-image bank-clean
 
 bank-synth:
 	mkdir -p $(BANK_WORK)
@@ -54,8 +57,36 @@ bank-place-timing:
 	$(BANK_ORFS) $(BANK_RESULTS)/3_6_place_repair_timing.odb
 	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_FLOW_DIR)/place_timing.tcl RUN_LOG_NAME_STEM=place_timing
 
+# Clock tree with its timing repair
+bank-cts:
+	mkdir -p $(BANK_WORK)
+	$(BANK_ORFS) $(BANK_RESULTS)/4_cts.odb
+
+# Through routing, fill, the final report and the GDS. Each stage starts again
+# only when its inputs have changed.
+bank-route:
+	mkdir -p $(BANK_WORK)
+	$(BANK_ORFS) finish
+	$(MAKE) -f $(BANK_FLOW_DIR)/bank.mk bank-route-report bank-route-image
+
+bank-route-report:
+	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_FLOW_DIR)/route_report.tcl RUN_LOG_NAME_STEM=route_report
+
+# Liberty at each corner, each in a session of its own, and the abstract LEF
+bank-views:
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(BANK_VIEWS) $(BANK_ORFS) run \
+	    RUN_SCRIPT=$(BANK_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+bank-signoff:
+	cd $(BANK_ROOT) && signoff run signoff/llc_bank.toml -j $(BANK_CORES) --out build/signoff/llc_bank_full
+
 bank-image:
-	QT_QPA_PLATFORM=offscreen $(BANK_ORFS) run RUN_SCRIPT=$(BANK_FLOW_DIR)/image.tcl RUN_LOG_NAME_STEM=image
+	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_FLOW_DIR)/image.tcl RUN_LOG_NAME_STEM=image
+
+bank-route-image:
+	IMAGE_STAGE=6_final $(BANK_ORFS) run RUN_SCRIPT=$(BANK_FLOW_DIR)/image.tcl RUN_LOG_NAME_STEM=route_image
 
 bank-clean:
 	rm -rf $(BANK_WORK)/results $(BANK_WORK)/logs $(BANK_WORK)/reports $(BANK_WORK)/objects

@@ -41,6 +41,22 @@ export POST_PDN_TCL = $(BANK_DIR)/pins.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(BANK_DIR)/scan_stitch.tcl
 
+# Clock tree
+# One tree for the flops and the SRAMs: the SRAM clock pins leave the clock net
+# before the tree is built and join the register tree after it. Timing repair
+# waits for them and for the port budgets on the built tree, which post_cts.tcl
+# reads from the SDC again.
+export PRE_CTS_TCL = $(BANK_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(BANK_DIR)/post_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export BANK_SDC = $(SDC_FILE)
+
+# Timing repair
+# Hold inside the bank reads a few ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 10
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

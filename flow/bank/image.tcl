@@ -1,8 +1,14 @@
-# Picture of the placed bank, without rows and supply straps
+# Picture of the placed or the routed bank, without rows and supply straps
 
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+set stage 3_3_place_gp
+if {[info exists ::env(IMAGE_STAGE)]} {
+  set stage $::env(IMAGE_STAGE)
+}
+set name [dict get {3_3_place_gp placed 6_final routed} $stage]
+
+read_db $::env(RESULTS_DIR)/$stage.odb
 gui::set_display_controls "Rows" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.1 $::env(REPORTS_DIR)/llc_bank_placed.png
+save_image -resolution 0.1 $::env(REPORTS_DIR)/llc_bank_$name.png

@@ -2,8 +2,11 @@
 
 source /opt/signoff/sdc.tcl
 
-# Mode: func by default, shift for scan shift
-set mode func
+# Mode
+# Sign-off names func or shift. The flow names neither, and then times the
+# functional and the scan paths together at the functional period, so that the
+# scan chain gets hold repair too.
+set mode flow
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {

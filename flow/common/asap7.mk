@@ -16,6 +16,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Typical corner, for the hand-off views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # SRAM views
 ASAP7_RAM_DIR = $(FLOW_HOME)/platforms/asap7
 ASAP7_RAM_LEFS = $(foreach ram,$(ASAP7_RAMS),$(ASAP7_RAM_DIR)/lef/$(ram).lef)

@@ -1,0 +1,40 @@
+# Hand-off views of the routed bank at one corner
+#
+# VIEW_CORNER names the corner. Each corner needs a session of its own: with
+# several loaded, write_timing_model gives every view the slow corner's
+# clock-to-output, which would hide hold misses at the top.
+
+set corner $::env(VIEW_CORNER)
+set libraries [dict get {slow SLOW_LIB_FILES typical TYPICAL_LIB_FILES fast FAST_LIB_FILES} $corner]
+set suffix [dict get {slow ss typical tt fast ff} $corner]
+set views $::env(VIEW_DIR)
+file mkdir $views
+
+source $::env(PLATFORM_TCL)
+foreach library $::env($libraries) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Constraints without drivers
+# write_timing_model would count the clock port's driving cell into every arc,
+# and the top's netlist drives the ports anyway.
+set sdc [open $::env(BANK_SDC)]
+set lines [split [read $sdc] "\n"]
+close $sdc
+set view_sdc $views/llc_bank_views.sdc
+set copy [open $view_sdc w]
+puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] "\n"]
+close $copy
+set ::clock_tree_built 1
+source $view_sdc
+
+# Insertion delay and skew at this corner
+set ::report_stage views_$suffix
+source [file join [file dirname [info script]] stage_report.tcl]
+
+write_timing_model -library_name llc_bank_$suffix -cell_name llc_bank $views/llc_bank_$suffix.lib
+if {$corner eq "typical"} {
+  write_abstract_lef -bloat_occupied_layers $views/llc_bank.lef
+}

@@ -1,0 +1,68 @@
+# llc_slice top level on ASAP7, with the eight llc_bank partitions as hardened macros
+
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_ROOT := $(abspath $(TOP_FLOW)/../..)
+TOP_BUILD := $(REPO_ROOT)/build/flow/llc_slice
+include $(REPO_ROOT)/flow/common/asap7.mk
+
+export DESIGN_NAME = llc_slice
+export DESIGN_NICKNAME = llc_slice
+export NUM_CORES = 6
+
+# Bank views: the placed bank's abstract once it exists, the planned estimate until then
+export BANK_VIEWS ?= $(if $(wildcard $(TOP_BUILD)/views/llc_bank.lef),$(TOP_BUILD)/views,$(TOP_BUILD)/estimate)
+
+# Top SRAMs
+ASAP7_RAMS = fakeram_256x64 fakeram7_128x64 fakeram7_64x28
+
+# Synthesis
+export VERILOG_FILES = $(sort $(wildcard $(REPO_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(REPO_ROOT)/rtl/models/*.sv)) \
+                       $(sort $(wildcard $(REPO_ROOT)/rtl/top/*.sv))
+export SYNTH_BLACKBOXES = llc_bank
+export SDC_FILE = $(TOP_FLOW)/llc_slice.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/llc_bank.lef $(ASAP7_RAM_LEFS)
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/llc_bank_slow.lib $(ASAP7_RAM_LIBS)
+
+# Corners: each takes the bank view of its own corner, the SRAMs their typical view
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/llc_bank_slow.lib $(ASAP7_RAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/llc_bank_fast.lib $(ASAP7_RAM_LIBS)
+
+# Floorplan: strips and channels around the bank array, outline from the bank's size
+export TOP_WEST_STRIP = 45
+export TOP_EAST_STRIP = 24
+export TOP_COLUMN_CHANNEL = 12
+export TOP_MIDDLE_CHANNEL = 28
+export TOP_BANK_ROWS = 2
+export TOP_BANK_COLUMNS = 4
+OUTLINE_ARGS := $(BANK_VIEWS)/llc_bank.lef $(TOP_WEST_STRIP) $(TOP_EAST_STRIP) $(TOP_COLUMN_CHANNEL) \
+  $(TOP_MIDDLE_CHANNEL) $(TOP_BANK_COLUMNS) $(TOP_BANK_ROWS)
+export DIE_AREA := $(shell python3 $(TOP_FLOW)/outline.py die $(OUTLINE_ARGS))
+export CORE_AREA := $(shell python3 $(TOP_FLOW)/outline.py core $(OUTLINE_ARGS))
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+export POST_TAPCELL_TCL = $(TOP_FLOW)/anchors.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# Power grid and bumps
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/bumps.tcl
+export TOP_BUMP_PITCH = 40
+export TOP_POWER_SOURCES = $(TOP_BUILD)/power_sources.toml
+
+# Placement
+# Timing-driven placement weights the wide reset nets and pulled the east merge gates 400 um
+# west of their strip. Wirelength alone keeps them there, and timing is repaired after
+# placement.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+# The top's cells fill 6% of the core, and its only congestion is in the chain crossings
+# between fixed pins, which routability-driven placement cannot move, so we leave it off.
+# It cost ten minutes of placement.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

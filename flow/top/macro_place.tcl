@@ -1,0 +1,97 @@
+# Bank array and top SRAMs of llc_slice
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  if {![llength $found]} {
+    error "macro_place: no instance of $master_name"
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc place {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] placed_x placed_y
+  puts [format "macro_place: %s (%s) at %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($placed_x) / $dbu}] [expr {double($placed_y) / $dbu}] [$inst getOrient]]
+}
+
+# Banks
+# Bank b sits in column C - 1 - (b >> 1), even banks in the north row (R0) and odd banks in
+# the south row (MX), so both logic strips face the middle channel and the borrowable
+# high-numbered banks sit next to the prefetcher in the west strip.
+set banks [instances_of llc_bank]
+set columns $::env(TOP_BANK_COLUMNS)
+if {[llength $banks] != 2 * $columns} {
+  error "macro_place: [llength $banks] banks for $columns columns of two rows"
+}
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set placed {}
+foreach bank $banks {
+  if {![regexp {(\d+)\D*$} [$bank getName] -> index]} {
+    error "macro_place: no bank number in [$bank getName]"
+  }
+  if {$index in $placed || $index >= 2 * $columns} {
+    error "macro_place: bank number $index of [$bank getName] is repeated or out of range"
+  }
+  lappend placed $index
+  set column [expr {$columns - 1 - ($index >> 1)}]
+  set x [expr {$core_x + $::env(TOP_WEST_STRIP) + $column * ($bank_width + $::env(TOP_COLUMN_CHANNEL))}]
+  if {$index % 2 == 0} {
+    place $bank $x [expr {$core_top - $bank_height}] R0
+  } else {
+    place $bank $x $core_y MX
+  }
+}
+
+# Top SRAMs
+# They stand at the west edge of the west strip, pins facing east into the strip's logic,
+# outside the band in which the column 0 banks take their chains on the west edge, so that
+# band keeps its M4 access from the input registers. The hint table and the training window,
+# which the training path reads one after the other, go north of the band, the two
+# samplers south of it.
+set pin_reach 0
+foreach mterm [$bank_master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box xMin] == 0} {
+        set pin_reach [expr {max($pin_reach, double([$box yMax]) / $dbu)}]
+      }
+    }
+  }
+}
+set sram_gap 2.0
+set sram_x [expr {$core_x + $sram_gap}]
+
+set window [instances_of fakeram_256x64]
+set hints [instances_of fakeram7_128x64]
+set samplers [instances_of fakeram7_64x28]
+
+set y [expr {$core_top - $bank_height + $pin_reach + $sram_gap}]
+foreach sram [list {*}$hints {*}$window] {
+  place $sram $sram_x $y MY
+  set y [expr {$y + double([[$sram getMaster] getHeight]) / $dbu + $sram_gap}]
+}
+
+set y [expr {$core_y + $bank_height - $pin_reach - $sram_gap}]
+foreach sram $samplers {
+  set y [expr {$y - double([[$sram getMaster] getHeight]) / $dbu}]
+  place $sram $sram_x $y MY
+  set y [expr {$y - $sram_gap}]
+}

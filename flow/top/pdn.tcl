@@ -1,0 +1,56 @@
+# Power grid of llc_slice: cell rails up to an M8/M9 mesh under the bump array
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top grid
+# M5 and M6 straps serve the top's own cells and SRAMs in the strips and channels, and
+# pdngen cuts them back where the banks occupy those layers. M6 is sparse, because the
+# bank chains cross the column channels on it. M7 runs over everything and
+# lands on the banks' M6 supply pins. M8 and M9 pairs run under every bump row and
+# column, VDD 4 um before and VSS 4 um after the bump's centre, so each bump sits on
+# straps of its own net.
+set bump_pitch $::env(TOP_BUMP_PITCH)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set bump_x0 [expr {fmod($die_width, $bump_pitch) / 2}]
+set bump_y0 [expr {fmod($die_height, $bump_pitch) / 2}]
+set mesh_width 1.6
+set mesh_spacing [expr {8.0 - $mesh_width}]
+set mesh_offset 4.0
+
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+  -offset [expr {$bump_y0 - $mesh_offset}] -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+  -offset [expr {$bump_x0 - $mesh_offset}] -starts_with POWER -extend_to_boundary
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Cuts 78 nm apart, because the deck wants 45 nm between V6 cuts where pdngen puts 34.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+# Cuts 114 nm apart on V8, which pdngen would pack denser than the deck allows.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Banks
+# Their supply pins are M6 straps, which the top's M7 joins from above.
+define_pdn_grid -name banks -macro -cells llc_bank -voltage_domains CORE -halo {0 0 0 0} -grid_over_boundary
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Top SRAMs
+# Their supply pins are M4 rails, which the top's M5 straps cross.
+define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeram7_128x64 fakeram7_64x28} \
+  -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_connect -grid srams -layers {M4 M5}

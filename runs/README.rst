@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the SS corner with 5%
+derates and 27 ps of setup uncertainty; hold is at the FF corner. Figures at placement use
+placement parasitics, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `bank-place-1 <bank-place-1.rst>`_
+     - ``llc_bank``
+     - f253292
+     - global placement, stock repair
+     - +1.2
+     - 0
+     - not run
+     - 0 (global route)
+     - not run
+     - 2,964
