@@ -24,7 +24,7 @@ ci-flow:
 
 ci-early:
 	$(MAKE) -f flow/top/top.mk top-synth
-	signoff run signoff/llc_slice.toml --early build/flow/llc_slice/results/asap7/llc_slice/base/1_synth.v
+	signoff run signoff/llc_slice.toml --early build/flow/llc_slice/results/asap7/llc_slice/base/1_2_yosys.v
 
 # Murphi models, outside CI
 model:

@@ -1,6 +1,11 @@
 include = "signoff/llc_slice.limits.toml"
 design = "designs/llc_slice.json"
 
+# Bank views: the estimate made from the bank's RTL ports until the routed bank's views
+# exist (-D bank_views=build/flow/llc_slice/views)
+[vars]
+bank_views = "build/flow/llc_slice/estimate"
+
 [files]
 synth = "build/flow/llc_slice/results/asap7/llc_slice/base/1_2_yosys.v"
 odb = "build/flow/llc_slice/results/asap7/llc_slice/base/6_final.odb"
@@ -31,3 +36,8 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "llc_bank"
+lef = "$bank_views/llc_bank.lef"
+lib = { slow = "$bank_views/llc_bank_slow.lib", typical = "$bank_views/llc_bank_typical.lib", fast = "$bank_views/llc_bank_fast.lib" }
