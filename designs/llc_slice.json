@@ -79,7 +79,8 @@
       "+test=ecc",
       "+test=ring",
       "+test=auto +seed=6",
-      "+test=mixed +seed=7"
+      "+test=mixed +seed=7",
+      "+test=banks +seed=8"
     ]
   },
   "spec": "doc/spec.rst",
@@ -88,7 +89,8 @@
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_128x64",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "llc_bank"
   ],
   "platform": "asap7",
   "flow": {
