@@ -56,8 +56,8 @@ vars = { SIGNOFF_MODE = "shift" }
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["rtl/models/fakeram_256x128.sv"]
+model = ["rtl/models/fakeram_model.sv", "rtl/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["rtl/models/fakeram_256x64.sv"]
+model = ["rtl/models/fakeram_model.sv", "rtl/models/fakeram_256x64.sv"]

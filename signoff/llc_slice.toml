@@ -23,19 +23,19 @@ vars = { SIGNOFF_MODE = "shift" }
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["rtl/models/fakeram_256x128.sv"]
+model = ["rtl/models/fakeram_model.sv", "rtl/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["rtl/models/fakeram_256x64.sv"]
+model = ["rtl/models/fakeram_model.sv", "rtl/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["rtl/models/fakeram7_128x64.sv"]
+model = ["rtl/models/fakeram_model.sv", "rtl/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x28"
-model = ["rtl/models/fakeram7_64x28.sv"]
+model = ["rtl/models/fakeram_model.sv", "rtl/models/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "llc_bank"

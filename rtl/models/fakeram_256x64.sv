@@ -8,19 +8,16 @@ module fakeram_256x64 (
   input  logic        ce_in
 );
 
-  logic [63:0] memory [0:255];
-
-  // Read before write, and an undefined output after a cycle without enable, as the
-  // kit's other fakeram models do.
-  always_ff @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
-        memory[addr_in] <= wd_in;
-      end
-      rd_out <= memory[addr_in];
-    end else begin
-      rd_out <= 'x;
-    end
-  end
+  fakeram_model #(
+    .WORDS (256),
+    .BITS  (64)
+  ) u_model (
+    .rd_out  (rd_out),
+    .addr_in (addr_in),
+    .we_in   (we_in),
+    .wd_in   (wd_in),
+    .clk     (clk),
+    .ce_in   (ce_in)
+  );
 
 endmodule
