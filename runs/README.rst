@@ -28,3 +28,13 @@ placement parasitics, so they are estimates.
      - 0 (global route)
      - not run
      - 2,964
+   * - `top-place-1 <top-place-1.rst>`_
+     - ``llc_slice``
+     - f8aa7e6
+     - detailed placement, estimated bank views
+     - -2,028
+     - -593,000
+     - not run
+     - 4,295 (global route before the clock tree)
+     - not run
+     - not recorded
