@@ -41,3 +41,44 @@ model = ["rtl/models/fakeram_model.sv", "rtl/models/fakeram7_64x28.sv"]
 name = "llc_bank"
 lef = "$bank_views/llc_bank.lef"
 lib = { slow = "$bank_views/llc_bank_slow.lib", typical = "$bank_views/llc_bank_typical.lib", fast = "$bank_views/llc_bank_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_in = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the top's clk and ring_clk chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "each reset is synchronized to its own clock by two stages before it reaches any other register, in both modes, with no reset bypass"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_stop.req"]
+reason = "four-phase request of a ring access, synchronized into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.ack"]
+reason = "four-phase acknowledge, synchronized back into the ring stop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.core_rst_n"]
+reason = "the core's reset state, synchronized into the ring stop so that a frame for a core in reset is answered not done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.req_write", "u_ring_stop.frame"]
+reason = "request fields, held in ring_clk flops from before the request rises until the acknowledge is seen, and captured under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.rsp_done", "u_csr.rsp_bad_address", "u_csr.rsp_rdata"]
+reason = "response, held in clk flops until the request falls, and loaded into the frame under the synchronized acknowledge"
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

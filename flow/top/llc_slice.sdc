@@ -131,29 +131,16 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # The two clocks are asynchronous. Every path between them ends at the first stage of a
 # two-flop synchronizer (request, acknowledge, core reset indication) or at a register that
 # loads data held stable by the handshake and qualified by a synchronized request or
-# acknowledge. Synthesis renames some of those registers, so we take the endpoints from the
-# timing graph rather than by name, and bound each to one core period, which keeps the held
-# data ahead of its qualifier.
-proc crossing_endpoints {from to} {
-  set pins {}
-  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
-                  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    lappend pins [get_property $path endpoint]
-  }
-  if {![llength $pins]} {
-    error "llc_slice.sdc: no path from $from to $to"
-  }
-  return $pins
-}
-set ring_to_core [crossing_endpoints ring_clk clk]
-set core_to_ring [crossing_endpoints clk ring_clk]
+# acknowledge. We bound each such path to one core period, which keeps the held data ahead
+# of its qualifier. The bound names the two clocks rather than the registers, because the
+# flow rebuilds every flop as a scan flop, which would drop the endpoints of a list of pins.
 
 # Ring frames to the core: the request synchronizer, the held address and write data.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $core_period
 # The two clocks have no phase relation, so a crossing has no hold check.
-set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Core to the ring stop: the acknowledge and core reset synchronizers, the held response.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to $core_to_ring $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $core_period
 # No hold check here either, for the same reason.
-set_false_path -hold -from [get_clocks clk] -to $core_to_ring
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

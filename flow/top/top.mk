@@ -42,7 +42,7 @@ top-views:
 	done; \
 	if [ -z "$$odb" ]; then echo "top-views: no placed llc_bank database in $(BANK_RESULTS)"; exit 1; fi; \
 	lefs="$$($(call BANK_VARIABLE,TECH_LEF)) $$($(call BANK_VARIABLE,SC_LEF)) $$($(call BANK_VARIABLE,ADDITIONAL_LEFS))"; \
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  libs=$$($(call BANK_VARIABLE,$$(echo $$corner | tr a-z A-Z)_LIB_FILES)); \
 	  VIEW_CORNER=$$corner BANK_ODB=$$odb TOP_VIEWS=$(TOP_VIEWS_DIR) BANK_SDC=$(REPO_ROOT)/flow/bank/llc_bank.sdc \
 	  VIEW_LEFS="$$lefs" VIEW_LIBS="$$libs" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
