@@ -38,3 +38,13 @@ placement parasitics, so they are estimates.
      - 4,295 (global route before the clock tree)
      - not run
      - not recorded
+   * - `top-place-2 <top-place-2.rst>`_
+     - ``llc_slice``
+     - 0cee43c
+     - placement repair and global route, estimated bank views
+     - +2.3
+     - 0
+     - flow repair only
+     - 0
+     - not run
+     - not recorded
