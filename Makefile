@@ -15,7 +15,7 @@ ci-model:
 	python3 -m pytest -q model/test_llc_model.py
 
 ci-function:
-	signoff run signoff/llc_slice.toml --only lock,design,bench,mutants
+	signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/llc_bank.toml --only lock,design
 
 ci-flow:

@@ -8,24 +8,32 @@ of the banks can be lent to a temporal correlation prefetcher, which keeps miss-
 pairs in their ways and sends prefetch candidates back west. The top level adds the training
 unit, two samplers, the lookahead queue, a byte-wide register ring stop and four SRAMs.
 
-![Placed llc_bank](runs/img/llc_bank_place.png)
+![Placed llc_slice, run top-place-2](runs/img/top-place-2.png)
 
-**Status: not signed off.** The RTL, the testbench and both levels through global placement
-exist. Routing, the clock trees and sign-off of both levels are the next work (see
-[Open items](#open-items)).
+**Status: not signed off.** The RTL, the testbench and both levels through placement exist
+at full size (eight banks, 84 SRAMs). The bank has been taken through its clock tree and into
+routing. Routing of the top, the views of the routed bank and the sign-off of both levels
+are the next work (see [Open items](#open-items)).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Read bandwidth (bench workload) | at least 70.4 GB/s | see `runs/` | |
-| Read latency, west input to east output register | at most 8 cycles | 8 cycles (bench `random`) | |
-| Lookup latency, west command to candidate | at most 10 cycles | 9 cycles (bench `meta`) | |
-| Setup slack at SS, placed bank | at least -45 ps (5% of the period) | see `runs/` | |
-| Setup slack at SS, placed top | at least -45 ps | see `runs/` | |
-| SLVT share of cells | at most 28% | see `runs/` | |
-| Bank utilization | 52% | see `runs/` | |
-| Insertion delay, skew, hold buffers, IR drop | spec limits | not measured yet (no clock tree) | |
+| Read bandwidth, bench workload | at least 70.4 GB/s | 70.41 GB/s | bench `workload`, 663fd53 |
+| Read latency, west input to east output register | at most 8 cycles | 8 cycles, every read | bench `random`, 663fd53 |
+| Lookup latency, west command to candidate | at most 10 cycles | 9 cycles | bench `meta`, 663fd53 |
+| Setup WNS at SS, placed bank | at least -45 ps (5% of the period) | +1.2 ps | bank-place-1, f253292 |
+| Setup WNS at SS, placed top (estimated bank views) | at least -45 ps | +2.3 ps | top-place-2 |
+| SLVT share of cells, bank | at most 28% | 11.6% (placed), 9.5% (clock tree) | bank-place-1 |
+| Bank utilization | 52% | 52.3% | bank-place-1 |
+| Bank insertion delay and skew (SS) | budget held within 20 ps, skew at most 80 ps | 232 ps mean, 49 ps skew (first tree, an estimate before routing) | bank clock tree, da7ed66 |
+| Hold buffers, bank | under 10% of cell area | 2.6% (first tree, before routing) | bank clock tree, da7ed66 |
+| Cells at first synthesis | plan 22,000 a bank, 16,000 top | 19,168 a bank, 17,628 top logic | bank-place-1 |
+| Insertion from the port, cross-level skew, IR drop, top hold buffers | spec limits | not measured yet | |
+| Sign-off of either level | SIGNOFF PASS | not run yet | |
+
+Figures at placement use placement parasitics and are estimates. The SRAMs have typical
+timing views only, which sign-off derates by 10%.
 
 ## Layout of the repository
 
@@ -55,7 +63,7 @@ and the sign-off command `signoff`, which is the project's sign-off. `make model
 make ci
 ```
 
-It runs the reference model's self-tests, `signoff run --only lock,design,bench,mutants` on
+It runs the reference model's self-tests, `signoff run --only lock,design,bench,coverage,mutants` on
 the top and `--only lock,design` on the bank (the bank is tested where it stands, by the
 top-level bench), the bank flow through global placement with its checks for unconstrained
 endpoints, unmatched constraints, illegal macros and unconnected supplies, the floorplan and
@@ -66,4 +74,19 @@ Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `mak
 
 ## Open items
 
-See `signoff/pending` and `runs/README.rst`.
+- The bench catches 23 of 30 drawn mutants against a bar of 26 (control mutants pass), listed
+  in `signoff/pending`.
+- The routed bank, its views for the top, and the mirrored placement of the real bank
+  abstract: the platform's M4 and M6 tracks start at different offsets, so the bank flow must
+  take the top's track phase (`flow/top/tracks.tcl`) before its abstract can be placed MX.
+- The top's clock tree, routing and GDS; flat timing across both levels, the clock table,
+  static IR drop; a full `signoff run` of each level.
+- The reference model and the RTL are checked against the specification separately (model
+  self-tests, bench); the model's vectors in `tests/cases/meta_chain.hex` are not replayed by
+  the bench yet.
+- Six-bank behaviour (missing ways) is checked only in the reference model, since the bench
+  runs the default of eight banks.
+
+Run records are in `runs/`. The project's own checks: `make -f scripts/sim.mk xcheck`
+(four-state simulation), `make -f scripts/sim.mk scan-shift` (every chain of a netlist),
+`scripts/check_floorplan.py` (floorplan and scan targets, in CI), `make model` (Murphi).
