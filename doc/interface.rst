@@ -134,7 +134,9 @@ With ``NUM_BANKS`` = 6, ways 12 to 15 do not exist. A read of one returns at the
 latency with its tag, all-zero data and ``e_rd_err`` set. A write to one is dropped and
 counted in ``CNT_WRITE_DROP``.
 
-A command that reaches a borrowed bank is executed as a line command, and a metadata
+A line read of a borrowed bank returns the metadata line, corrected, with entry ``i`` in bits
+``32i+31:32i``, and counts in ``CNT_DATA_FIX`` when a word was corrected. A command that
+reaches a borrowed bank is executed as a line command, and a metadata
 operation that the bank has started in the same cycle is lost (a lookup answers miss, an
 update is not written). The tag pipeline never does this after it has acknowledged the
 borrow.
@@ -560,7 +562,8 @@ one data reuse when the entry holds the same address bits, and then stores the a
 metadata sampler has 64 entries indexed by ``f[9:4]`` of the trigger hash, holding a valid
 bit and 27 bits of the address of a lookup that missed. An update whose trigger matches the
 entry counts one metadata reuse and clears it. Each sampler takes at most one access every
-second cycle and skips what comes in between.
+second cycle and skips what comes in between. Both samplers are emptied by the reset sweep
+after a core reset and take no access until it ends.
 
 At the end of each epoch, with ``auto_borrow`` set, the block borrows one bank when the
 metadata reuse exceeds the data reuse by more than the margin and ``K`` is below
