@@ -501,6 +501,11 @@ recorded. A line of all zeros (a cleared line, with its check bits) is empty.
 - A lookup that matches returns the successor and moves the entry to position 0 with its
   priority unchanged. A lookup that misses, or hits at position 0, writes nothing.
 
+The insert bit and the four priority levels follow Profile-Guided Temporal Prefetching,
+sections Profile-Guided Insertion Policy and Profile-Guided Replacement Policy: a PC whose
+profiled accuracy is below the threshold has its demand requests discarded, and the
+replacement takes the lowest priority first and the least recent among equals.
+
 Only the first matching entry (lowest position) counts. A line with an uncorrectable error
 answers miss, is written back empty and is counted.
 
