@@ -48,3 +48,13 @@ placement parasitics, so they are estimates.
      - 0
      - not run
      - not recorded
+   * - `bank-route-1 <bank-route-1.rst>`_
+     - ``llc_bank``
+     - b0d7e44
+     - clock tree, global route; detailed route not finished
+     - -54.9 (global route)
+     - -1,242
+     - +9.6
+     - 0
+     - not reached
+     - 3,200
