@@ -38,7 +38,13 @@ export PDN_TCL = $(BANK_DIR)/pdn.tcl
 export POST_PDN_TCL = $(BANK_DIR)/pins.tcl
 
 # Placement
-export PLACE_DENSITY = 0.60
+# The SRAM pins pull the logic toward the row. At a density of 0.60 the 5 um
+# bins beside the row reached 84% after repair and the detailed router crawled
+# (10,000 violations after its first pass), while the south half of the strip
+# stayed below 15%. The strip is a quarter full, so we spread it further and
+# pad each cell by a site at detailed placement.
+export PLACE_DENSITY = 0.45
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(BANK_DIR)/scan_stitch.tcl
 
 # Clock tree
