@@ -57,8 +57,9 @@ First round
      - medium
      - A missing-way read returns with its tag and ``e_rd_err``. An uncorrectable metadata
        line answers miss, is written back empty and is counted.
-     - bench ``ecc`` (data and metadata, single and double); the missing-way read in the
-       reference model at ``NUM_BANKS`` = 6, since the bench runs eight banks
+     - bench ``ecc`` (data, single and double, in every bank) and ``banks`` (metadata, single
+       and double, in every borrowable bank); the missing-way read only in the reference
+       model at ``NUM_BANKS`` = 6, since the bench runs eight banks
    * - DR-6
      - One five-cycle read-modify-write per bank gave K/5 operations a cycle against 2 to 5
        operations per miss, so chained lookups were always dropped.
@@ -89,8 +90,9 @@ First round
      - medium
      - A 16-slot table maps hash slots to borrowed banks, and a borrow or return moves only
        the slots it must.
-     - model self-test of the fraction of pairs kept; bench ``borrow``: a pair in an unmoved
-       slot hits across a borrow
+     - model self-test of the fraction of pairs kept (0.76 at K from 3 to 4); bench ``borrow``
+       and ``banks``: the slot map after every step, pairs in unmoved slots hit across a
+       borrow or return
    * - DR-10
      - A 12 um east strip cannot hold the north and south merge: 522 nets cross it vertically
        on about 550 tracks, with the column 3 hold repair on top.
