@@ -28,6 +28,7 @@ are the next work (see [Open items](#open-items)).
 | Bank utilization | 52% | 52.3% | bank-place-1 |
 | Bank insertion delay and skew (SS) | budget held within 20 ps, skew at most 80 ps | 232 ps mean, 49 ps skew (first tree, an estimate before routing) | bank clock tree, da7ed66 |
 | Hold buffers, bank | under 10% of cell area | 2.6% (first tree, before routing) | bank clock tree, da7ed66 |
+| Mutants caught, all and control | at least 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench, fbff344 |
 | Cells at first synthesis | plan 22,000 a bank, 16,000 top | 19,168 a bank, 17,628 top logic | bank-place-1 |
 | Insertion from the port, cross-level skew, IR drop, top hold buffers | spec limits | not measured yet | |
 | Sign-off of either level | SIGNOFF PASS | not run yet | |
@@ -74,8 +75,9 @@ Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `mak
 
 ## Open items
 
-- The bench catches 23 of 30 drawn mutants against a bar of 26 (control mutants pass), listed
-  in `signoff/pending`.
+- The bench catches 27 of 30 drawn mutants (bar 26) and 19 of 20 control mutants (bar 14).
+  The survivors are unreachable from the ports as far as analysis shows, and the margin on
+  the first bar is one mutant.
 - The routed bank, its views for the top, and the mirrored placement of the real bank
   abstract: the platform's M4 and M6 tracks start at different offsets, so the bank flow must
   take the top's track phase (`flow/top/tracks.tcl`) before its abstract can be placed MX.
