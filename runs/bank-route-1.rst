@@ -54,7 +54,7 @@ placement (``flow/bank/config.mk``):
      - no overflow (M2 36%, M3 30%, M4 47%, M5 17%, M6 26%), 503 mm, WNS -54.9 ps
    * - Detailed route
      - converging but not finished when the session ended: 10,256 violations at 20% of the
-       first pass, 1,299 after the first optimization pass, 653 during the third, 455 at
+       first pass, 1,299 early in the second optimization pass, 653 in the third, 455 at
        60% of it
 
 The spread placement lengthened the clock tree by about 40 ps and cost 15 ps of setup. Both
