@@ -72,7 +72,9 @@
   "model": "model/llc_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram7_64x28"
   ],
   "platform": "asap7",
   "flow": {

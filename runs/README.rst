@@ -58,3 +58,13 @@ placement parasitics, so they are estimates.
      - 0
      - not reached
      - 3,200
+   * - `bank-route-2 <bank-route-2.rst>`_
+     - ``llc_bank``
+     - 0d65f17
+     - GDS, views, full sign-off (SIGNOFF FAIL)
+     - -52.4 (sign-off)
+     - -1,501
+     - -1.3 (sign-off)
+     - 0
+     - 1 router marker; drc and lvs pass
+     - 3,228

@@ -63,3 +63,5 @@ insertion budget of about 230 ps planned for the bank moves to about 270 ps, whi
 595 ps limit still holds with about 240 ps for the top tree. Not reached: a routed database,
 GDS, the views for the top and a sign-off run. The tree figures come from the flow's own
 report (``flow/bank/stage_report.tcl``), not from sign-off.
+
+The second attempt was carried to GDS and a full sign-off run in `bank-route-2 <bank-route-2.rst>`_.

@@ -61,3 +61,12 @@ model = ["rtl/models/fakeram_model.sv", "rtl/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_model.sv", "rtl/models/fakeram_256x64.sv"]
+
+# The top's SRAMs, for the top's bench that the bank is tested in
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram_model.sv", "rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram_model.sv", "rtl/models/fakeram7_64x28.sv"]

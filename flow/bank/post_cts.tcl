@@ -6,10 +6,6 @@ set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc to_microns {value} {
-  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-
 proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

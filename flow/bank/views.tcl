@@ -4,9 +4,8 @@
 # several loaded, write_timing_model gives every view the slow corner's
 # clock-to-output, which would hide hold misses at the top.
 
-set corner $::env(VIEW_CORNER)
-set libraries [dict get {slow SLOW_LIB_FILES typical TYPICAL_LIB_FILES fast FAST_LIB_FILES} $corner]
-set suffix [dict get {slow ss typical tt fast ff} $corner]
+set view_corner $::env(VIEW_CORNER)
+set libraries [dict get {slow SLOW_LIB_FILES typical TYPICAL_LIB_FILES fast FAST_LIB_FILES} $view_corner]
 set views $::env(VIEW_DIR)
 file mkdir $views
 
@@ -31,10 +30,10 @@ set ::clock_tree_built 1
 source $view_sdc
 
 # Insertion delay and skew at this corner
-set ::report_stage views_$suffix
+set ::report_stage views_$view_corner
 source [file join [file dirname [info script]] stage_report.tcl]
 
-write_timing_model -library_name llc_bank_$suffix -cell_name llc_bank $views/llc_bank_$suffix.lib
-if {$corner eq "typical"} {
+write_timing_model -library_name llc_bank_$view_corner -cell_name llc_bank $views/llc_bank_$view_corner.lib
+if {$view_corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $views/llc_bank.lef
 }

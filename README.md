@@ -11,9 +11,9 @@ unit, two samplers, the lookahead queue, a byte-wide register ring stop and four
 ![Placed llc_slice, run top-place-2](runs/img/top-place-2.png)
 
 **Status: not signed off.** The RTL, the testbench and both levels through placement exist
-at full size (eight banks, 84 SRAMs). The bank has been taken through its clock tree and into
-routing. Routing of the top, the views of the routed bank and the sign-off of both levels
-are the next work (see [Open items](#open-items)).
+at full size (eight banks, 84 SRAMs). The bank is routed, with a GDS, views for the top and a
+first full sign-off run whose misses stand in `signoff/pending`. The top's clock tree,
+routing and sign-off are the next work (see [Open items](#open-items)).
 
 ## Targets and results
 
@@ -31,7 +31,11 @@ are the next work (see [Open items](#open-items)).
 | Mutants caught, all and control | at least 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench, fbff344 |
 | Cells at first synthesis | plan 22,000 a bank, 16,000 top | 19,168 a bank, 17,628 top logic | bank-place-1 |
 | Insertion from the port, cross-level skew, IR drop, top hold buffers | spec limits | not measured yet | |
-| Sign-off of either level | SIGNOFF PASS | not run yet | |
+| Bank insertion and skew, routed (sign-off) | budget within 20 ps, skew at most 80 ps | 262 ps at SS (246 ps without the port driver), 55.3 ps skew | bank-route-2, 0d65f17 |
+| Bank hold buffers, routed | under 10% of cell area | 3.9% | bank-route-2 |
+| Bank static IR drop | at most 1% | 0.75% | bank-route-2 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup -52.4 ps, hold -1.3 ps, 1 M4 spacing marker, bank-only mutants 9 of 30; drc and lvs pass | bank-route-2 |
+| Top sign-off | SIGNOFF PASS | not run yet | |
 
 Figures at placement use placement parasitics and are estimates. The SRAMs have typical
 timing views only, which sign-off derates by 10%.
@@ -78,7 +82,9 @@ Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `mak
 - The bench catches 27 of 30 drawn mutants (bar 26) and 19 of 20 control mutants (bar 14).
   The survivors are unreachable from the ports as far as analysis shows, and the margin on
   the first bar is one mutant.
-- The routed bank, its views for the top, and the mirrored placement of the real bank
+- The bank's sign-off misses in `signoff/pending` (setup into the return register's clock
+  gates, one hold path into an SRAM, one M4 spacing marker between the stacked check SRAMs,
+  and mutants drawn in the bank alone), and the mirrored placement of the real bank
   abstract: the platform's M4 and M6 tracks start at different offsets, so the bank flow must
   take the top's track phase (`flow/top/tracks.tcl`) before its abstract can be placed MX.
 - The top's clock tree, routing and GDS; flat timing across both levels, the clock table,
