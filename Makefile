@@ -6,7 +6,8 @@ SHELL := /bin/bash
 SIGNOFF_OUT := build/signoff
 LEVELS := llc_bank llc_slice
 
-.PHONY: ci ci-function ci-model ci-flow ci-early model bank-place top-place signoff clean
+.PHONY: ci ci-function ci-model ci-flow ci-early model bank-place top-place signoff signoff-bank \
+  signoff-top handoff clean
 
 # Checks of every landing, in the order that fails fastest
 ci: ci-model ci-function ci-flow ci-early
@@ -35,6 +36,55 @@ bank-place:
 
 top-place:
 	$(MAKE) -f flow/top/top.mk top-place
+
+# Full build and sign-off
+# Both levels from the checkout to GDS, bank first, then sign-off of each level and the
+# project's own checks, each followed by its run on a bad input. Every check runs even when
+# an earlier one fails; the list of misses comes at the end.
+OWN_CHECKS := flat-timing flat-timing-fails clock-table clock-table-fails port-timing port-timing-fails \
+  physical-bank physical-bank-fails physical-top physical-top-fails physical-ir physical-ir-fails \
+  scan-shift-bank scan-shift-bank-fails scan-shift-top scan-shift-top-fails xcheck xcheck-fails
+MISSES := build/own_checks/misses.txt
+.PHONY: $(OWN_CHECKS)
+
+signoff:
+	$(MAKE) -f flow/bank/bank.mk bank-route bank-views
+	$(MAKE) -f flow/top/top.mk top-route
+	mkdir -p build/own_checks
+	rm -f $(MISSES)
+	for check in signoff-bank signoff-top $(OWN_CHECKS) ; do \
+	  $(MAKE) $$check || echo $$check >> $(MISSES) ; \
+	done
+	if [ -s $(MISSES) ] ; then echo "signoff: misses:" ; cat $(MISSES) ; exit 1 ; fi
+
+signoff-bank:
+	$(MAKE) -f flow/bank/bank.mk bank-signoff
+
+signoff-top:
+	$(MAKE) -f flow/top/top.mk top-signoff
+
+flat-timing flat-timing-fails clock-table clock-table-fails port-timing port-timing-fails:
+	$(MAKE) -f scripts/timing.mk $@
+
+physical-bank physical-bank-fails physical-top physical-top-fails physical-ir physical-ir-fails:
+	$(MAKE) -f scripts/physical.mk $@
+
+scan-shift-bank scan-shift-bank-fails:
+	$(MAKE) -f scripts/sim.mk $(subst -bank,,$@) LEVEL=llc_bank STAGE=6_final
+
+scan-shift-top scan-shift-top-fails:
+	$(MAKE) -f scripts/sim.mk $(subst -top,,$@) LEVEL=llc_slice STAGE=6_final
+
+xcheck xcheck-fails:
+	$(MAKE) -f scripts/sim.mk $@
+
+# Hand-off to the slice integrator: both levels' layout, abstracts, timing views, netlists,
+# parasitics and constraints, with the clock table and the port budgets
+handoff:
+	$(MAKE) -f flow/bank/bank.mk bank-handoff
+	$(MAKE) -f flow/top/top.mk top-handoff
+	$(MAKE) -f scripts/timing.mk clock-table port-timing
+	cp build/own_checks/flat_timing/clock_table.rst build/own_checks/flat_timing/port_budgets.rst build/handoff/
 
 clean:
 	rm -rf build/*

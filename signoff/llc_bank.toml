@@ -8,13 +8,32 @@ gds = "build/flow/llc_bank/results/asap7/llc_bank/base/6_final.gds"
 
 # Port budgets, as a share of the period outside the bank: the chains come from a
 # neighbour's register through a 12 um channel, the metadata buses cross the middle
-# channel from the west strip.
+# channel from the west strip. The chains' valid bits split the cycle the other way
+# round (25% outside at the inputs, 75% at the outputs), since they enable the
+# receiver's clock gates and leave the sender straight from a register. The entry
+# "*" holds the loosest share, and each named entry tightens it.
 [[timing.port]]
 name = "*"
-input_pct = [0, 50]
+input_pct = [0, 25]
 output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+[[timing.port]]
+name = "cmd_in_valid"
+input_pct = [0, 25]
+
+[[timing.port]]
+name = "ret_in_valid"
+input_pct = [0, 25]
+
+[[timing.port]]
+name = "cmd_out_valid"
+output_pct = [0, 75]
+
+[[timing.port]]
+name = "ret_out_valid"
+output_pct = [0, 75]
 
 [[timing.port]]
 name = "cmd_*"
@@ -30,6 +49,15 @@ output_pct = [0, 60]
 name = "md_*"
 input_pct = [0, 70]
 output_pct = [0, 70]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
 
 # Power on the top's workload run, between the figures that the bench prints.
 # The bank is fed over its M6 supply pins.

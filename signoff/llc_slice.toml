@@ -1,8 +1,8 @@
 include = "signoff/llc_slice.limits.toml"
 design = "designs/llc_slice.json"
 
-# Bank views: the estimate made from the bank's RTL ports until the routed bank's views
-# exist (-D bank_views=build/flow/llc_slice/views)
+# Bank views: the estimate made from the bank's RTL ports, for the early run before the bank
+# is routed, and the routed bank's with -D bank_views=build/flow/llc_bank/views
 [vars]
 bank_views = "build/flow/llc_slice/estimate"
 
@@ -39,6 +39,8 @@ model = ["rtl/models/fakeram_model.sv", "rtl/models/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "llc_bank"
+gds = "build/flow/llc_bank/results/asap7/llc_bank/base/6_final.gds"
+report = "build/signoff/llc_bank_full/report.json"
 lef = "$bank_views/llc_bank.lef"
 lib = { slow = "$bank_views/llc_bank_slow.lib", typical = "$bank_views/llc_bank_typical.lib", fast = "$bank_views/llc_bank_fast.lib" }
 

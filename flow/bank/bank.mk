@@ -21,19 +21,22 @@ BANK_ORFS = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -
   NUM_CORES=$(BANK_CORES) DONT_USE_CELLS="$(ASAP7_DONT_USE)"
 BANK_PYTHON = openroad -no_init -no_splash -exit -threads $(BANK_CORES) -python
 
-.PHONY: bank-synth bank-place bank-place-checks bank-floorplan-check bank-floorplan-check-fails \
+.PHONY: bank-stamps bank-synth bank-place bank-place-checks bank-floorplan-check bank-floorplan-check-fails \
   bank-early bank-place-timing bank-cts bank-route bank-route-report bank-views bank-signoff \
-  bank-image bank-route-image bank-clean
+  bank-handoff bank-image bank-route-image bank-clean
 
-bank-synth:
+# Results whose inputs kept their content stay; the rest are built again.
+bank-stamps:
 	mkdir -p $(BANK_WORK)
+	python3 $(BANK_ROOT)/scripts/flow_stamps.py llc_bank $(BANK_WORK)
+
+bank-synth: bank-stamps
 	$(BANK_ORFS) synth
 	$(BANK_PYTHON) $(BANK_FLOW_DIR)/cell_count.py $(BANK_RESULTS)/1_synth.odb
 
 # Synthesis through global placement, the flow's own checks, and the early
 # sign-off run on the placed database
-bank-place:
-	mkdir -p $(BANK_WORK)
+bank-place: bank-stamps
 	$(BANK_ORFS) $(BANK_PLACED)
 	$(MAKE) -f $(BANK_FLOW_DIR)/bank.mk bank-place-checks bank-floorplan-check bank-early
 
@@ -58,14 +61,12 @@ bank-place-timing:
 	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_FLOW_DIR)/place_timing.tcl RUN_LOG_NAME_STEM=place_timing
 
 # Clock tree with its timing repair
-bank-cts:
-	mkdir -p $(BANK_WORK)
+bank-cts: bank-stamps
 	$(BANK_ORFS) $(BANK_RESULTS)/4_cts.odb
 
 # Through routing, fill, the final report and the GDS. Each stage starts again
 # only when its inputs have changed.
-bank-route:
-	mkdir -p $(BANK_WORK)
+bank-route: bank-stamps
 	$(BANK_ORFS) finish
 	$(MAKE) -f $(BANK_FLOW_DIR)/bank.mk bank-route-report bank-route-image
 
@@ -75,12 +76,20 @@ bank-route-report:
 # Liberty at each corner, each in a session of its own, and the abstract LEF
 bank-views:
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(BANK_VIEWS) $(BANK_ORFS) run \
-	    RUN_SCRIPT=$(BANK_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(BANK_VIEWS) VIEW_SDC=$(BANK_FLOW_DIR)/llc_bank.sdc $(BANK_ORFS) run \
+	    RUN_SCRIPT=$(BANK_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
 bank-signoff:
-	cd $(BANK_ROOT) && signoff run signoff/llc_bank.toml -j $(BANK_CORES) --out build/signoff/llc_bank_full
+	cd $(BANK_ROOT) && signoff run signoff/llc_bank.toml -j $(BANK_CORES) --out build/signoff/llc_bank_full $(SIGNOFF_ARGS)
+
+# Hand-off: layout, netlist, parasitics, views and constraints
+BANK_HANDOFF := $(BANK_ROOT)/build/handoff/llc_bank
+
+bank-handoff: bank-views
+	mkdir -p $(BANK_HANDOFF)
+	cp $(BANK_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.v $(BANK_RESULTS)/6_final.spef $(BANK_HANDOFF)/
+	cp $(BANK_VIEWS)/llc_bank.lef $(BANK_VIEWS)/llc_bank_*.lib $(BANK_FLOW_DIR)/llc_bank.sdc $(BANK_HANDOFF)/
 
 bank-image:
 	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_FLOW_DIR)/image.tcl RUN_LOG_NAME_STEM=image
@@ -89,4 +98,4 @@ bank-route-image:
 	IMAGE_STAGE=6_final $(BANK_ORFS) run RUN_SCRIPT=$(BANK_FLOW_DIR)/image.tcl RUN_LOG_NAME_STEM=route_image
 
 bank-clean:
-	rm -rf $(BANK_WORK)/results $(BANK_WORK)/logs $(BANK_WORK)/reports $(BANK_WORK)/objects
+	rm -rf $(BANK_WORK)/results $(BANK_WORK)/logs $(BANK_WORK)/reports $(BANK_WORK)/objects $(BANK_WORK)/stamps

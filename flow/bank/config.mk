@@ -22,7 +22,7 @@ export ADDITIONAL_LIBS = $(ASAP7_RAM_LIBS)
 # sides) keeps the edge rails, their vias and the core straps inside the die.
 export DIE_AREA = 0 0 190.08 157.95
 export CORE_AREA = 0.216 0.27 189.864 157.68
-export POST_FLOORPLAN_TCL = $(BANK_DIR)/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(BANK_DIR)/post_floorplan.tcl
 
 # SRAM row and keep-out
 # Half a pin channel of halo on each side leaves no rows in the channels, which
@@ -48,20 +48,9 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(BANK_DIR)/scan_stitch.tcl
 
 # Clock tree
-# One tree for the flops and the SRAMs: the SRAM clock pins leave the clock net
-# before the tree is built and join the register tree after it. Timing repair
-# waits for them and for the port budgets on the built tree, which post_cts.tcl
-# reads from the SDC again.
+# One tree for the flops and the SRAMs (settings in flow/common/asap7.mk).
 export PRE_CTS_TCL = $(BANK_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(BANK_DIR)/post_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-export SKIP_CTS_REPAIR_TIMING = 1
-export BANK_SDC = $(SDC_FILE)
-
-# Timing repair
-# Hold inside the bank reads a few ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -64,6 +64,17 @@ set_input_delay {*}$outside -min 0 $chain_inputs
 set_output_delay {*}$outside -max $chain_outside $chain_outputs
 set_output_delay {*}$outside -min 0 $chain_outputs
 
+# Valid bits of the chains
+# A chain's valid bit is the one bit that the receiver needs early: it enables the
+# command and return clock gates, whose copies are clocked ahead of their flops and
+# need 70 ps of setup at SS. The sender drives it straight from a register (the
+# command valid through one AND with the hop count), so we split its cycle the other
+# way round: 25% (227 ps) outside at the inputs, 75% outside at the outputs.
+set valid_inputs [get_ports {cmd_in_valid ret_in_valid}]
+set valid_outputs [get_ports {cmd_out_valid ret_out_valid}]
+set_input_delay {*}$outside -max [expr {0.25 * $period}] $valid_inputs
+set_output_delay {*}$outside -max [expr {0.75 * $period}] $valid_outputs
+
 # Metadata request and response
 # Both buses run about 400 um along the middle channel between the top's west
 # strip and the bank, and the response passes the channel's OR tree. Our side is

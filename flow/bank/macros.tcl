@@ -3,9 +3,9 @@
 # From west to east: data pairs 0 and 1, the check column, data pairs 2 and 3.
 # In each pair the way 0 SRAM is mirrored (MY) so that its pin edge faces the
 # way 1 SRAM across one shared pin channel. The two check SRAMs stack in one
-# column with their pins toward the channel on its west side. Every SRAM keeps
-# R0 or MY, so its read data pins (lower half of the pin edge) face the logic
-# strip to the south.
+# column, two M4 tracks apart, with their pins toward the channel on its west
+# side. Every SRAM keeps R0 or MY, so its read data pins (lower half of the pin
+# edge) face the logic strip to the south.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -92,7 +92,13 @@ foreach part {3 2} {
 }
 set x [round_down [expr {$x - $sram_width}] $site_width]
 put $check(0) $x $row_y R0
-put $check(1) $x [expr {$row_y + $check_height}] R0
+# The upper check SRAM stands two M4 tracks above the lower one: flush, its lowest
+# read data pin sat 0.048 um above the shared edge and broke the M4 spacing rule.
+set check_gap [expr {2 * $m4_pitch}]
+if {$row_y + 2 * $check_height + $check_gap > [$core yMax]} {
+  utl::error FLW 14 "the stacked check SRAMs do not fit below the core's top edge"
+}
+put $check(1) $x [expr {$row_y + $check_height + $check_gap}] R0
 if {$x - $west_end < $channel} {
   utl::error FLW 12 "the check column's pin channel is narrower than the others"
 }

@@ -7,7 +7,7 @@ source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 
 set ::report_stage 6_final
-source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] .. common stage_report.tcl]
 
 set paths $::env(REPORTS_DIR)/6_final_paths.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $paths

@@ -23,3 +23,25 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 ASAP7_RAM_DIR = $(FLOW_HOME)/platforms/asap7
 ASAP7_RAM_LEFS = $(foreach ram,$(ASAP7_RAMS),$(ASAP7_RAM_DIR)/lef/$(ram).lef)
 ASAP7_RAM_LIBS = $(foreach ram,$(ASAP7_RAMS),$(ASAP7_RAM_DIR)/lib/NLDM/$(ram).lib)
+
+# Clock tree
+# The SRAM clock pins leave the clock net before the tree is built and join the
+# register tree after it, and the clock gates are split next to their flops.
+# Timing repair waits for them and for the port budgets on the built tree, which
+# post_cts.tcl reads from the SDC again.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(SDC_FILE)
+
+# Timing repair
+# Hold inside a bank reads a few ps worse in flat timing than alone, and the
+# first routed bank (run bank-route-2) lost 11 ps of hold and 5 ps of setup
+# between global route and sign-off, so the repair aims past both.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 10
+
+# Routing
+# In bank-route-2 the router sat on one marker from its sixth pass to its
+# sixtieth (80 minutes); thirty passes bound a run that does not converge.
+export DETAILED_ROUTE_END_ITERATION = 30

@@ -2,15 +2,15 @@
 
 TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 REPO_ROOT := $(abspath $(TOP_FLOW)/../..)
-TOP_BUILD := $(REPO_ROOT)/build/flow/llc_slice
+TOP_BUILD ?= $(REPO_ROOT)/build/flow/llc_slice
 include $(REPO_ROOT)/flow/common/asap7.mk
 
 export DESIGN_NAME = llc_slice
 export DESIGN_NICKNAME = llc_slice
 export NUM_CORES = 6
 
-# Bank views: the placed bank's abstract once it exists, the planned estimate until then
-export BANK_VIEWS ?= $(if $(wildcard $(TOP_BUILD)/views/llc_bank.lef),$(TOP_BUILD)/views,$(TOP_BUILD)/estimate)
+include $(TOP_FLOW)/bank_views.mk
+export BANK_VIEWS BANK_GDS
 
 # Top SRAMs
 ASAP7_RAMS = fakeram_256x64 fakeram7_128x64 fakeram7_64x28
@@ -28,18 +28,21 @@ export ADDITIONAL_LIBS = $(BANK_VIEWS)/llc_bank_slow.lib $(ASAP7_RAM_LIBS)
 # Corners: each takes the bank view of its own corner, the SRAMs their typical view
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/llc_bank_slow.lib $(ASAP7_RAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/llc_bank_fast.lib $(ASAP7_RAM_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_VIEWS)/llc_bank_typical.lib $(ASAP7_RAM_LIBS)
 
-# Floorplan: strips and channels around the bank array, outline from the bank's size
+# Floorplan: strips and channels around the bank array
 export TOP_WEST_STRIP = 45
 export TOP_EAST_STRIP = 24
 export TOP_COLUMN_CHANNEL = 12
 export TOP_MIDDLE_CHANNEL = 28
 export TOP_BANK_ROWS = 2
 export TOP_BANK_COLUMNS = 4
-OUTLINE_ARGS := $(BANK_VIEWS)/llc_bank.lef $(TOP_WEST_STRIP) $(TOP_EAST_STRIP) $(TOP_COLUMN_CHANNEL) \
-  $(TOP_MIDDLE_CHANNEL) $(TOP_BANK_COLUMNS) $(TOP_BANK_ROWS)
-export DIE_AREA := $(shell python3 $(TOP_FLOW)/outline.py die $(OUTLINE_ARGS))
-export CORE_AREA := $(shell python3 $(TOP_FLOW)/outline.py core $(OUTLINE_ARGS))
+
+# Outline, fixed at RTL freeze
+# outline.py derived it from the routed bank (190.08 x 157.95 um), the strips and the
+# channels above: python3 flow/top/outline.py die|core BANK_LEF 45 24 12 28 4 2.
+export DIE_AREA = 0 0 866.214 345.06
+export CORE_AREA = 0.432 0.540 865.782 344.520
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
@@ -66,3 +69,16 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# The bank partitions stay on the tree; the SRAMs and clock gates are handled as
+# in the bank (settings in flow/common/asap7.mk).
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+
+# Final report and GDS
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# grid analysis.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
+export ADDITIONAL_GDS = $(BANK_GDS)
+export SKIP_REPORT_METRICS = 1

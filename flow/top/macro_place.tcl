@@ -41,22 +41,39 @@ if {[llength $banks] != 2 * $columns} {
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
-set placed {}
+set bank_at {}
 foreach bank $banks {
   if {![regexp {(\d+)\D*$} [$bank getName] -> index]} {
     error "macro_place: no bank number in [$bank getName]"
   }
-  if {$index in $placed || $index >= 2 * $columns} {
+  if {[dict exists $bank_at $index] || $index >= 2 * $columns} {
     error "macro_place: bank number $index of [$bank getName] is repeated or out of range"
   }
-  lappend placed $index
-  set column [expr {$columns - 1 - ($index >> 1)}]
-  set x [expr {$core_x + $::env(TOP_WEST_STRIP) + $column * ($bank_width + $::env(TOP_COLUMN_CHANNEL))}]
-  if {$index % 2 == 0} {
-    place $bank $x [expr {$core_top - $bank_height}] R0
-  } else {
-    place $bank $x $core_y MX
+  dict set bank_at $index $bank
+}
+
+# place_macro snaps each bank onto the track grid, which could widen a channel past its
+# limit. Each column starts from the one west of it as placed, and steps west by one
+# manufacturing grid until its channel is no wider than asked.
+set grid [expr {double([[ord::get_db_tech] getManufacturingGrid]) / $dbu}]
+set channel $::env(TOP_COLUMN_CHANNEL)
+set x [expr {$core_x + $::env(TOP_WEST_STRIP)}]
+for {set column 0} {$column < $columns} {incr column} {
+  set north [dict get $bank_at [expr {2 * ($columns - 1 - $column)}]]
+  set south [dict get $bank_at [expr {2 * ($columns - 1 - $column) + 1}]]
+  set target $x
+  for {set step 0} {$step < 200} {incr step} {
+    place $north $target [expr {$core_top - $bank_height}] R0
+    place $south $target $core_y MX
+    set north_x [expr {double([lindex [$north getLocation] 0]) / $dbu}]
+    set south_x [expr {double([lindex [$south getLocation] 0]) / $dbu}]
+    if {$column == 0 || max($north_x, $south_x) <= $x + 1e-6} break
+    set target [expr {$target - $grid}]
   }
+  if {$column > 0 && max($north_x, $south_x) > $x + 1e-6} {
+    error "macro_place: column $column does not fit its channel"
+  }
+  set x [expr {min($north_x, $south_x) + $bank_width + $channel}]
 }
 
 # Top SRAMs

@@ -3,18 +3,20 @@
 
 TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 REPO_ROOT := $(abspath $(TOP_FLOW)/../..)
-TOP_BUILD := $(REPO_ROOT)/build/flow/llc_slice
-BANK_BUILD := $(REPO_ROOT)/build/flow/llc_bank
+TOP_BUILD ?= $(REPO_ROOT)/build/flow/llc_slice
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 include $(REPO_ROOT)/flow/common/dont_use.mk
+include $(TOP_FLOW)/bank_views.mk
 
 ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
-  WORK_HOME=$(TOP_BUILD) FLOW_HOME=$(FLOW_HOME) NUM_CORES=6 DONT_USE_CELLS="$(ASAP7_DONT_USE)"
+  WORK_HOME=$(TOP_BUILD) FLOW_HOME=$(FLOW_HOME) NUM_CORES=6 DONT_USE_CELLS="$(ASAP7_DONT_USE)" \
+  BANK_VIEWS=$(BANK_VIEWS) BANK_GDS=$(BANK_GDS)
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/llc_slice/base
 
-.PHONY: top-estimate top-views top-synth top-floorplan top-place top-place-repair top-place-timing top-grt top-picture top-clean
+.PHONY: top-estimate top-stamps top-synth top-floorplan top-place top-place-repair top-cts top-route top-signoff \
+  top-views top-handoff top-place-timing top-grt top-picture top-clean
 
 # Estimated bank abstract from the bank's RTL ports and planned outline
 top-estimate: $(TOP_BUILD)/estimate/llc_bank.lef
@@ -27,30 +29,14 @@ $(TOP_BUILD)/estimate/llc_bank.lef: $(TOP_FLOW)/bank_estimate.py $(wildcard $(RE
 	  write_json $(TOP_BUILD)/estimate/llc_bank_rtl.json"
 	python3 $(TOP_FLOW)/bank_estimate.py --ports $(TOP_BUILD)/estimate/llc_bank_rtl.json --out $(TOP_BUILD)/estimate
 
-# Bank abstract and timing views from the bank's latest placed or later database
-BANK_RESULTS := $(BANK_BUILD)/results/asap7/llc_bank/base
-BANK_VARIABLE = $(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(REPO_ROOT)/flow/bank/config.mk \
-  WORK_HOME=$(BANK_BUILD) print-$(1) | sed -n 's/^[A-Z_]*: //p'
+# Results whose inputs kept their content stay; the rest are built again. The bank's views
+# and layout count from the floorplan on.
+BANK_FILES = $(wildcard $(BANK_VIEWS)/llc_bank.lef $(BANK_VIEWS)/llc_bank_*.lib $(BANK_GDS))
 
-TOP_VIEWS_DIR ?= $(TOP_BUILD)/views
+top-stamps: top-estimate
+	python3 $(REPO_ROOT)/scripts/flow_stamps.py llc_slice $(TOP_BUILD) $(BANK_FILES)
 
-top-views:
-	mkdir -p $(TOP_VIEWS_DIR)
-	odb=""; \
-	for stage in 6_final 5_route 4_cts 3_place 3_5_place_dp 3_4_place_resized 3_3_place_gp; do \
-	  if [ -z "$$odb" ] && [ -f $(BANK_RESULTS)/$$stage.odb ]; then odb=$(BANK_RESULTS)/$$stage.odb; fi; \
-	done; \
-	if [ -z "$$odb" ]; then echo "top-views: no placed llc_bank database in $(BANK_RESULTS)"; exit 1; fi; \
-	lefs="$$($(call BANK_VARIABLE,TECH_LEF)) $$($(call BANK_VARIABLE,SC_LEF)) $$($(call BANK_VARIABLE,ADDITIONAL_LEFS))"; \
-	for corner in slow typical fast; do \
-	  libs=$$($(call BANK_VARIABLE,$$(echo $$corner | tr a-z A-Z)_LIB_FILES)); \
-	  VIEW_CORNER=$$corner BANK_ODB=$$odb TOP_VIEWS=$(TOP_VIEWS_DIR) BANK_SDC=$(REPO_ROOT)/flow/bank/llc_bank.sdc \
-	  VIEW_LEFS="$$lefs" VIEW_LIBS="$$libs" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  openroad -no_init -no_splash -exit -threads 6 -log $(TOP_VIEWS_DIR)/bank_views_$$corner.log \
-	    $(TOP_FLOW)/bank_views.tcl || exit 1; \
-	done
-
-top-synth: top-estimate
+top-synth: top-stamps
 	$(ORFS) synth
 
 top-floorplan: top-synth
@@ -62,6 +48,35 @@ top-place: top-floorplan
 # Timing repair after placement, as the stock flow does it
 top-place-repair: top-place
 	$(ORFS) place_repair_timing
+
+# Clock tree with its timing repair, then routing, fill, the final report and the GDS.
+# Each stage starts again only when its inputs have changed.
+top-cts: top-place
+	$(ORFS) cts
+
+top-route: top-cts
+	$(ORFS) finish
+
+# Sign-off of the routed top, both modes, on the routed bank's views
+top-signoff:
+	cd $(REPO_ROOT) && signoff run signoff/llc_slice.toml -D bank_views=$(BANK_VIEWS) -j 8 \
+	  --out build/signoff/llc_slice_full $(SIGNOFF_ARGS)
+
+# Hand-off views: Liberty at each corner, each in a session of its own, and the abstract LEF,
+# then the layout, netlist, parasitics and constraints
+TOP_VIEWS := $(TOP_BUILD)/views
+HANDOFF := $(REPO_ROOT)/build/handoff/llc_slice
+
+top-views:
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) VIEW_SDC=$(TOP_FLOW)/llc_slice.sdc $(ORFS) run \
+	    RUN_SCRIPT=$(REPO_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+top-handoff: top-views
+	mkdir -p $(HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/
+	cp $(TOP_VIEWS)/llc_slice.lef $(TOP_VIEWS)/llc_slice_*.lib $(TOP_FLOW)/llc_slice.sdc $(HANDOFF)/
 
 # Slow corner timing of the placed design
 TOP_VARIABLE = $(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
@@ -92,4 +107,4 @@ top-picture:
 	  -rd png=$(TOP_BUILD)/llc_slice_place.png
 
 top-clean:
-	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_BUILD)/stamps

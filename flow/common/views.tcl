@@ -1,9 +1,10 @@
-# Hand-off views of the routed bank at one corner
+# Hand-off views of a routed level at one corner
 #
 # VIEW_CORNER names the corner. Each corner needs a session of its own: with
 # several loaded, write_timing_model gives every view the slow corner's
-# clock-to-output, which would hide hold misses at the top.
+# clock-to-output, which would hide hold misses a level up.
 
+set design $::env(DESIGN_NAME)
 set view_corner $::env(VIEW_CORNER)
 set libraries [dict get {slow SLOW_LIB_FILES typical TYPICAL_LIB_FILES fast FAST_LIB_FILES} $view_corner]
 set views $::env(VIEW_DIR)
@@ -18,11 +19,11 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # Constraints without drivers
 # write_timing_model would count the clock port's driving cell into every arc,
-# and the top's netlist drives the ports anyway.
-set sdc [open $::env(BANK_SDC)]
+# and the netlist a level up drives the ports anyway.
+set sdc [open $::env(VIEW_SDC)]
 set lines [split [read $sdc] "\n"]
 close $sdc
-set view_sdc $views/llc_bank_views.sdc
+set view_sdc $views/${design}_views.sdc
 set copy [open $view_sdc w]
 puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] "\n"]
 close $copy
@@ -33,7 +34,7 @@ source $view_sdc
 set ::report_stage views_$view_corner
 source [file join [file dirname [info script]] stage_report.tcl]
 
-write_timing_model -library_name llc_bank_$view_corner -cell_name llc_bank $views/llc_bank_$view_corner.lib
+write_timing_model -library_name ${design}_$view_corner -cell_name $design $views/${design}_$view_corner.lib
 if {$view_corner eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $views/llc_bank.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

@@ -1,4 +1,4 @@
-# Clock, slack and cell figures of the loaded bank, in ps and um2
+# Clock, slack and cell figures of the loaded level, in ps and um2
 #
 # Written to REPORTS_DIR/<stage>_figures.rpt, where the stage comes from
 # ::report_stage.
@@ -8,32 +8,39 @@ set dbu [$block getDbUnitsPerMicron]
 set lines {}
 
 # Clock latency and skew
-# Every register clock pin counts, SRAMs included. The mean is the flops'
-# alone, as in the port budgets.
-set sram_masters {}
+# Every register clock pin counts. The flops' mean leaves the macros out, as
+# the port budgets do, and each macro master gets a line of its own.
+set macro_masters {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} { lappend sram_masters [[$inst getMaster] getName] }
+  if {[[$inst getMaster] getType] eq "BLOCK"} { lappend macro_masters [[$inst getMaster] getName] }
 }
-set latencies [dict get [::clock_arrival::latencies] clk]
-set corners [dict keys [lindex [dict values $latencies] 0]]
-foreach corner $corners {
-  set flops {}
-  set srams {}
-  dict for {pin corners} $latencies {
-    if {![dict exists $corners $corner]} continue
-    set time [sta::time_sta_ui [dict get $corners $corner]]
-    if {[[[$pin instance] cell] name] in $sram_masters} {
-      lappend srams $time
-    } else {
-      lappend flops $time
+dict for {clock latencies} [::clock_arrival::latencies] {
+  set corners [dict keys [lindex [dict values $latencies] 0]]
+  foreach corner $corners {
+    set flops {}
+    set macros {}
+    set all {}
+    dict for {pin corners} $latencies {
+      if {![dict exists $corners $corner]} continue
+      set time [sta::time_sta_ui [dict get $corners $corner]]
+      lappend all $time
+      set master [[[$pin instance] cell] name]
+      if {$master in $macro_masters} {
+        dict lappend macros $master $time
+      } else {
+        lappend flops $time
+      }
     }
+    set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+    set line [format "clock %s %-5s flops %d mean %.1f min %.1f max %.1f" $clock $corner \
+      [llength $flops] $mean [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops]]
+    dict for {master times} $macros {
+      append line [format ", %s %d min %.1f max %.1f" $master [llength $times] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+    append line [format ", skew %.1f" [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+    lappend lines $line
   }
-  set all [concat $flops $srams]
-  set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
-  lappend lines [format "clock %-5s flops %d mean %.1f min %.1f max %.1f, SRAMs %d min %.1f max %.1f, skew %.1f" \
-    $corner [llength $flops] $mean [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] \
-    [llength $srams] [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams] \
-    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
 }
 
 # Slack

@@ -1,0 +1,259 @@
+# Clock tree procedures shared by the bank and the top
+#
+# Before the tree: SRAM clock pins leave the clock net and each clock gate is
+# split into copies next to its flops. After it: each SRAM gets a buffer of its
+# own, tapped from the register tree where its arrival meets the flops' mean.
+
+namespace eval clock_tree {
+  variable directory [file dirname [file normalize [info script]]]
+}
+
+# Macro clock pins off the clock net
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the flops. Returns {instance net} for each pin taken off.
+proc clock_tree::take_clocks {pattern} {
+  set taken {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm clk]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 50 "[$inst getName] has no clock"
+    }
+    lappend taken [list [$inst getName] [$net getName]]
+    $clock_pin disconnect
+  }
+  utl::info FLW 51 "took [llength $taken] clock pins of $pattern off the clock net"
+  return $taken
+}
+
+proc clock_tree::split_by_halves {pins limit} {
+  if {[llength $pins] <= $limit} { return [list $pins] }
+  set xs [lmap pin $pins { lindex $pin 1 }]
+  set ys [lmap pin $pins { lindex $pin 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_halves [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_halves [lrange $sorted $half end] $limit]]
+}
+
+# Clock gate split
+# A gate that loads hundreds of flops would sit near the root, 150 ps or more
+# ahead of its flops, and its enable would lose that much of the cycle. We split
+# each gate's flops into groups of at most LIMIT by halving along the longer
+# side, and give each group a copy of the gate at its centre. The tree then
+# reaches the copies late, next to their flops.
+proc clock_tree::split_gates {limit} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set pins {}
+    foreach iterm [$gated_net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend pins [list $iterm $x $y]
+    }
+    set index 0
+    foreach group [split_by_halves $pins $limit] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / [llength $group])}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]] / [llength $group])}]
+      if {$index == 0} {
+        set copy $gate
+      } else {
+        set copy [odb::dbInst_create $block $master "[$gate getName]_$index"]
+        foreach pin {CLK ENA SE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated_net getName]_$index"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach pin $group {
+          set iterm [lindex $pin 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr copies
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+  }
+  global_connect
+  detailed_placement
+  utl::info FLW 52 "added $copies clock gate copies"
+}
+
+# Clock arrival at a pin in ps at one corner, midway between early and late
+proc clock_tree::arrival {pin_name clock corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $times $clock $corner]} {
+    utl::error FLW 60 "no clock arrival at $pin_name"
+  }
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+# Register tree taps
+# Every net that the root reaches through buffers alone, with its driver pin
+# and the positions of its pins. The gated branches start at clock gates and
+# are left out, since the SRAMs run on the free clock.
+proc clock_tree::taps {root} {
+  set tree_nets [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend tree_nets [$output getNet]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  set taps {}
+  foreach net [lrange $tree_nets 1 end] {
+    set driver ""
+    set points {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} { lappend points [list $x $y] }
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    lappend taps [list $net $driver $points]
+  }
+  return $taps
+}
+
+proc clock_tree::tap_distance {tap x y} {
+  set nearest inf
+  foreach point [lindex $tap 2] {
+    lassign $point px py
+    set nearest [expr {min($nearest, abs($px - $x) + abs($py - $y))}]
+  }
+  return $nearest
+}
+
+proc clock_tree::connect_tap {buffer net} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} { $input disconnect }
+  $input connect $net
+}
+
+proc clock_tree::group_arrival {members clock corner} {
+  set total 0
+  foreach inst $members {
+    set total [expr {$total + [arrival [$inst getName]/clk $clock $corner]}]
+  }
+  return [expr {$total / [llength $members]}]
+}
+
+# SRAM buffers and their taps
+# BUFFERS lists {buffer members x y} with each buffer placed and driving its
+# SRAMs. Wire delay hardly changes between the corners, so the SRAMs cannot
+# match the flops at both. Each buffer tries the six nearest tree nets that
+# arrive at least 20 ps ahead of the flops' mean at the slow corner, and keeps
+# the one whose larger miss of that mean, at the slow or the fast corner, is
+# least. All buffers try their next candidate together, to save timing updates.
+proc clock_tree::choose_taps {buffers taps clock} {
+  foreach corner {slow fast} {
+    set target($corner) [mean_clock_arrival $clock $corner]
+  }
+  foreach entry $buffers {
+    lassign $entry buffer members x y
+    set candidates {}
+    foreach tap $taps {
+      if {[arrival [lindex $tap 1] $clock slow] > $target(slow) - 20} continue
+      lappend candidates [list [tap_distance $tap $x $y] [lindex $tap 0]]
+    }
+    if {![llength $candidates]} {
+      utl::error FLW 61 "no clock tree net arrives early enough for [$buffer getName]"
+    }
+    set choices($buffer) [lrange [lsort -real -index 0 $candidates] 0 5]
+    set tried($buffer) {}
+  }
+  for {set round 0} {$round < 6} {incr round} {
+    foreach entry $buffers {
+      set buffer [lindex $entry 0]
+      set candidate [lindex $choices($buffer) [expr {min($round, [llength $choices($buffer)] - 1)}]]
+      connect_tap $buffer [lindex $candidate 1]
+    }
+    estimate_parasitics -placement
+    foreach entry $buffers {
+      lassign $entry buffer members
+      set miss 0
+      foreach corner {slow fast} {
+        set miss [expr {max($miss, abs([group_arrival $members $clock $corner] - $target($corner)))}]
+      }
+      lappend tried($buffer) [list $miss [[$buffer findITerm A] getNet]]
+    }
+  }
+  foreach entry $buffers {
+    set buffer [lindex $entry 0]
+    connect_tap $buffer [lindex [lsort -real -index 0 $tried($buffer)] 0 1]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  foreach entry $buffers {
+    lassign $entry buffer members
+    utl::info FLW 62 "[$buffer getName] on [[[$buffer findITerm A] getNet] getName]: SRAM clock at\
+      [format %.1f [group_arrival $members $clock slow]] and\
+      [format %.1f [group_arrival $members $clock fast]] ps,\
+      flop mean [format %.1f $target(slow)] and [format %.1f $target(fast)] ps"
+  }
+}
+
+# Repair on the built tree
+# The port budgets count from the registers' mean arrival, so the SDC is read
+# again once the tree exists. Then slew and load repair (the clock gates'
+# enables too), setup and hold repair at both corners, and the stage's figures.
+proc clock_tree::repair {} {
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(TIMING_SDC)]
+  estimate_parasitics -placement
+  repair_design_helper
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  set ::report_stage 4_cts
+  uplevel #0 [list source [file join $::clock_tree::directory stage_report.tcl]]
+}
+
+# Buffer chain
+# One buffer of MASTER at each point (um), each driving the next, from the net
+# FROM. Returns the last buffer's output net.
+proc clock_tree::chain {from points master prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master]
+  set net $from
+  set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${prefix}_*]]
+  foreach point $points {
+    lassign $point x y
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    incr index
+  }
+  return $net
+}

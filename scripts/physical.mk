@@ -1,0 +1,78 @@
+# Physical targets that sign-off does not judge, run from the repository root
+
+SHELL := /bin/bash
+PHYSICAL := build/own_checks/physical
+OPENROAD_PYTHON := openroad -python -no_splash -threads 2
+
+BANK_ODB ?= build/flow/llc_bank/results/asap7/llc_bank/base/6_final.odb
+TOP_ODB ?= build/flow/llc_slice/results/asap7/llc_slice/base/6_final.odb
+TOP_SETTINGS ?= flow/top/config.mk
+BANK_REPORT ?= build/signoff/llc_bank_full/report.json
+SLICE_REPORT ?= build/signoff/llc_slice_full/report.json
+BANK_LIMITS ?= signoff/llc_bank.limits.toml
+SLICE_LIMITS ?= signoff/llc_slice.limits.toml
+
+.PHONY: physical physical-fails physical-bank physical-top physical-ir \
+  physical-bank-fails physical-top-fails physical-ir-fails
+
+physical: physical-bank physical-top physical-ir
+
+physical-fails: physical-bank-fails physical-top-fails physical-ir-fails
+
+# Each failing run must end with status 1 and name every target that its bad input breaks
+# ($(1) check, $(2) report, $(3) targets)
+define expect_misses
+status=$$? ; \
+if [ $$status -ne 1 ] ; then echo "$(1)-fails: FAIL, the check returned $$status on the bad input" ; exit 1 ; fi ; \
+for target in $(3) ; do \
+  grep -q "^FAIL $$target" $(2) || { echo "$(1)-fails: FAIL, $$target did not fail on the bad input" ; exit 1 ; } ; \
+done ; \
+echo "$(1)-fails: the bad input failed $(3) as it must"
+endef
+
+# Bank: utilization, SLVT and hold buffers
+physical-bank:
+	$(OPENROAD_PYTHON) scripts/physical/layout_targets.py $(BANK_ODB) $(PHYSICAL)/llc_bank.txt \
+	  --hold-limit 10 --utilization
+
+physical-bank-fails:
+	mkdir -p $(PHYSICAL)/bad
+	rm -f $(PHYSICAL)/bad/llc_bank.*
+	$(OPENROAD_PYTHON) tests/cases/physical_degrade.py $(BANK_ODB) $(PHYSICAL)/bad/llc_bank.odb \
+	  --shrink-core --slvt --hold
+	$(OPENROAD_PYTHON) scripts/physical/layout_targets.py $(PHYSICAL)/bad/llc_bank.odb $(PHYSICAL)/bad/llc_bank.txt \
+	  --hold-limit 10 --utilization ; \
+	$(call expect_misses,physical-bank,$(PHYSICAL)/bad/llc_bank.txt,utilization slvt hold)
+
+# Top: channels between the banks, SLVT and hold buffers
+physical-top:
+	$(OPENROAD_PYTHON) scripts/physical/layout_targets.py $(TOP_ODB) $(PHYSICAL)/llc_slice.txt \
+	  --hold-limit 8 --channels $(TOP_SETTINGS)
+
+physical-top-fails:
+	mkdir -p $(PHYSICAL)/bad
+	rm -f $(PHYSICAL)/bad/llc_slice.*
+	$(OPENROAD_PYTHON) tests/cases/physical_degrade.py $(TOP_ODB) $(PHYSICAL)/bad/llc_slice.odb \
+	  --widen-channels --slvt --hold
+	$(OPENROAD_PYTHON) scripts/physical/layout_targets.py $(PHYSICAL)/bad/llc_slice.odb $(PHYSICAL)/bad/llc_slice.txt \
+	  --hold-limit 8 --channels $(TOP_SETTINGS) ; \
+	$(call expect_misses,physical-top,$(PHYSICAL)/bad/llc_slice.txt,channel slvt hold) ; \
+	if grep "^PASS channel .*: column" $(PHYSICAL)/bad/llc_slice.txt ; then \
+	  echo "physical-top-fails: FAIL, a widened column channel passed" ; exit 1 ; fi
+
+# Static IR drop of both levels against their shares
+physical-ir:
+	python3 scripts/physical/ir_share.py --bank-report $(BANK_REPORT) --slice-report $(SLICE_REPORT) \
+	  --bank-limits $(BANK_LIMITS) --slice-limits $(SLICE_LIMITS) --report $(PHYSICAL)/ir.txt
+
+physical-ir-fails:
+	rm -f $(PHYSICAL)/bad/ir_*.txt
+	python3 scripts/physical/ir_share.py --bank-report $(BANK_REPORT) \
+	  --slice-report tests/cases/physical_ir_high_drop.json \
+	  --bank-limits $(BANK_LIMITS) --slice-limits $(SLICE_LIMITS) --report $(PHYSICAL)/bad/ir_high_drop.txt ; \
+	$(call expect_misses,physical-ir,$(PHYSICAL)/bad/ir_high_drop.txt,"top VDD" "total VDD")
+	python3 scripts/physical/ir_share.py --bank-report $(BANK_REPORT) \
+	  --slice-report tests/cases/physical_ir_high_drop.json \
+	  --bank-limits tests/cases/physical_ir_bank_tight.limits.toml --slice-limits $(SLICE_LIMITS) \
+	  --report $(PHYSICAL)/bad/ir_bank_tight.txt ; \
+	$(call expect_misses,physical-ir,$(PHYSICAL)/bad/ir_bank_tight.txt,"bank VDD" "bank VSS")
