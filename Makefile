@@ -84,7 +84,7 @@ handoff:
 	$(MAKE) -f flow/bank/bank.mk bank-handoff
 	$(MAKE) -f flow/top/top.mk top-handoff
 	$(MAKE) -f scripts/timing.mk clock-table port-timing
-	cp build/own_checks/flat_timing/clock_table.rst build/own_checks/flat_timing/port_budgets.rst build/handoff/
+	cp build/own_checks/flat_timing/clock_table.rst build/own_checks/flat_timing/port_timing.rst build/handoff/
 
 clean:
 	rm -rf build/*
