@@ -65,7 +65,18 @@
     "seconds": 40,
     "instance": "dut.u_bank[0]",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=meta",
+      "+test=borrow +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=ring_reset +seed=5",
+      "+test=ecc",
+      "+test=ring",
+      "+test=auto +seed=6",
+      "+test=mixed +seed=7",
+      "+test=banks +seed=8"
     ]
   },
   "spec": "doc/spec.rst",
