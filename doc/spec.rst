@@ -186,9 +186,11 @@ reset. A ring reset alone leaves the core untouched.
 Floorplan
 ---------
 
-The outline is a rectangle of about 2.5:1 with its long side west to east, fixed at RTL
-freeze. From west to east it holds a 45 um top strip, four columns of banks in two rows, and a
-24 um east strip.
+The outline is a rectangle of 2.51:1 with its long side west to east, fixed at RTL freeze:
+the die is 866.214 x 345.06 um and the core 0.432 to 865.782 um by 0.54 to 344.52 um. From west
+to east it holds a 45 um top strip, four columns of banks in two rows, and a 24 um east strip.
+``flow/top/outline.py`` derives it from the routed bank's size, the strips and the channels,
+and the top's settings hold the result.
 
 .. list-table:: Outline at eight banks
    :header-rows: 1
@@ -212,8 +214,9 @@ freeze. From west to east it holds a 45 um top strip, four columns of banks in t
      - 24 um
      - 522 output nets cross it vertically from both rows
    * - Die
-     - about 866 x 345 um
-     - 45 + 4 x 190.08 + 3 x 12 + 24 wide, 2 x 157.95 + 28 high
+     - 866.214 x 345.06 um
+     - 45 + 4 x 190.08 + 3 x 12 + 24 wide, 2 x 157.95 + 28 high, plus a margin of eight
+       sites and two rows on each side, rounded up to the site grid
 
 With six banks a bank is about 215 x 140 um and the die about 726 x 292 um, keeping the
 ratio near 2.5:1.
@@ -263,11 +266,26 @@ M9 carry its power grid, fed from a bump array.
 Clock tree and budgets
 ----------------------
 
-The top builds a balanced tree from the ``clk`` port in the middle of the south edge to the
-eight bank clock pins, in the middle of each bank's channel edge, and to its own flops. Each
-bank has one internal insertion budget, held within 20 ps in every instance. The top clocks
-its own flops at the bank pins' arrival plus that budget, so that registers on both sides
-of every boundary are within 100 ps.
+Each bank has one internal insertion budget, held within 20 ps in every instance, and the top
+clocks its own flops at the bank pins' arrival plus that budget, so that registers on both
+sides of every boundary are within 100 ps. The bank's budget is the middle of the shortest
+and longest clock tree path in its timing view (239 ps at SS and 152 ps at FF for the routed
+bank of run bank-route-2).
+
+The ``clk`` port is in the middle of the south edge. A BUFx24 beside it drives one chain of
+SLVT BUFx16f for each column of banks and for each strip, a buffer every 100 um, north up
+the channel between the middle columns and then along the middle channel. A column's chain
+ends at a fork between the clock pins of its two banks, in the middle of their channel edges.
+The west strip's chain ends in three taps, one for each third of its clock loads by height,
+and the east strip's in one. The tree builder makes only the local trees below the taps,
+below the clock gates and for ``ring_clk``. Every top flop sits below one cell: a clock gate
+(ICGx2, SLVT) or, for flops that no gate drives, a BUFx4 that serves at most 24 of them, so
+that gated and free flops arrive together. The four top SRAMs hang on the register tree at
+the flops' mean arrival, as in the bank.
+
+After the tree is built, a script measures the flops below each tap and each column's bank
+flops (pin arrival plus budget) at SS, and puts a BUFx4 at the head of any branch that is
+more than 15 ps early, until all meet the latest.
 
 .. list-table:: Clock budget
    :header-rows: 1
@@ -275,9 +293,9 @@ of every boundary are within 100 ps.
    * - Item
      - Budget
    * - Top tree, port to the farthest bank pin
-     - about 240 ps
+     - about 260 ps at SS
    * - Bank insertion, pin to flop and SRAM clock pin
-     - about 230 ps, within 20 ps in every bank
+     - one budget (about 240 ps at SS), within 20 ps in every bank
    * - Insertion, port to any flop or SRAM clock pin
      - at most 595 ps
    * - Skew within a partition
@@ -305,6 +323,32 @@ gives to the integrator. With that reference the late top flops cost the ports n
    * - ``ring_*``
      - 2.0 ns
      - 2.0 ns
+
+The bank's ports are budgeted as the share of the period spent outside the bank, counted
+from the mean clock arrival at its registers. A chain's valid bit enables the receiver's
+clock gates, which need 70 ps of setup at SS and are clocked ahead of their
+flops, while the sender drives it straight from a register. Its cycle is split the other
+way round.
+
+.. list-table:: Bank port budgets, share of the period outside the bank
+   :header-rows: 1
+
+   * - Ports
+     - Inputs
+     - Outputs
+   * - ``cmd_in_valid``, ``ret_in_valid`` and their outputs
+     - 25%
+     - 75%
+   * - Other ``cmd_*`` and ``ret_*`` chain bits
+     - 60%
+     - 60%
+   * - ``md_*`` metadata buses
+     - 70%
+     - 70%
+   * - ``rst_n``, scan ports
+     - 50%
+     - 50%
+
 
 Power and IR drop
 -----------------

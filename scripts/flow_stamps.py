@@ -8,8 +8,9 @@ differs, results, logs and reports are removed, so that make builds them again.
 
 Usage: flow_stamps.py [--adopt] LEVEL WORK_DIR [EXTRA_FILE ...]
 EXTRA_FILE: files from outside the repository that the floorplan and later stages read
-(the bank's views and layout, for the top). --adopt only writes the hashes, for results
-that were built from the present inputs before the hashes were kept.
+(the bank's views and layout, for the top). --adopt keeps every stage's results and writes
+their hashes, for results that were built from the present inputs before the hashes were
+kept.
 """
 
 import glob
@@ -100,9 +101,7 @@ def main():
         stamp = os.path.join(stamps, stage)
         kept = adopt or (os.path.exists(stamp) and open(stamp).read() == previous)
         changed = changed or not kept
-        if adopt:
-            pass
-        elif changed:
+        if changed:
             for path in stage_files(work, level, stage):
                 os.remove(path)
             print(f"flow_stamps: {level} stage {stage} builds again")

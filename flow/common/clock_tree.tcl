@@ -8,6 +8,13 @@ namespace eval clock_tree {
   variable directory [file dirname [file normalize [info script]]]
 }
 
+# Centre of a box in um
+proc clock_tree::center {box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+    [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+}
+
 # Macro clock pins off the clock net
 # The tree builder would give the macros a tree of their own, clocked well
 # ahead of the flops. Returns {instance net} for each pin taken off.
@@ -27,16 +34,32 @@ proc clock_tree::take_clocks {pattern} {
   return $taken
 }
 
-proc clock_tree::split_by_halves {pins limit} {
-  if {[llength $pins] <= $limit} { return [list $pins] }
+# Groups of at most LIMIT pins, and no wider or taller than SPAN (dbu)
+proc clock_tree::split_by_halves {pins limit {span inf}} {
   set xs [lmap pin $pins { lindex $pin 1 }]
   set ys [lmap pin $pins { lindex $pin 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] == 1 || ([llength $pins] <= $limit && max($width, $height) <= $span)} {
+    return [list $pins]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_halves [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_halves [lrange $sorted $half end] $limit]]
+  return [concat [split_by_halves [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_halves [lrange $sorted $half end] $limit $span]]
+}
+
+# Clock gates of another master
+proc clock_tree::swap_gates {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  utl::info FLW 53 "$swapped clock gates are now $master_name"
 }
 
 # Clock gate split
@@ -256,4 +279,65 @@ proc clock_tree::chain {from points master prefix} {
     incr index
   }
   return $net
+}
+
+# Free flops in groups
+# Flops that no clock gate drives sit one cell higher in the tree than gated
+# ones, which arrive a gate's delay later. Each group of at most LIMIT free
+# flops on NET, no more than 60 um across, gets a buffer of MASTER at its
+# centre, so that every flop sits below one cell.
+proc clock_tree::group_free_flops {net limit master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend pins [list $iterm $x $y]
+  }
+  set index 0
+  set span [expr {60 * [$block getDbUnitsPerMicron]}]
+  foreach group [split_by_halves $pins $limit $span] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / [llength $group])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]] / [llength $group])}]
+    set buffer [odb::dbInst_create $block $master "[$net getName]_group_$index"]
+    [$buffer findITerm A] connect $net
+    set group_net [odb::dbNet_create $block "[$net getName]_group_$index"]
+    $group_net setSigType CLOCK
+    [$buffer findITerm Y] connect $group_net
+    foreach pin $group {
+      [lindex $pin 0] disconnect
+      [lindex $pin 0] connect $group_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  detailed_placement
+  utl::info FLW 54 "[llength $pins] free flops on [$net getName] in $index groups"
+}
+
+# Clock pins of the flops below NET, through buffers, inverters and clock gates
+proc clock_tree::flops_below {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master]} {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[regexp {^(BUF|INV|CKINV|ICG)} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
+    }
+  }
+  return $found
 }

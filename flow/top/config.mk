@@ -76,6 +76,12 @@ export MAX_ROUTING_LAYER = M7
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
+# Timing repair
+# The 5% derates on 360 ps of insertion cost every input with no minimum delay
+# about 40 ps of hold at FF, so the top repairs hold to 10 ps, not to the
+# banks' 20 ps.
+export HOLD_SLACK_MARGIN = 10
+
 # Final report and GDS
 # The platform gives M8 and M9 no resistance, which stops the final report's
 # grid analysis.

@@ -1,5 +1,7 @@
 # Clock tree preparation
+
 source [file join [file dirname [info script]] .. common clock_tree.tcl]
+set block [ord::get_db_block]
 
 # Clock wire estimate
 # The tree is routed on M4 to M7. The platform's clock wire resistance (51
@@ -7,10 +9,151 @@ source [file join [file dirname [info script]] .. common clock_tree.tcl]
 set_wire_rc -clock -layer M5
 
 # Macros and clock gates
-# The builder would put the banks and SRAMs on a macro tree of its own, and with
-# the banks' insertion delay it clocked the top's flops 760 ps after the port.
-# post_cts.tcl gives the banks a trunk of their own and hangs the SRAMs on the
-# register tree.
+# The builder would put the banks, the SRAMs and the clock gates on one macro
+# tree across the die, and balanced against the flops it clocked the top's flops
+# 640 to 880 ps after the port. The banks get trunks of their own here, and
+# post_cts.tcl hangs the SRAMs on the register tree.
 set ::sram_clock_pins [clock_tree::take_clocks fakeram*]
 set ::bank_clock_pins [clock_tree::take_clocks llc_bank]
+
+# Speed of the top's tree
+# Its strips lie about 600 um of trunk from the port, and the banks' flops sit
+# 240 ps below their pins, so the top's flops have little room under the 595 ps
+# limit. The clock gates become ICGx2 and the builder's buffers SLVT, which took
+# about 50 ps off the gated flops' arrival.
+clock_tree::swap_gates ICGx2_ASAP7_75t_SL
+set ::env(CTS_ARGS) [string map {_75t_L _75t_SL} $::env(CTS_ARGS)]
 clock_tree::split_gates 24
+clock_tree::group_free_flops [[$block findBTerm clk] getNet] 24 BUFx4_ASAP7_75t_SL
+
+# Points every STEP um on the path from the port north to Y, then east or west
+# to X
+proc trunk_points {port_x port_y x y step} {
+  set rise [expr {$y - $port_y}]
+  set length [expr {abs($rise) + abs($x - $port_x)}]
+  set count [expr {max(1, int(ceil($length / $step)))}]
+  set points {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set reach [expr {$length * $index / $count}]
+    if {$reach <= abs($rise)} {
+      lappend points [list $port_x [expr {$port_y + ($rise >= 0 ? $reach : -$reach)}]]
+    } else {
+      set across [expr {$reach - abs($rise)}]
+      lappend points [list [expr {$x > $port_x ? $port_x + $across : $port_x - $across}] $y]
+    }
+  }
+  return $points
+}
+
+proc centroid {loads} {
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
+  return [list $x $y]
+}
+
+# Trunks
+# The top's flops stand in the west strip (about 3,400 on clk, 210 on ring_clk)
+# and the east strip (about 500 on clk, 9 on ring_clk). For each clock, a BUFx24
+# beside its port drives a chain of BUFx16f to each strip, north to the middle
+# channel and along it, a buffer every 100 um, all SLVT for speed. The west
+# strip's loads on clk split by height into three groups with a tap each, so
+# that the builder's local trees stay shallow. A few loads, such as the reset
+# synchronizer beside the reset port, stand in the channels, 200 um or more
+# from either strip; each gets a chain of its own. Returns the root net and
+# the taps.
+set ::trunk_step 100
+set ::trunk_buffer BUFx16f_ASAP7_75t_SL
+set die_middle [expr {double([[$block getDieArea] xMax]) / [$block getDbUnitsPerMicron] / 2}]
+set ::middle_y [expr {double([[$block getDieArea] yMax]) / [$block getDbUnitsPerMicron] / 2}]
+set ::west_end [expr {$::env(TOP_WEST_STRIP) + 100}]
+set ::east_start [expr {2 * $die_middle - $::env(TOP_EAST_STRIP) - 100}]
+
+proc register_trunk {port west_taps} {
+  global trunk_step trunk_buffer middle_y west_end east_start
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port] getNet]
+  lassign [clock_tree::center [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]] port_x port_y
+  set sides {}
+  set strays {}
+  foreach iterm [$port_net getITerms] {
+    lassign [clock_tree::center [$iterm getBBox]] x y
+    $iterm disconnect
+    if {$x < $west_end} {
+      dict lappend sides west [list $iterm $x $y]
+    } elseif {$x > $east_start} {
+      dict lappend sides east [list $iterm $x $y]
+    } else {
+      lappend strays [list $iterm $x $y]
+    }
+  }
+  set root_net [clock_tree::chain $port_net [list [list $port_x [expr {$port_y + 3}]]] \
+    BUFx24_ASAP7_75t_SL ${port}_root]
+
+  set taps {}
+  dict for {side loads} $sides {
+    lassign [centroid $loads] x y
+    set net [clock_tree::chain $root_net [trunk_points $port_x $port_y $x $middle_y $trunk_step] \
+      $trunk_buffer ${port}_trunk_$side]
+    set groups [expr {$side eq "west" ? $west_taps : 1}]
+    set sorted [lsort -real -index 2 $loads]
+    for {set group 0} {$group < $groups} {incr group} {
+      set first [expr {[llength $sorted] * $group / $groups}]
+      set last [expr {[llength $sorted] * ($group + 1) / $groups - 1}]
+      set members [lrange $sorted $first $last]
+      set tap [clock_tree::chain $net [list [centroid $members]] $trunk_buffer ${port}_tap_$side]
+      foreach load $members { [lindex $load 0] connect $tap }
+      lappend taps $tap
+      utl::info FLW 75 "[llength $members] loads of $port in the $side go to [$tap getName]"
+    }
+  }
+  set index 0
+  foreach load $strays {
+    lassign $load iterm x y
+    set tap [clock_tree::chain $root_net [trunk_points $port_x $port_y $x $y $trunk_step] \
+      $trunk_buffer ${port}_stray_$index]
+    $iterm connect $tap
+    lappend taps $tap
+    utl::info FLW 76 "[[$iterm getInst] getName] at [format %.0f $x] [format %.0f $y] gets [$tap getName]"
+    incr index
+  }
+  return [list $root_net $taps]
+}
+
+clock_tree::group_free_flops [[$block findBTerm ring_clk] getNet] 24 BUFx4_ASAP7_75t_SL
+lassign [register_trunk clk 3] root_net clk_taps
+lassign [register_trunk ring_clk 1] ring_root ring_taps
+set ::register_taps [dict create clk $clk_taps ring_clk $ring_taps]
+set port_x [lindex [clock_tree::center [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] 0]
+set port_y [lindex [clock_tree::center [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] 1]
+
+set columns {}
+foreach entry $::bank_clock_pins {
+  set inst [$block findInst [lindex $entry 0]]
+  lassign [clock_tree::center [[$inst findITerm clk] getBBox]] x y
+  dict lappend columns [format %.0f $x] [list $inst $x $y]
+}
+set ::bank_forks {}
+dict for {key banks} $columns {
+  set x [lindex $banks 0 1]
+  set fork_y [expr {([lindex $banks 0 2] + [lindex $banks end 2]) / 2}]
+  set net [clock_tree::chain $root_net [trunk_points $port_x $port_y $x $fork_y $::trunk_step] \
+    $::trunk_buffer bank_clock_$key]
+  foreach bank $banks {
+    [[lindex $bank 0] findITerm clk] connect $net
+  }
+  dict set ::bank_forks $key [list $net [lmap bank $banks {lindex $bank 0}] $x $fork_y]
+}
+detailed_placement
+
+# The builder makes trees below the strips' taps and each clock gate only.
+# Without the list it would buffer the trunks again.
+set clock_nets {}
+foreach net [concat $clk_taps $ring_taps] {
+  lappend clock_nets [$net getName]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "]]]
