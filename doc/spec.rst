@@ -268,9 +268,11 @@ Clock tree and budgets
 
 Each bank has one internal insertion budget, held within 20 ps in every instance, and the top
 clocks its own flops at the bank pins' arrival plus that budget, so that registers on both
-sides of every boundary are within 100 ps. The bank's budget is the middle of the shortest
-and longest clock tree path in its timing view (239 ps at SS and 152 ps at FF for the routed
-bank of run bank-route-2).
+sides of every boundary are within 100 ps. The bank's budget is its mean flop insertion in
+its timing views: 245 ps at SS and 142 ps at FF for the routed bank of run bank-route-3. The
+top's clock script balances against the middle of the shortest and longest clock tree path
+in those views (230 ps at SS, 151 ps at FF), which puts the bank flops about 15 ps after the
+top's at SS.
 
 The ``clk`` port is in the middle of the south edge. A BUFx24 beside it drives one chain of
 SLVT BUFx16f for each column of banks and for each strip, a buffer every 100 um, north up
@@ -295,7 +297,7 @@ more than 15 ps early, until all meet the latest.
    * - Top tree, port to the farthest bank pin
      - about 260 ps at SS
    * - Bank insertion, pin to flop and SRAM clock pin
-     - one budget (about 240 ps at SS), within 20 ps in every bank
+     - one budget (245 ps at SS), within 20 ps in every bank
    * - Insertion, port to any flop or SRAM clock pin
      - at most 595 ps
    * - Skew within a partition
@@ -383,3 +385,13 @@ specification. The self-checking SystemVerilog testbench (``tb/``) is written fr
 ``interface.rst`` and does not read the RTL. Two Murphi models check the borrow and return
 handshake and the bank's read-modify-write pipeline with the scheduler's same-line rule
 (``make model``).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a260be3, its last change, with ``NUM_BANKS`` at 8 and the outline
+of the Floorplan section (866.214 x 345.06 um). The first routed runs of both levels
+(bank-route-3 and the top's first routed run) called for no change to it: the bank's
+remaining misses are in two buffer trees and are for an ECO on the routed database. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test, and the outline
+does not change.

@@ -68,3 +68,23 @@ placement parasitics, so they are estimates.
      - 0
      - 1 router marker; drc and lvs pass
      - 3,228
+   * - `bank-route-3 <bank-route-3.rst>`_
+     - ``llc_bank``
+     - 7d422de
+     - GDS, views, full sign-off
+     - -32.7 (sign-off)
+     - -1,091
+     - +13.3 (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 3,346
+   * - `top-cts-1 <top-cts-1.rst>`_
+     - ``llc_slice``
+     - 142b193
+     - clock tree (development runs on the previous bank's views)
+     - not recorded
+     - not recorded
+     - flow repair only
+     - not run
+     - not run
+     - not recorded

@@ -1,5 +1,9 @@
-include = "signoff/llc_slice.limits.toml"
+include = ["signoff/llc_slice.limits.toml", "signoff/llc_slice.sources.toml"]
 design = "designs/llc_slice.json"
+
+# The top holds eight banks and 84 SRAMs flat in its layout checks; each tool gets three
+# times its usual time.
+patience = 3
 
 # Bank views: the estimate made from the bank's RTL ports, for the early run before the bank
 # is routed, and the routed bank's with -D bank_views=build/flow/llc_bank/views

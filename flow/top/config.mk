@@ -7,7 +7,6 @@ include $(REPO_ROOT)/flow/common/asap7.mk
 
 export DESIGN_NAME = llc_slice
 export DESIGN_NICKNAME = llc_slice
-export NUM_CORES = 6
 
 include $(TOP_FLOW)/bank_views.mk
 export BANK_VIEWS BANK_GDS

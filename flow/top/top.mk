@@ -10,8 +10,12 @@ PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 include $(REPO_ROOT)/flow/common/dont_use.mk
 include $(TOP_FLOW)/bank_views.mk
 
+# Runs repeat exactly only at a fixed thread count. The top's detailed route takes most of
+# its run, so it gets 12.
+TOP_CORES := 12
+
 ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
-  WORK_HOME=$(TOP_BUILD) FLOW_HOME=$(FLOW_HOME) NUM_CORES=6 DONT_USE_CELLS="$(ASAP7_DONT_USE)" \
+  WORK_HOME=$(TOP_BUILD) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(ASAP7_DONT_USE)" \
   BANK_VIEWS=$(BANK_VIEWS) BANK_GDS=$(BANK_GDS)
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/llc_slice/base
 
@@ -58,7 +62,11 @@ top-route: top-cts
 	$(ORFS) finish
 
 # Sign-off of the routed top, both modes, on the routed bank's views
+# The sign-off configuration includes a committed copy of the bump feed points that
+# bumps.tcl writes; it must equal the flow's.
 top-signoff:
+	cmp $(REPO_ROOT)/signoff/llc_slice.sources.toml $(TOP_BUILD)/power_sources.toml || \
+	  { echo "top-signoff: signoff/llc_slice.sources.toml differs from the flow's $(TOP_BUILD)/power_sources.toml"; exit 1; }
 	cd $(REPO_ROOT) && signoff run signoff/llc_slice.toml -D bank_views=$(BANK_VIEWS) -j 8 \
 	  --out build/signoff/llc_slice_full $(SIGNOFF_ARGS)
 

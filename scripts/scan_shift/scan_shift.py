@@ -461,8 +461,14 @@ def main():
 
     # Build and run
     sources = [str(models), str(build / "extra_cells.v")]
-    sources += [str(path) for path in memory_models
-                if set(netlist.port_directions(path)) & masters]
+    used_models = [path for path in memory_models if set(netlist.port_directions(path)) & masters]
+    # The macros' models share one behavioural model, which they instantiate.
+    for path in memory_models:
+        if path not in used_models and any(
+                re.search(rf"^\s*{name}\b", used.read_text(), re.M)
+                for used in used_models for name in netlist.port_directions(path)):
+            used_models.append(path)
+    sources += [str(path) for path in used_models]
     sources += [str(Path(path).resolve()) for path in args.partition + [args.netlist]]
     sources.append(str(build / "scan_shift_tb.sv"))
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
