@@ -178,10 +178,11 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are each synchronized to their own clock by two stages. The kit's
 scan flops have no asynchronous reset, so every flop has a synchronous reset or none. The
-synchronized core reset reaches the banks through a pipeline register, and ``w_cmd_ready``
-stays low until the last stage has released. Line data and the hint table are never reset.
-A core reset alone ends borrowing, in the block and in the tag pipeline, which shares that
-reset. A ring reset alone leaves the core untouched.
+synchronized core reset reaches the banks through a pipeline register with one copy for each
+column of banks, which drives the column's two banks, and all copies release at the same edge.
+``w_cmd_ready`` stays low until the last stage has released. Line data and the hint table are
+never reset. A core reset alone ends borrowing, in the block and in the tag pipeline, which
+shares that reset. A ring reset alone leaves the core untouched.
 
 Floorplan
 ---------
@@ -347,7 +348,10 @@ way round.
    * - ``md_*`` metadata buses
      - 70%
      - 70%
-   * - ``rst_n``, scan ports
+   * - ``rst_n``
+     - 30%
+     -
+   * - Scan ports
      - 50%
      - 50%
 

@@ -10,7 +10,8 @@ gds = "build/flow/llc_bank/results/asap7/llc_bank/base/6_final.gds"
 # neighbour's register through a 12 um channel, the metadata buses cross the middle
 # channel from the west strip. The chains' valid bits split the cycle the other way
 # round (25% outside at the inputs, 75% at the outputs), since they enable the
-# receiver's clock gates and leave the sender straight from a register. The entry
+# receiver's clock gates and leave the sender straight from a register. The reset comes
+# from a register beside the bank's column and gets 30% outside. The entry
 # "*" holds the loosest share, and each named entry tightens it.
 [[timing.port]]
 name = "*"
@@ -52,7 +53,7 @@ output_pct = [0, 70]
 
 [[timing.port]]
 name = "rst_n"
-input_pct = [0, 50]
+input_pct = [0, 30]
 
 [[timing.port]]
 name = "scan_*"

@@ -88,9 +88,11 @@ set_output_delay {*}$outside -max $metadata_outside $metadata_outputs
 set_output_delay {*}$outside -min 0 $metadata_outputs
 
 # Reset
-# rst_n comes from the top's reset tree and fans out to every control register
-# here, so each side gets half of the cycle.
-set reset_outside [expr {0.50 * $period}]
+# rst_n comes from a reset register of the top beside this bank's column and fans
+# out to every control register here and to the 512 bits of the return register,
+# so the outside gets 30% of the cycle. At 50% the routed bank missed setup by
+# 33 ps on that fanout (run bank-route-3).
+set reset_outside [expr {0.30 * $period}]
 set_input_delay {*}$outside -max $reset_outside [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 

@@ -1,11 +1,10 @@
 # Registers fixed before placement, after the taps
-# The bank reset register drives the eight banks' reset pins along the whole middle channel,
-# and the east reset register the synchronous reset of the 512 east output flops. We fix the
-# first in the middle channel at the channel between columns 0 and 1. Its input comes from
-# the core reset register through that register's wide tree in the west strip, so we keep
-# the wire after the tree short and put the long run to the east banks behind the register.
-# We fix the second in the east strip at the channel's height, so that the long wire is on
-# its input and not on the wide fanout.
+# Each column of banks has its own bank reset register, which drives the reset pins of the
+# column's two banks, and the east reset register drives the synchronous reset of the 512
+# east output flops. We fix each bank reset register in the middle channel below its north
+# bank's reset pin, so that the long run from the core reset register in the west strip is
+# on its input and the wire to the two pins is short. We fix the east one in the east strip
+# at the channel's height, so that the long wire is on its input and not on the wide fanout.
 # The ring output register drives the ring_out ports at the east edge, but wirelength alone
 # leaves it beside the ring stop in the west strip, with 800 um of port wire behind it. We
 # fix it in the east strip beside its pins, where the frame has a whole ring cycle to reach it.
@@ -14,7 +13,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set bank_master [[ord::get_db] findMaster llc_bank]
-set column_channel_x [expr {[$core xMin] + round(($::env(TOP_WEST_STRIP) + $::env(TOP_COLUMN_CHANNEL) / 2.0) * $dbu) + [$bank_master getWidth]}]
 set east_x [expr {[$core xMax] - round($::env(TOP_EAST_STRIP) / 2.0 * $dbu)}]
 set centre_y [expr {[$core yMin] + [$bank_master getHeight] + round($::env(TOP_MIDDLE_CHANNEL) / 2.0 * $dbu)}]
 
@@ -73,14 +71,41 @@ proc registers {pattern} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-# Reset distribution
-foreach {pattern x} [list u_reset_ctrl.bank_rst_n* $column_channel_x u_reset_ctrl.east_rst_n* $east_x] {
-  set found [registers $pattern]
-  if {[llength $found] != 1} {
-    error "anchors: $pattern matches [llength $found] registers, not one"
+# Bank reset registers
+# Register c serves column c, whose north bank is bank 2 * (C - 1 - c).
+set columns $::env(TOP_BANK_COLUMNS)
+set bank_at {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "llc_bank" && [regexp {(\d+)\D*$} [$inst getName] -> index]} {
+    dict set bank_at $index $inst
   }
-  fix_register [lindex $found 0] $x $centre_y
 }
+set found [registers u_reset_ctrl.bank_rst_n*]
+if {[llength $found] != $columns} {
+  error "anchors: [llength $found] bank reset registers for $columns columns"
+}
+foreach inst $found {
+  if {![regexp {bank_rst_n\\?\[(\d+)\\?\]} [$inst getName] -> column] || $column >= $columns} {
+    error "anchors: no column number in [$inst getName]"
+  }
+  set north [expr {2 * ($columns - 1 - $column)}]
+  if {![dict exists $bank_at $north]} {
+    error "anchors: no bank $north for [$inst getName]"
+  }
+  set pin [[dict get $bank_at $north] findITerm rst_n]
+  if {$pin eq "NULL"} {
+    error "anchors: bank $north has no rst_n pin"
+  }
+  set box [$pin getBBox]
+  fix_register $inst [expr {([$box xMin] + [$box xMax]) / 2}] $centre_y
+}
+
+# East reset register
+set found [registers u_reset_ctrl.east_rst_n*]
+if {[llength $found] != 1} {
+  error "anchors: u_reset_ctrl.east_rst_n* matches [llength $found] registers, not one"
+}
+fix_register [lindex $found 0] $east_x $centre_y
 
 # Ring output register, one row pair apart above the east reset register
 set y $centre_y

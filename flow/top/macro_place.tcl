@@ -63,6 +63,11 @@ for {set column 0} {$column < $columns} {incr column} {
   set south [dict get $bank_at [expr {2 * ($columns - 1 - $column) + 1}]]
   set target $x
   for {set step 0} {$step < 200} {incr step} {
+    # place_macro refuses to move a FIRM instance.
+    if {$step > 0} {
+      $north setPlacementStatus PLACED
+      $south setPlacementStatus PLACED
+    }
     place $north $target [expr {$core_top - $bank_height}] R0
     place $south $target $core_y MX
     set north_x [expr {double([lindex [$north getLocation] 0]) / $dbu}]

@@ -63,18 +63,21 @@ module llc_slice #(
   end
 
   // Resets
-  logic core_rst_n;
-  logic bank_rst_n;
-  logic east_rst_n;
-  logic ring_sync_rst_n;
+  logic                 core_rst_n;
+  logic [COLUMNS-1:0]   column_rst_n;
+  logic [NUM_BANKS-1:0] bank_rst_n;
+  logic                 east_rst_n;
+  logic                 ring_sync_rst_n;
 
-  llc_reset_ctrl u_reset_ctrl (
+  llc_reset_ctrl #(
+    .COLUMNS (COLUMNS)
+  ) u_reset_ctrl (
     .clk             (clk),
     .ring_clk        (ring_clk),
     .rst_n           (rst_n),
     .ring_rst_n      (ring_rst_n),
     .core_rst_n      (core_rst_n),
-    .bank_rst_n      (bank_rst_n),
+    .bank_rst_n      (column_rst_n),
     .east_rst_n      (east_rst_n),
     .ring_sync_rst_n (ring_sync_rst_n),
     .cmd_ready       (w_cmd_ready)
@@ -237,6 +240,10 @@ module llc_slice #(
   // Banks
   // Instance u_bank[b] is bank b, in column COLUMNS - 1 - (b >> 1) of the north row for
   // even b and of the south row for odd b.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_reset
+    assign bank_rst_n[b] = column_rst_n[COLUMNS-1-(b>>1)];
+  end
+
   llc_bank u_bank [NUM_BANKS-1:0] (
     .clk            (clk),
     .rst_n          (bank_rst_n),
