@@ -13,8 +13,9 @@ BANK_REPORTS := $(BANK_WORK)/reports/asap7/llc_bank/base
 BANK_PLACED := $(BANK_RESULTS)/3_3_place_gp.odb
 BANK_VIEWS := $(BANK_WORK)/views
 
-# Runs repeat exactly only at a fixed thread count.
-BANK_CORES := 8
+# Runs repeat exactly only at a fixed thread count. Detailed route takes most of
+# the run (117 minutes on 8 threads in run bank-route-3), so the bank gets 12.
+BANK_CORES := 12
 
 BANK_ORFS = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -C $(BANK_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BANK_FLOW_DIR)/config.mk WORK_HOME=$(BANK_WORK) \
