@@ -295,8 +295,8 @@ more than 15 ps early, until all meet the latest.
 
    * - Item
      - Budget
-   * - Top tree, port to the farthest bank pin
-     - about 260 ps at SS
+   * - Top tree, port to the bank pins
+     - 268 to 280 ps at SS (run top-route-1, placement estimate)
    * - Bank insertion, pin to flop and SRAM clock pin
      - one budget (245 ps at SS), within 20 ps in every bank
    * - Insertion, port to any flop or SRAM clock pin
@@ -393,9 +393,9 @@ handshake and the bank's read-modify-write pipeline with the scheduler's same-li
 RTL freeze
 ----------
 
-The RTL is frozen at commit a260be3, its last change, with ``NUM_BANKS`` at 8 and the outline
-of the Floorplan section (866.214 x 345.06 um). The first routed runs of both levels
-(bank-route-3 and the top's first routed run) called for no change to it: the bank's
-remaining misses are in two buffer trees and are for an ECO on the routed database. A later
-change to ``rtl/`` needs a reason from a report, a review or a failing test, and the outline
-does not change.
+The RTL is frozen at commit b7951d4, with ``NUM_BANKS`` at 8 and the outline of the Floorplan
+section (866.214 x 345.06 um). That commit made the last change that the first routed runs
+called for: one bank reset register for each column of banks, after the top at global route
+(run top-route-1, built from the RTL before it) missed setup by 70 ps from a single register
+to the far banks. A later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, and the outline does not change.

@@ -88,3 +88,13 @@ placement parasitics, so they are estimates.
      - not run
      - not run
      - not recorded
+   * - `top-route-1 <top-route-1.rst>`_
+     - ``llc_slice``
+     - 01d73a5
+     - clock tree, global route; detailed route stopped in its second pass
+     - -70 (global route, bank reset pins)
+     - not recorded
+     - +10.0 (global route, flow)
+     - 0
+     - 10,145 after the first pass
+     - 3,411 (after the tree)

@@ -104,9 +104,11 @@ lengthened:
 - ``place6982``, a BUFx10 from placement, drives 105 loads of the metadata engine's store
   data select, at 380 ps of slew against 320 ps.
 
-Neither is in the clock tree or the SRAMs. Both call for an ECO on the routed database
-(rebuffering the two nets, then incremental routing), which would change the bank's views
-and so the top's inputs. This session did not run it; the items stand in ``signoff/pending``.
+Neither is in the clock tree or the SRAMs. The first follows from the reset budget, and
+commit b7951d4 gives the bank's reset 70% of the cycle inside, with a reset register beside
+each column at the top. The second calls for rebuffering, by repair or by an ECO on the
+routed database. The items stand in ``signoff/pending``. This run's results were removed when
+the bank was rebuilt with the new reset budget; the figures here are from its reports.
 
 .. list-table:: Run times on 8 threads, with the top's runs beside it
    :header-rows: 1

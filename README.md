@@ -8,37 +8,48 @@ of the banks can be lent to a temporal correlation prefetcher, which keeps miss-
 pairs in their ways and sends prefetch candidates back west. The top level adds the training
 unit, two samplers, the lookahead queue, a byte-wide register ring stop and four SRAMs.
 
-![Placed llc_slice, run top-place-2](runs/img/top-place-2.png)
+![llc_slice after global route, run top-route-1](runs/img/top-route-1.png)
 
-**Status: not signed off.** The RTL, the testbench and both levels through placement exist
-at full size (eight banks, 84 SRAMs). The bank is routed, with a GDS, views for the top and a
-first full sign-off run whose misses stand in `signoff/pending`. The top's clock tree,
-routing and sign-off are the next work (see [Open items](#open-items)).
+**Status: not signed off.** The bank has been taken to GDS, views and a complete `signoff
+run` (run bank-route-3): SIGNOFF OPEN, with every failing item in `signoff/pending`. The top
+has its clock tree and global route on the routed bank's views (run top-route-1); its detailed
+route did not finish, so it has no GDS or sign-off yet. The RTL is frozen (see below) and the
+outline is fixed at 866.214 x 345.06 um.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Read bandwidth, bench workload | at least 70.4 GB/s | 70.41 GB/s | bench `workload`, 663fd53 |
-| Read latency, west input to east output register | at most 8 cycles | 8 cycles, every read | bench `random`, 663fd53 |
-| Lookup latency, west command to candidate | at most 10 cycles | 9 cycles | bench `meta`, 663fd53 |
-| Setup WNS at SS, placed bank | at least -45 ps (5% of the period) | +1.2 ps | bank-place-1, f253292 |
-| Setup WNS at SS, placed top (estimated bank views) | at least -45 ps | +2.3 ps | top-place-2 |
-| SLVT share of cells, bank | at most 28% | 11.6% (placed), 9.5% (clock tree) | bank-place-1 |
-| Bank utilization | 52% | 52.3% | bank-place-1 |
-| Bank insertion delay and skew (SS) | budget held within 20 ps, skew at most 80 ps | 232 ps mean, 49 ps skew (first tree, an estimate before routing) | bank clock tree, da7ed66 |
-| Hold buffers, bank | under 10% of cell area | 2.6% (first tree, before routing) | bank clock tree, da7ed66 |
-| Mutants caught, all and control | at least 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench, fbff344 |
-| Cells at first synthesis | plan 22,000 a bank, 16,000 top | 19,168 a bank, 17,628 top logic | bank-place-1 |
-| Insertion from the port, cross-level skew, IR drop, top hold buffers | spec limits | not measured yet | |
-| Bank insertion and skew, routed (sign-off) | budget within 20 ps, skew at most 80 ps | 262 ps at SS (246 ps without the port driver), 55.3 ps skew | bank-route-2, 0d65f17 |
-| Bank hold buffers, routed | under 10% of cell area | 3.9% | bank-route-2 |
-| Bank static IR drop | at most 1% | 0.75% | bank-route-2 |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup -52.4 ps, hold -1.3 ps, 1 M4 spacing marker, bank-only mutants 9 of 30; drc and lvs pass | bank-route-2 |
-| Top sign-off | SIGNOFF PASS | not run yet | |
+| Read bandwidth, bench workload | at least 70.4 GB/s | 70.41 GB/s | bench `workload`, sign-off of bank-route-3 |
+| Read latency, west input to east output register | at most 8 cycles | 8 cycles, every read | bench `random` |
+| Lookup latency, west command to candidate | at most 10 cycles | 9 cycles | bench `meta` |
+| Coverage, lines and branches | at least 90% | 99.06% and 98.59% (top), 100% and 100% (bank) | sign-off of bank-route-3, b7951d4 check |
+| Mutants caught, all and control | 85% and 70% | top 27 of 30 and 19 of 20; bank 27 of 30 and 18 of 20 | bank-route-3, cf3b480 |
+| Bank setup WNS at SS, sign-off | at least 0 | -32.7 ps (rst_n fanout; open) | bank-route-3, 7d422de |
+| Bank hold WNS at FF, sign-off | at least 0 | +13.3 ps | bank-route-3 |
+| Bank utilization | 52% | 53.7% | bank-route-3 |
+| Bank insertion and skew (SS, sign-off) | one budget within 20 ps, skew at most 80 ps | 262 ps mean (245 ps in the views, without the port driver), skew 41.9 ps | bank-route-3 |
+| Bank port registers against their mean | within 30 ps | 21.9 ps | bank-route-3 |
+| Bank hold buffers | under 10% of cell area | 7.0% | bank-route-3 |
+| Bank SLVT share | at most 28% | 9.3% | bank-route-3 |
+| Bank static IR drop | at most 1% | 0.76% | bank-route-3 |
+| Bank drc, lvs, equiv, gatesim | pass | pass | bank-route-3 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF OPEN (setup, slew, record in `signoff/pending`) | bank-route-3 |
+| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 520 ps top flops, about 525 ps bank flops at SS (clock tree estimate) | top-route-1, 01d73a5 |
+| Skew across levels | at most 100 ps | top flop mean 493 ps against bank flops 513 to 525 ps at SS (estimate) | top-route-1 |
+| Top hold buffers | under 8% of cell area | 7.4% after the tree | top-route-1 |
+| Top SLVT share | at most 28% | 18.4% after the tree | top-route-1 |
+| Top setup at global route | at least 0 | -70 ps at the bank reset pins (single reset register; RTL changed in b7951d4) | top-route-1 |
+| Top routing, GDS, sign-off, flat timing, clock table, top IR drop | see limits | not reached: detailed route had 10,145 violations after its first pass and did not finish in the session | top-route-1 |
 
-Figures at placement use placement parasitics and are estimates. The SRAMs have typical
-timing views only, which sign-off derates by 10%.
+Figures at placement or clock tree use estimated parasitics. The SRAMs have typical timing
+views only, which sign-off derates by 10%.
+
+## RTL freeze
+
+The RTL is frozen at commit b7951d4, with `NUM_BANKS` at 8. Later changes need a reason
+from a report, a review or a failing test. The outline, derived from the routed bank, the
+strips and the channels, is 866.214 x 345.06 um (`doc/spec.rst`, Floorplan).
 
 ## Layout of the repository
 
@@ -51,16 +62,16 @@ timing views only, which sign-off derates by 10%.
 | `flow/` | OpenROAD-flow-scripts configuration and hooks: `common/`, `bank/`, `top/` |
 | `signoff/` | Sign-off configuration of each level, the specification's limits, open items |
 | `designs/` | Design descriptions read by the sign-off command |
-| `scripts/` | The project's own checks (floorplan and scan targets) |
+| `scripts/` | The project's own checks and `flow_stamps.py`, which keeps a stage's results while its inputs keep their content |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Test inputs written for this project |
 
 ## Tools
 
 The flow needs the tools installed on this machine: Yosys with `read_slang`, OpenROAD and
-OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout and the ASAP7 kit,
-and the sign-off command `signoff`, which is the project's sign-off. `make model` also needs
-`rumur` (Debian package of the same name).
+OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout and
+the ASAP7 kit, and the sign-off command `signoff`, which is the project's sign-off. `make model`
+also needs `rumur` (Debian package of the same name).
 
 ## Test command
 
@@ -73,28 +84,47 @@ the top and `--only lock,design` on the bank (the bank is tested where it stands
 top-level bench), the bank flow through global placement with its checks for unconstrained
 endpoints, unmatched constraints, illegal macros and unconnected supplies, the floorplan and
 scan check (and its failure on a bad case from `tests/cases/`), and `signoff run --early` on
-both levels. CI runs it through `.ci/run`.
+both levels. Coverage has no exclusions. CI runs it through `.ci/run`.
+
+## Full build and sign-off
+
+```
+make signoff
+```
+
+It builds the bank from the checkout to GDS and its views (each corner in a session of its
+own), then the top on those views to GDS, runs `signoff run` on both levels (both modes, both
+corners), and then the project's own checks, each followed by its run on a bad input: flat
+timing across both levels (`scripts/timing.mk`), the clock table and the partition port
+checks, the physical targets (utilization, channel widths, SLVT share, hold-buffer share, IR
+drop shares; `scripts/physical.mk`), the scan shift simulation through every chain of each
+level, and the four-state simulation (`scripts/sim.mk`). It lists every miss at the end.
+`make handoff` collects the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) with the
+clock table and port timing in `build/handoff/`. Each flow stage is built again only when
+the content of its inputs has changed.
 
 Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `make top-place`.
 
 ## Open items
 
-- The bench catches 27 of 30 drawn mutants (bar 26) and 19 of 20 control mutants (bar 14).
-  The survivors are unreachable from the ports as far as analysis shows, and the margin on
-  the first bar is one mutant.
-- The bank's sign-off misses in `signoff/pending` (setup into the return register's clock
-  gates, one hold path into an SRAM, one M4 spacing marker between the stacked check SRAMs,
-  and mutants drawn in the bank alone), and the mirrored placement of the real bank
-  abstract: the platform's M4 and M6 tracks start at different offsets, so the bank flow must
-  take the top's track phase (`flow/top/tracks.tcl`) before its abstract can be placed MX.
-- The top's clock tree, routing and GDS; flat timing across both levels, the clock table,
-  static IR drop; a full `signoff run` of each level.
-- The reference model and the RTL are checked against the specification separately (model
-  self-tests, bench); the model's vectors in `tests/cases/meta_chain.hex` are not replayed by
-  the bench yet.
-- Six-bank behaviour (missing ways) is checked only in the reference model, since the bench
-  runs the default of eight banks.
+- The top's detailed route: 10,145 violations after the first pass on 12 threads (25 min),
+  most of them on M2 and M3 (end-of-line keep-out, spacing, shorts), and the second pass had
+  reached 10% after 9 minutes when it was stopped. The west strip holds 3,400 flops and their
+  logic in 45 um. The top has no GDS, no `signoff run`, and flat timing, the clock table, the
+  port checks, the top's physical targets and its scan shift have not run on a routed top.
+- The routed bank of bank-route-3 misses setup by 32.7 ps (rst_n to the return register's
+  data) and slew on a 105-load select net; both stand in `signoff/pending`. Commit b7951d4
+  gives the bank's reset 70% of the cycle inside (a reset register beside each column at the
+  top), which the next bank run has to confirm; the slew needs rebuffering by ECO or repair.
+- The next pass rebuilds both levels: the RTL (one reset register a column), the bank's
+  reset budget and the top's anchors changed after the runs above.
+- The Liberty midpoint of the bank's clock tree paths (230 ps at SS) that the top's clock
+  script balances against is 15 ps below the bank's mean flop insertion (245 ps).
+- The bench does not replay the reference model's vectors (`tests/cases/meta_chain.hex`),
+  and six-bank behaviour is checked only in the reference model.
+- ECC decoder mutants in words 1 to 7 can only be reached through a stored bit error, which
+  the ports cannot make (the INJECT register flips bits of word 0 only); a draw with more of
+  them would miss the bank's mutant bar.
+- No `--record` row for either level in `runs/signoff.csv`.
 
-Run records are in `runs/`. The project's own checks: `make -f scripts/sim.mk xcheck`
-(four-state simulation), `make -f scripts/sim.mk scan-shift` (every chain of a netlist),
-`scripts/check_floorplan.py` (floorplan and scan targets, in CI), `make model` (Murphi).
+Run records are in `runs/`.
