@@ -72,10 +72,17 @@ GDS and sign-off within the session. The tool's own lines after the first pass::
     Short                0    809     30    288      4    138     17    105      7     37      1      5
     eolKeepOut           0   2136      0    434      0    269      0     51      0     38      0      3
 
-Most violations are on M2 and M3, where the west strip packs 3,400 flops and their logic into
-45 um beside the banks' west pins; global route saw no overflow, since its capacity counts the
-whole die. Not yet diagnosed: the markers' positions (the router writes them only when it
-ends). The next run should look at the west strip's pin density before routing again.
+Most violations are on M2 and M3. Not yet diagnosed: the router writes the markers' positions
+only when it ends, so we do not know where they are. Cell density alone does not explain them:
+on the globally routed database the west strip holds 19,562 cells (2,863 um2, 105,410 pins)
+in about 13,000 um2 beside its SRAMs, about 22%, the east strip 2,484 cells (362 um2) and the
+channels 1,045 cells (205 um2), against the bank's 25,830 cells at 54% that routed to zero.
+A second detailed route of the same database, meant to stop after one pass and write the
+marker report, repeated the first pass exactly (10,145 violations, the same table); with
+DETAILED_ROUTE_END_ITERATION = 1 the router also starts its second pass, so it was stopped
+before it wrote the markers. The next run should get the marker report (for example from the
+router's own per-pass output), and look first at the channels, where 1,058 chain pins of each
+bank edge on M4 and M6 meet hold buffers placed between them.
 
 Run times on 12 threads: synthesis 1.5 min, floorplan 2.3 min, placement 10.6 min, clock
 tree 12.7 min, global route with repair 9.0 min, detailed route stopped after 34 minutes.
