@@ -40,6 +40,11 @@ export TIMING_SDC = $(SDC_FILE)
 # between global route and sign-off, so the repair aims past both.
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 10
+# Run bank-route-3 ended with one placement buffer at 380 ps of slew against
+# the Liberty's 320 ps after routing: design repair aimed at the limit with
+# estimated wires. It now aims 20% inside the slew and capacitance limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing
 # In bank-route-2 the router sat on one marker from its sixth pass to its
