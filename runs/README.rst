@@ -98,3 +98,13 @@ placement parasitics, so they are estimates.
      - 0
      - 10,145 after the first pass
      - 3,411 (after the tree)
+   * - `bank-route-4 <bank-route-4.rst>`_
+     - ``llc_bank``
+     - 6b20df6
+     - GDS, views, full sign-off (SIGNOFF FAIL)
+     - -24.4 (sign-off)
+     - -178 (flow, routed)
+     - +12.5 (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 3,319
