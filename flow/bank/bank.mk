@@ -93,10 +93,10 @@ bank-handoff: bank-views
 	cp $(BANK_VIEWS)/llc_bank.lef $(BANK_VIEWS)/llc_bank_*.lib $(BANK_FLOW_DIR)/llc_bank.sdc $(BANK_HANDOFF)/
 
 bank-image:
-	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_FLOW_DIR)/image.tcl RUN_LOG_NAME_STEM=image
+	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_ROOT)/flow/common/image.tcl RUN_LOG_NAME_STEM=image
 
 bank-route-image:
-	IMAGE_STAGE=6_final $(BANK_ORFS) run RUN_SCRIPT=$(BANK_FLOW_DIR)/image.tcl RUN_LOG_NAME_STEM=route_image
+	IMAGE_STAGE=6_final $(BANK_ORFS) run RUN_SCRIPT=$(BANK_ROOT)/flow/common/image.tcl RUN_LOG_NAME_STEM=route_image
 
 bank-clean:
 	rm -rf $(BANK_WORK)/results $(BANK_WORK)/logs $(BANK_WORK)/reports $(BANK_WORK)/objects $(BANK_WORK)/stamps

@@ -304,7 +304,8 @@ proc clock_tree::group_free_flops {net limit master_name} {
   foreach group [split_by_halves $pins $limit $span] {
     set x [expr {round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / [llength $group])}]
     set y [expr {round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]] / [llength $group])}]
-    set buffer [odb::dbInst_create $block $master "[$net getName]_group_$index"]
+    # A cell and a net of one name break the Verilog netlist, so the cell takes a suffix.
+    set buffer [odb::dbInst_create $block $master "[$net getName]_group_buffer_$index"]
     [$buffer findITerm A] connect $net
     set group_net [odb::dbNet_create $block "[$net getName]_group_$index"]
     $group_net setSigType CLOCK

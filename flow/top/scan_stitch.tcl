@@ -96,7 +96,14 @@ proc rewire_port {port} {
     }
     remove_dangling $old
   }
-  set net [odb::dbNet_create $block "${port}_port"]
+
+  # The net takes the port's name: the Verilog writer leaves an input port
+  # unconnected when its net has another name.
+  set leftover [$block findNet $port]
+  if {$leftover ne "NULL" && ![llength [$leftover getITerms]]} {
+    odb::dbNet_destroy $leftover
+  }
+  set net [odb::dbNet_create $block $port]
   $bterm connect $net
   return $net
 }

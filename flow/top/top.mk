@@ -20,7 +20,7 @@ ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/llc_slice/base
 
 .PHONY: top-estimate top-stamps top-synth top-floorplan top-place top-place-repair top-cts top-route top-signoff \
-  top-views top-handoff top-place-timing top-grt top-picture top-clean
+  top-views top-handoff top-place-timing top-grt top-route-image top-picture top-clean
 
 # Estimated bank abstract from the bank's RTL ports and planned outline
 top-estimate: $(TOP_BUILD)/estimate/llc_bank.lef
@@ -106,6 +106,11 @@ top-grt:
 	$(TIMING_SETUP) ROUTE_REPORT=$(TOP_BUILD)/congestion$(ROUTE_TAG).rpt ROUTE_REPAIR=$(ROUTE_REPAIR) \
 	  DONT_USE_CELLS="$(ASAP7_DONT_USE)" openroad -no_init -no_splash -exit -threads 6 \
 	  -log $(TOP_BUILD)/route_check$(ROUTE_TAG).log $(TOP_FLOW)/route_check.tcl
+
+# Picture of the routed top
+top-route-image:
+	IMAGE_STAGE=6_final IMAGE_RESOLUTION=0.4 $(ORFS) run RUN_SCRIPT=$(REPO_ROOT)/flow/common/image.tcl \
+	  RUN_LOG_NAME_STEM=route_image
 
 # Placement picture
 top-picture:

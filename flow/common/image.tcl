@@ -1,4 +1,4 @@
-# Picture of the placed or the routed bank, without rows and supply straps
+# Picture of the placed or the routed level, without rows and supply straps
 
 set stage 3_3_place_gp
 if {[info exists ::env(IMAGE_STAGE)]} {
@@ -11,4 +11,8 @@ gui::set_display_controls "Rows" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.1 $::env(REPORTS_DIR)/llc_bank_$name.png
+set resolution 0.1
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(REPORTS_DIR)/$::env(DESIGN_NAME)_$name.png
