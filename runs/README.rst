@@ -108,3 +108,23 @@ placement parasitics, so they are estimates.
      - 0
      - 0 router violations; drc and lvs pass
      - 3,319
+   * - `top-route-2 <top-route-2.rst>`_
+     - ``llc_slice``
+     - 6b20df6, renamed to 47d125f's names
+     - GDS, full sign-off on bank-route-4's views
+     - -3.3 (sign-off); -26.2 (flat)
+     - -9.5 (sign-off)
+     - -54.9 (sign-off); -65.6 (flat)
+     - 0
+     - 26 router violations
+     - 3,473 (after the tree)
+   * - `bank-eco-1 <bank-eco-1.rst>`_
+     - ``llc_bank``
+     - 14efae7
+     - ECO round on bank-route-4, stopped in its router's second pass
+     - -1.3 (repair's estimate)
+     - -2.0 (estimate)
+     - +12.5 (estimate)
+     - not run
+     - 1,755 after the router's first pass
+     - not recorded

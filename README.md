@@ -8,39 +8,47 @@ of the banks can be lent to a temporal correlation prefetcher, which keeps miss-
 pairs in their ways and sends prefetch candidates back west. The top level adds the training
 unit, two samplers, the lookahead queue, a byte-wide register ring stop and four SRAMs.
 
-![llc_slice after global route, run top-route-1](runs/img/top-route-1.png)
+![llc_slice routed, run top-route-2](runs/img/top-route-2.png)
 
-**Status: not signed off.** The bank has been taken to GDS, views and a complete `signoff
-run` (run bank-route-3): SIGNOFF OPEN, with every failing item in `signoff/pending`. The top
-has its clock tree and global route on the routed bank's views (run top-route-1); its detailed
-route did not finish, so it has no GDS or sign-off yet. The RTL is frozen (see below) and the
-outline is fixed at 866.214 x 345.06 um.
+**Status: not signed off.** Both levels have been taken to GDS and through a complete `signoff
+run` in both modes. The bank (run bank-route-4) fails only on setup, by 24.4 ps at one output
+and 22.7 ps inside, and on the pending rows that the run cured (now removed). The top (run
+top-route-2) was built on the views of the previous bank run and signed off with the present
+bank's. It misses hold at FF by 55 ps where the bank's faster clock-to-output arrives, setup
+by 3.3 ps, slew on one inverter, the skew of the east port registers, static IR drop (11.8%
+at a west SRAM) and 26 router violations at the east edge of the third bank column. The RTL
+is frozen (see below) and the outline is fixed at 866.214 x 345.06 um.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Read bandwidth, bench workload | at least 70.4 GB/s | 70.41 GB/s | bench `workload`, sign-off of bank-route-3 |
+| Read bandwidth, bench workload | at least 70.4 GB/s | 70.41 GB/s | bench `workload`, sign-off of bank-route-4 |
 | Read latency, west input to east output register | at most 8 cycles | 8 cycles, every read | bench `random` |
 | Lookup latency, west command to candidate | at most 10 cycles | 9 cycles | bench `meta` |
-| Coverage, lines and branches | at least 90% | 99.06% and 98.59% (top), 100% and 100% (bank) | sign-off of bank-route-3, b7951d4 check |
-| Mutants caught, all and control | 85% and 70% | top 27 of 30 and 19 of 20; bank 27 of 30 and 18 of 20 | bank-route-3, cf3b480 |
-| Bank setup WNS at SS, sign-off | at least 0 | -32.7 ps (rst_n fanout; open) | bank-route-3, 7d422de |
-| Bank hold WNS at FF, sign-off | at least 0 | +13.3 ps | bank-route-3 |
-| Bank utilization | 52% | 53.7% | bank-route-3 |
-| Bank insertion and skew (SS, sign-off) | one budget within 20 ps, skew at most 80 ps | 262 ps mean (245 ps in the views, without the port driver), skew 41.9 ps | bank-route-3 |
-| Bank port registers against their mean | within 30 ps | 21.9 ps | bank-route-3 |
-| Bank hold buffers | under 10% of cell area | 7.0% | bank-route-3 |
-| Bank SLVT share | at most 28% | 9.3% | bank-route-3 |
-| Bank static IR drop | at most 1% | 0.76% | bank-route-3 |
-| Bank drc, lvs, equiv, gatesim | pass | pass | bank-route-3 |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF OPEN (setup, slew, record in `signoff/pending`) | bank-route-3 |
-| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 520 ps top flops, about 525 ps bank flops at SS (clock tree estimate) | top-route-1, 01d73a5 |
-| Skew across levels | at most 100 ps | top flop mean 493 ps against bank flops 513 to 525 ps at SS (estimate) | top-route-1 |
-| Top hold buffers | under 8% of cell area | 7.4% after the tree | top-route-1 |
-| Top SLVT share | at most 28% | 18.4% after the tree | top-route-1 |
-| Top setup at global route | at least 0 | -70 ps at the bank reset pins (single reset register; RTL changed in b7951d4) | top-route-1 |
-| Top routing, GDS, sign-off, flat timing, clock table, top IR drop | see limits | not reached: detailed route had 10,145 violations after its first pass and did not finish in the session | top-route-1 |
+| Coverage, lines and branches | at least 90% | 100% and 100% (bank); top in the sign-off of top-route-2 | bank-route-4, top-route-2 |
+| Mutants caught, all and control | 85% and 70% | bank 90% and 90%; top passes (4 survivors listed in its report) | bank-route-4, top-route-2 |
+| Bank setup WNS at SS, sign-off | at least 0 | -24.4 ps (one output), -22.7 ps (32 register endpoints) | bank-route-4, 6b20df6 |
+| Bank hold WNS at FF, sign-off | at least 0 | +12.5 ps | bank-route-4 |
+| Bank slew | at most 320 ps | pass (worst 273 ps in the flow's report) | bank-route-4 |
+| Bank utilization | 52% | 53.6% | bank-route-4 |
+| Bank insertion and skew (SS, sign-off) | one budget within 20 ps, skew at most 80 ps | 260.9 ps mean (244.5 ps in the views, without the port driver), skew 41.9 ps | bank-route-4 |
+| Bank port registers against their mean | within 30 ps | 22.4 ps | bank-route-4 |
+| Bank hold buffers | under 10% of cell area | 7.3% (flow) | bank-route-4 |
+| Bank SLVT share | at most 28% | 9.0% (flow) | bank-route-4 |
+| Bank static IR drop | at most 1% | 0.76% | bank-route-4 |
+| Bank drc, lvs, equiv, gatesim | pass | pass | bank-route-4 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF FAIL (setup in `signoff/pending`; stale slew rows, since removed) | bank-route-4 |
+| Top setup WNS at SS, sign-off | at least 0 | -3.3 ps, 4 endpoints (lookahead queue to a clock-gate enable) | top-route-2, 47d125f |
+| Top hold WNS at FF, sign-off | at least 0 | -54.9 ps, 329 endpoints (bank return data to the east merge) | top-route-2 |
+| Flat timing across both levels | at least 0 | setup -26.2 ps at SS, hold -65.6 ps at FF | top-route-2 |
+| Top port registers against their mean | within 45.5 ps | 77.3 ps (east merge data registers behind their clock gates) | top-route-2 |
+| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 562 ps worst at SS in the sign-off's port registers; see the clock table | top-route-2 |
+| Top hold buffers | under 8% of cell area | 7.8% after the tree (flow) | top-route-2 |
+| Top SLVT share | at most 28% | 18.1% after the tree (flow) | top-route-2 |
+| Top static IR drop | at most 2% | 11.8% at the metadata sampler SRAM | top-route-2 |
+| Top routing | no violation | 26 router violations, all but two at x = 639.7 um | top-route-2 |
+| Top sign-off | SIGNOFF PASS | not signed off (see run top-route-2) | top-route-2 |
 
 Figures at placement or clock tree use estimated parasitics. The SRAMs have typical timing
 views only, which sign-off derates by 10%.
@@ -59,7 +67,7 @@ strips and the channels, is 866.214 x 345.06 um (`doc/spec.rst`, Floorplan).
 | `tb/` | Self-checking top-level testbench, written from `doc/interface.rst` |
 | `model/` | Python reference model with its self-tests, and two Murphi models |
 | `doc/` | `spec.rst` (structure, floorplan, clocking, budgets), `interface.rst` (ports, registers, ring frames, conflicts), `design_review.rst` |
-| `flow/` | OpenROAD-flow-scripts configuration and hooks: `common/`, `bank/`, `top/` |
+| `flow/` | OpenROAD-flow-scripts configuration and hooks: `common/`, `bank/`, `top/`, and the ECO stage in `eco/` |
 | `signoff/` | Sign-off configuration of each level, the specification's limits, open items |
 | `designs/` | Design descriptions read by the sign-off command |
 | `scripts/` | The project's own checks and `flow_stamps.py`, which keeps a stage's results while its inputs keep their content |
@@ -107,17 +115,30 @@ Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `mak
 
 ## Open items
 
-- The top's detailed route: 10,145 violations after the first pass on 12 threads (25 min),
-  most of them on M2 and M3 (end-of-line keep-out, spacing, shorts), and the second pass had
-  reached 10% after 9 minutes when it was stopped. The west strip holds 3,400 flops and their
-  logic in 45 um. The top has no GDS, no `signoff run`, and flat timing, the clock table, the
-  port checks, the top's physical targets and its scan shift have not run on a routed top.
-- The routed bank of bank-route-3 misses setup by 32.7 ps (rst_n to the return register's
-  data) and slew on a 105-load select net; both stand in `signoff/pending`. Commit b7951d4
-  gives the bank's reset 70% of the cycle inside (a reset register beside each column at the
-  top), which the next bank run has to confirm; the slew needs rebuffering by ECO or repair.
-- The next pass rebuilds both levels: the RTL (one reset register a column), the bank's
-  reset budget and the top's anchors changed after the runs above.
+- The top was built on the views of bank-route-3, while its sign-off reads bank-route-4's,
+  whose clock-to-output at FF is about 23 ps shorter (`ret_out_data[199]`: 209 ps against 232
+  ps). Hold at the east merge therefore misses by 55 ps. The next top run starts from the
+  present bank's views.
+- The top's detailed route ended after 30 passes with 26 violations (9,915, 2,160, 1,667, 63,
+  then 26 to 40 from the fifth pass on). All but two lie at x = 639.7 um, the east edge of the
+  third bank column, where the top's M6 supply straps, cut back at the bank's edge, end at
+  the rows of its chain pins on M4 to M6. The next floorplan keeps the straps off the banks'
+  pin edges.
+- Static IR drop at the top is 11.8% against 2%, at the metadata sampler SRAM in the west
+  strip (the flow's own analysis read 11.4%). The SRAMs' M4 rails reach the grid only
+  through the M5 straps that cross them.
+- The east merge's data registers sit behind clock gates 77 ps after the mean of the top's
+  port registers (limit 45.5 ps).
+- One top inverter (`chain_cmd_data[4583]`, to the banks of the west column) reaches 708 ps
+  of slew at SS, and 45 pins are over 320 ps.
+- The bank misses setup by 24.4 ps at `cmd_out_data[344]` and by 22.7 ps inside after
+  detailed routing. The ECO stage (`flow/eco`, `make -f flow/eco/eco.mk bank-eco`) repairs
+  them to an estimated -1.3 ps, but its first round (run bank-eco-1) moved cells by up to 80
+  um and its router's first pass took 59 minutes with 1,755 violations; it is not yet part of
+  `make signoff`.
+- The top's routed database of top-route-2 was renamed after the flow (the 99 free-flop group
+  buffers and the nets of `scan_in[8]`, `scan_in[9]`, `scan_out[8]` and `scan_out[9]`), to the
+  names that the fixed hooks give (commit 47d125f), before its final report and sign-off.
 - The Liberty midpoint of the bank's clock tree paths (230 ps at SS) that the top's clock
   script balances against is 15 ps below the bank's mean flop insertion (245 ps).
 - The bench does not replay the reference model's vectors (`tests/cases/meta_chain.hex`),
