@@ -1,10 +1,14 @@
 include = "signoff/llc_bank.limits.toml"
 design = "designs/llc_bank.json"
 
+# The routed bank: the flow's variant base, or eco after the ECO stage (-D variant=eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/llc_bank/results/asap7/llc_bank/base/1_2_yosys.v"
-odb = "build/flow/llc_bank/results/asap7/llc_bank/base/6_final.odb"
-gds = "build/flow/llc_bank/results/asap7/llc_bank/base/6_final.gds"
+odb = "build/flow/llc_bank/results/asap7/llc_bank/$variant/6_final.odb"
+gds = "build/flow/llc_bank/results/asap7/llc_bank/$variant/6_final.gds"
 
 # Port budgets, as a share of the period outside the bank: the chains come from a
 # neighbour's register through a 12 um channel, the metadata buses cross the middle

@@ -100,7 +100,9 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+# New cells stay near their drivers: in run bank-eco-1 one moved 80 um, under
+# wires that the router then had to mend.
+detailed_placement -max_displacement {20 5}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
