@@ -121,7 +121,7 @@ placement parasitics, so they are estimates.
    * - `bank-eco-1 <bank-eco-1.rst>`_
      - ``llc_bank``
      - 14efae7
-     - ECO round on bank-route-4, stopped in its router's second pass
+     - two ECO rounds on bank-route-4, each stopped in its router's second pass
      - -1.3 (repair's estimate)
      - -2.0 (estimate)
      - +12.5 (estimate)

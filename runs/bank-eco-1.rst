@@ -41,3 +41,14 @@ positions were not read, since the run was stopped before its report). The next 
 new cells next to their drivers (a displacement limit in ``detailed_placement``) and
 destroys the wires of every net that crosses a moved cell, so that the router's first pass
 has little left to mend.
+
+Second round
+------------
+
+A second round at commit da4c667 (``ECO_CORES`` 12, ``detailed_placement -max_displacement
+{20 5}``) made the same repair, reported the same 80.2 um of largest displacement, and its
+router's first pass ended with exactly the same 1,755 violations in the same layers, after
+24 minutes. It was stopped in the second pass to give the cores to the top's sign-off. The
+displacement of new cells is therefore not the cause. The router reworks the whole die in
+its first pass of an ECO round as in a full route; what it finds to mend there (208 M1
+spacing markers among them) is still to be read from its marker report.

@@ -134,7 +134,8 @@ Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `mak
 - The bank misses setup by 24.4 ps at `cmd_out_data[344]` and by 22.7 ps inside after
   detailed routing. The ECO stage (`flow/eco`, `make -f flow/eco/eco.mk bank-eco`) repairs
   them to an estimated -1.3 ps, but its first round (run bank-eco-1) moved cells by up to 80
-  um and its router's first pass took 59 minutes with 1,755 violations; it is not yet part of
+  um and its router's first pass took 59 minutes with 1,755 violations, the same with a
+  displacement limit (second round); it is not yet part of
   `make signoff`.
 - The top's routed database of top-route-2 was renamed after the flow (the 99 free-flop group
   buffers and the nets of `scan_in[8]`, `scan_in[9]`, `scan_out[8]` and `scan_out[9]`), to the
