@@ -100,8 +100,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-# New cells stay near their drivers: in run bank-eco-1 one moved 80 um, under
-# wires that the router then had to mend.
+# New cells stay within 20 um of where repair put them.
 detailed_placement -max_displacement {20 5}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
