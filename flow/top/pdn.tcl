@@ -45,8 +45,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Banks
-# Their supply pins are M6 straps, which the top's M7 joins from above.
-define_pdn_grid -name banks -macro -cells llc_bank -voltage_domains CORE -halo {0 0 0 0} -grid_over_boundary
+# Their supply pins are M6 straps, which the top's M7 joins from above. The top's straps
+# keep 1 um off the banks' east and west edges, where the chain pins are: in run top-route-2
+# a VSS strap ending 0.14 um from a bank's edge left the router 26 violations there.
+define_pdn_grid -name banks -macro -cells llc_bank -voltage_domains CORE -halo {1 0 1 0} -grid_over_boundary
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Top SRAMs
