@@ -57,7 +57,8 @@ the stage hashes adopted, and the final report and GDS made again. Nothing else 
 Sign-off
 --------
 
-``signoff run`` on both modes, SS, TT and FF, 12 jobs:
+``signoff run`` on both modes, SS, TT and FF, 12 jobs, 96 minutes, most of it in drc (609 of
+the die's 3,045 windows):
 
 .. code-block:: text
 
@@ -70,10 +71,21 @@ Sign-off
            fail port_skew/func/SS/clk: 0.077311 ns (at most 0.04545), u_east_merge.e_rd_data[423]$_SDFF_PN0_/CLK at 0.562, mean 0.4847; 293 of 1457 port registers over
    FAIL  ir           0 of 2 items passed, 1461 s
            fail drop/VDD: 11.837 % (at most 2), 82.9 mV at u_prefetch.u_metadata_sampler.u_sampler_sram.u_ram (9.747, 75.456)
+   FAIL  lvs          6 of 7 items passed, 1756 s
+           fail shorts: 1 shorts: VSS to chain_cmd_data[1740] to chain_cmd_data[1904] to chain_ret_data[1082]
+   FAIL  routing      4 of 13 items passed, 1891 s
+           fail shorts: 5 shorts: VSS to chain_cmd_data[1904] on M6 at 639.854 109.004 um, ...
+   FAIL  drc          3 of 5 items passed, 5757 s
+           fail rule/M6.AUX.3: 4 of 'M6 may not bend' at (639.80, 195.39) in llc_slice, ...
+           fail rule/M6.S.1: 2 of 'Min. vertical spacing between M6 : 32nm' at (639.89, 195.29) in llc_slice, ...
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail llc_bank: build/signoff/llc_bank_full/report.json says FAIL
+   SIGNOFF FAIL llc_slice (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical, levels, record
 
-Passed so far: lock, size, design, structure, placement, equiv, grid, parasitics, corners,
-crossings, coverage, bench, gatesim, macros, power, rtl, exceptions, constrained, sdc and
-mutants.
+Passed: lock, size, design, structure, placement, equiv, grid, parasitics, corners,
+crossings, coverage (99.06% of lines, 98.59% of branches), bench, gatesim, macros, power
+(560.5 mW, 552.1 mW of it in the banks and SRAMs), rtl, exceptions, constrained, sdc, goals
+and mutants (90% of all, 95% of control). Every failing item is in ``signoff/pending``.
 
 Diagnosis
 ---------
@@ -86,9 +98,15 @@ Diagnosis
   the two banks of the west column.
 - Port skew: the east merge's data registers hang below ICGx2 gates that add about 70 ps,
   while the east tap's free flops do not.
+- Router violations, lvs and drc: every marker but two sits where a VSS M6 strap of the
+  top grid ends 0.14 um from bank 3's east edge (checked on the floorplan database). The top
+  grid now keeps 1 um off the banks' east and west edges; pdngen on the same floorplan then
+  starts that strap 3.6 um from the edge.
 - IR drop: the worst point is the metadata sampler SRAM at the west edge, whose M4 supply
   rails reach the grid only through the M5 straps that cross them; the flow's own analysis
   read 11.4%.
+- Physical targets (``make physical-top``): channels as planned, SLVT 16.95% of the cells,
+  hold buffers 8.30% of the cell area against under 8% (2,992 cells).
 - Flat timing (``make flat-timing``, each level's netlist and sign-off SPEF) read setup
   -26.2 ps at SS from the input ``w_cmd_valid`` to the west registers' clock-gate enables,
   which sign-off's own timing did not report (+23.9 ps at the worst path across a bank's

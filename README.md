@@ -14,9 +14,11 @@ unit, two samplers, the lookahead queue, a byte-wide register ring stop and four
 run` in both modes. The bank (run bank-route-4) fails only on setup, by 24.4 ps at one output
 and 22.7 ps inside, and on the pending rows that the run cured (now removed). The top (run
 top-route-2) was built on the views of the previous bank run and signed off with the present
-bank's. It misses hold at FF by 55 ps where the bank's faster clock-to-output arrives, setup
-by 3.3 ps, slew on one inverter, the skew of the east port registers, static IR drop (11.8%
-at a west SRAM) and 26 router violations at the east edge of the third bank column. The RTL
+bank's: SIGNOFF FAIL. It misses hold at FF by 55 ps where the bank's faster clock-to-output
+arrives, setup by 3.3 ps, slew on one inverter, the skew of the east port registers, static
+IR drop (11.8% at a west SRAM), and has 26 router violations, which lvs and drc also report,
+at the east edge of the third bank column. Every failing item of both levels is in
+`signoff/pending`. The RTL
 is frozen (see below) and the outline is fixed at 866.214 x 345.06 um.
 
 ## Targets and results
@@ -26,8 +28,8 @@ is frozen (see below) and the outline is fixed at 866.214 x 345.06 um.
 | Read bandwidth, bench workload | at least 70.4 GB/s | 70.41 GB/s | bench `workload`, sign-off of bank-route-4 |
 | Read latency, west input to east output register | at most 8 cycles | 8 cycles, every read | bench `random` |
 | Lookup latency, west command to candidate | at most 10 cycles | 9 cycles | bench `meta` |
-| Coverage, lines and branches | at least 90% | 100% and 100% (bank); top in the sign-off of top-route-2 | bank-route-4, top-route-2 |
-| Mutants caught, all and control | 85% and 70% | bank 90% and 90%; top passes (4 survivors listed in its report) | bank-route-4, top-route-2 |
+| Coverage, lines and branches | at least 90% | 99.06% and 98.59% (top), 100% and 100% (bank) | top-route-2, bank-route-4 |
+| Mutants caught, all and control | 85% and 70% | top 90% and 95%, bank 90% and 90% | top-route-2, bank-route-4 |
 | Bank setup WNS at SS, sign-off | at least 0 | -24.4 ps (one output), -22.7 ps (32 register endpoints) | bank-route-4, 6b20df6 |
 | Bank hold WNS at FF, sign-off | at least 0 | +12.5 ps | bank-route-4 |
 | Bank slew | at most 320 ps | pass (worst 273 ps in the flow's report) | bank-route-4 |
@@ -43,12 +45,15 @@ is frozen (see below) and the outline is fixed at 866.214 x 345.06 um.
 | Top hold WNS at FF, sign-off | at least 0 | -54.9 ps, 329 endpoints (bank return data to the east merge) | top-route-2 |
 | Flat timing across both levels | at least 0 | setup -26.2 ps at SS, hold -65.6 ps at FF | top-route-2 |
 | Top port registers against their mean | within 45.5 ps | 77.3 ps (east merge data registers behind their clock gates) | top-route-2 |
-| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 562 ps worst at SS in the sign-off's port registers; see the clock table | top-route-2 |
-| Top hold buffers | under 8% of cell area | 7.8% after the tree (flow) | top-route-2 |
-| Top SLVT share | at most 28% | 18.1% after the tree (flow) | top-route-2 |
+| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 607.2 ps at SS at the east merge's data registers (clock table, late arrival) | top-route-2 |
+| Skew across levels | at most 100 ps | 102.6 ps at FF across banks 0 and 1, 71.1 ps at SS (clock table) | top-route-2 |
+| Bank budget in every instance | within 20 ps | internal insertion 249.4 to 256.7 ps at SS over the eight banks (clock table) | top-route-2 |
+| Top hold buffers | under 8% of cell area | 8.30% routed (7.8% after the tree) | top-route-2 |
+| Top SLVT share | at most 28% | 16.95% of the cells, 15.08% of the area, routed | top-route-2 |
 | Top static IR drop | at most 2% | 11.8% at the metadata sampler SRAM | top-route-2 |
-| Top routing | no violation | 26 router violations, all but two at x = 639.7 um | top-route-2 |
-| Top sign-off | SIGNOFF PASS | not signed off (see run top-route-2) | top-route-2 |
+| Top routing, lvs, drc | no violation | 26 router violations, 5 routing shorts, 1 lvs short, 6 drc markers, all but two router markers at x = 639.8 um | top-route-2 |
+| Top power on the bench workload | none set | 560.5 mW, 552.1 mW of it in the banks and SRAMs | top-route-2 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (routing, ir, drc, lvs, slack, clocks, electrical, levels, record; all in `signoff/pending`) | top-route-2 |
 
 Figures at placement or clock tree use estimated parasitics. The SRAMs have typical timing
 views only, which sign-off derates by 10%.
