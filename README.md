@@ -116,6 +116,11 @@ level, and the four-state simulation (`scripts/sim.mk`). It lists every miss at 
 clock table and port timing in `build/handoff/`. Each flow stage is built again only when
 the content of its inputs has changed.
 
+The ECO stage runs on a routed level by itself (`make -f flow/eco/eco.mk bank-eco` or
+`top-eco`) and writes the ORFS variant `eco`; `make -f flow/bank/bank.mk bank-signoff
+SIGNOFF_ARGS="-D variant=eco"` signs that variant off. It has not yet completed a round (see
+Open items), so `make signoff` does not call it.
+
 Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `make top-place`.
 
 ## Open items
