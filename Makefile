@@ -47,9 +47,14 @@ OWN_CHECKS := flat-timing flat-timing-fails clock-table clock-table-fails port-t
 MISSES := build/own_checks/misses.txt
 .PHONY: $(OWN_CHECKS)
 
+# The top always builds on the present bank's views and layout: command-line values
+# override any BANK_VIEWS or BANK_GDS in the environment.
+SIGNOFF_BANK := BANK_VIEWS=$(CURDIR)/build/flow/llc_bank/views \
+  BANK_GDS=$(CURDIR)/build/flow/llc_bank/results/asap7/llc_bank/base/6_final.gds
+
 signoff:
 	$(MAKE) -f flow/bank/bank.mk bank-route bank-views
-	$(MAKE) -f flow/top/top.mk top-route
+	$(MAKE) -f flow/top/top.mk top-route $(SIGNOFF_BANK)
 	mkdir -p build/own_checks
 	rm -f $(MISSES)
 	for check in signoff-bank signoff-top $(OWN_CHECKS) ; do \
@@ -61,7 +66,7 @@ signoff-bank:
 	$(MAKE) -f flow/bank/bank.mk bank-signoff
 
 signoff-top:
-	$(MAKE) -f flow/top/top.mk top-signoff
+	$(MAKE) -f flow/top/top.mk top-signoff $(SIGNOFF_BANK)
 
 flat-timing flat-timing-fails clock-table clock-table-fails port-timing port-timing-fails:
 	$(MAKE) -f scripts/timing.mk $@

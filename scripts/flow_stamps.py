@@ -7,8 +7,8 @@ are touched in stage order, so that make keeps them; from the first stage whose 
 differs, results, logs and reports are removed, so that make builds them again.
 
 Usage: flow_stamps.py [--adopt] LEVEL WORK_DIR [EXTRA_FILE ...]
-EXTRA_FILE: files from outside the repository that the floorplan and later stages read
-(the bank's views and layout, for the top). --adopt keeps every stage's results and writes
+EXTRA_FILE: files from outside the repository that every stage reads (the bank's views,
+clock budget and layout, for the top). --adopt keeps every stage's results and writes
 their hashes, for results that were built from the present inputs before the hashes were
 kept.
 """
@@ -37,10 +37,10 @@ STAGES = {
     ],
     "llc_slice": [
         ("1", ["rtl/common/*.sv", "rtl/models/*.sv", "rtl/top/*.sv", "flow/top/config.mk",
-               "flow/top/bank_views.mk", "flow/top/llc_slice.sdc", "flow/top/bank_estimate.py"] + COMMON),
+               "flow/top/bank_views.mk", "flow/top/llc_slice.sdc", "flow/top/bank_estimate.py", "EXTRA"] + COMMON),
         ("2", ["flow/common/tracks.tcl", "flow/top/post_floorplan.tcl", "flow/bank/scan_replace.tcl",
                "flow/top/macro_place.tcl", "flow/top/pins.tcl", "flow/top/anchors.tcl",
-               "flow/top/pdn.tcl", "flow/top/bumps.tcl", "EXTRA"]),
+               "flow/top/pdn.tcl", "flow/top/bumps.tcl"]),
         ("3", ["flow/top/scan_stitch.tcl"]),
         ("4", ["flow/common/clock_tree.tcl", "flow/common/stage_report.tcl", "flow/top/pre_cts.tcl",
                "flow/top/post_cts.tcl"]),

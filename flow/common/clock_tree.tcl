@@ -68,7 +68,7 @@ proc clock_tree::swap_gates {master_name} {
 # each gate's flops into groups of at most LIMIT by halving along the longer
 # side, and give each group a copy of the gate at its centre. The tree then
 # reaches the copies late, next to their flops.
-proc clock_tree::split_gates {limit} {
+proc clock_tree::split_gates {limit {span inf}} {
   set block [ord::get_db_block]
   set copies 0
   foreach gate [$block getInsts] {
@@ -85,7 +85,7 @@ proc clock_tree::split_gates {limit} {
       lappend pins [list $iterm $x $y]
     }
     set index 0
-    foreach group [split_by_halves $pins $limit] {
+    foreach group [split_by_halves $pins $limit $span] {
       set x [expr {round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / [llength $group])}]
       set y [expr {round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]] / [llength $group])}]
       if {$index == 0} {

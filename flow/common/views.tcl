@@ -34,6 +34,17 @@ source $view_sdc
 set ::report_stage views_$view_corner
 source [file join [file dirname [info script]] stage_report.tcl]
 
+# Clock budget at this corner
+# The mean flop insertion from the extracted parasitics is the one figure that the
+# level above balances its tree against and that the clock table checks.
+set budget_line [lsearch -inline -regexp $lines {^clock clk \S+ flops \d+ mean }]
+if {![regexp {mean ([0-9.]+)} $budget_line -> budget]} {
+  utl::error FLW 77 "no mean flop insertion of clk at $view_corner"
+}
+set budget_file [open $views/${design}_clock_$view_corner.txt w]
+puts $budget_file "mean_flop_insertion_ps $budget"
+close $budget_file
+
 write_timing_model -library_name ${design}_$view_corner -cell_name $design $views/${design}_$view_corner.lib
 if {$view_corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef

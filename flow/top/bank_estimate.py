@@ -38,6 +38,9 @@ LOADS = [1.0, 5.0, 20.0, 50.0]
 DELAY_PER_FF = 3.0
 GATED_OUTPUTS = ("cmd_out_valid", "cmd_out_hop")
 
+# Planned mean flop insertion at the slow corner, ps
+INSERTION_BUDGET = 245.0
+
 
 def snap_up(value, offset, pitch):
     steps = -(-(value - offset) // pitch)
@@ -268,6 +271,8 @@ def main():
     write_lef(args.out / "llc_bank.lef", pins, args.width, args.height)
     for corner in CORNERS:
         write_liberty(args.out / f"llc_bank_{corner}.lib", corner, ports, args.width, args.height)
+        budget = INSERTION_BUDGET * CORNERS[corner]["scale"]
+        (args.out / f"llc_bank_clock_{corner}.txt").write_text(f"mean_flop_insertion_ps {budget:.1f}\n")
     print(f"bank_estimate: {len(pins)} pins, {args.width} x {args.height} um, in {args.out}")
 
 

@@ -12,7 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # bank chains cross the column channels on it. M7 runs over everything and
 # lands on the banks' M6 supply pins. M8 and M9 pairs run under every bump row and
 # column, VDD 4 um before and VSS 4 um after the bump's centre, so each bump sits on
-# straps of its own net.
+# straps of its own net. A second pair 6.8 um from the bump's centre doubles each net's
+# mesh under the pad, since M9 is thin and the straps may be no wider than 2 um.
 set bump_pitch $::env(TOP_BUMP_PITCH)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,6 +24,7 @@ set bump_y0 [expr {fmod($die_height, $bump_pitch) / 2}]
 set mesh_width 1.6
 set mesh_spacing [expr {8.0 - $mesh_width}]
 set mesh_offset 4.0
+set outer_offset 6.8
 
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -34,6 +36,10 @@ add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pi
   -offset [expr {$bump_y0 - $mesh_offset}] -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
   -offset [expr {$bump_x0 - $mesh_offset}] -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {2 * $outer_offset - $mesh_width}] \
+  -pitch $bump_pitch -offset [expr {$bump_y0 - $outer_offset}] -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {2 * $outer_offset - $mesh_width}] \
+  -pitch $bump_pitch -offset [expr {$bump_x0 - $outer_offset}] -starts_with POWER -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -52,7 +58,18 @@ define_pdn_grid -name banks -macro -cells llc_bank -voltage_domains CORE -halo {
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Top SRAMs
-# Their supply pins are M4 rails, which the top's M5 straps cross.
+# Their supply pins are M4 rails, and each draws about 4 mW. In run top-route-2 the core
+# grid's thin M5 straps carried that current up to 10 um to the sparse M6 (11.8% of drop at
+# the samplers). Their own grid now takes the rails straight up through dense M5 to M8
+# straps over the macro, which land on the mesh's M9 straps above it.
 define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeram7_128x64 fakeram7_64x28} \
   -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.384 -pitch 1.344 -offset 0.5
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid srams -layer M8 -width 1.2 -spacing 1.2 -pitch 4.8 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid srams -layers {M7 M8}
+add_pdn_connect -grid srams -layers {M8 M9} -cut_pitch {0.114 0.114}

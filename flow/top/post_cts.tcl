@@ -8,20 +8,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Bank budget
-# A bank's flops sit at its clk pin's arrival plus its internal insertion, which
-# its Liberty view gives as a shortest and a longest clock tree path. We take
-# their middle, in ps.
+# A bank's flops sit at its clk pin's arrival plus its mean flop insertion, which
+# the bank's view session measures on its extracted parasitics at each corner.
 proc bank_budget {corner} {
-  set file [open $::env(BANK_VIEWS)/llc_bank_$corner.lib]
+  set path $::env(BANK_VIEWS)/llc_bank_clock_$corner.txt
+  if {![file exists $path]} {
+    utl::error FLW 70 "no clock budget of llc_bank at the $corner corner ($path)"
+  }
+  set file [open $path]
   set text [read $file]
   close $file
-  foreach type {min max} {
-    set pattern "timing_type : ${type}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)"
-    if {![regexp $pattern $text -> value($type)]} {
-      utl::error FLW 70 "no $type clock tree path in the $corner view of llc_bank"
-    }
+  if {![regexp {mean_flop_insertion_ps ([0-9.]+)} $text -> value]} {
+    utl::error FLW 78 "no mean flop insertion in $path"
   }
-  return [expr {($value(min) + $value(max)) / 2}]
+  return $value
 }
 foreach corner {slow fast} {
   set ::budget($corner) [bank_budget $corner]

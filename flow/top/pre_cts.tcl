@@ -18,12 +18,18 @@ set ::bank_clock_pins [clock_tree::take_clocks llc_bank]
 
 # Speed of the top's tree
 # Its strips lie about 600 um of trunk from the port, and the banks' flops sit
-# 240 ps below their pins, so the top's flops have little room under the 595 ps
-# limit. The clock gates become ICGx2 and the builder's buffers SLVT, which took
-# about 50 ps off the gated flops' arrival.
-clock_tree::swap_gates ICGx2_ASAP7_75t_SL
+# 245 ps below their pins, so the top's flops have little room under the 595 ps
+# limit. The builder's buffers are SLVT.
 set ::env(CTS_ARGS) [string map {_75t_L _75t_SL} $::env(CTS_ARGS)]
-clock_tree::split_gates 24
+
+# Clock gates and free flops alike
+# Every flop sits one cell below a tap's tree: a clock gate or a BUFx4 group
+# buffer, each driving at most 24 flops within 60 um. In run top-route-2 the
+# builder put two levels of BUFx8 below each ICGx2 of the east merge, which
+# clocked its data registers up to 78 ps after the free ones. The gates are now
+# ICGx4, strong enough for 24 flops, and get no tree of their own.
+clock_tree::swap_gates ICGx4_ASAP7_75t_SL
+clock_tree::split_gates 24 [expr {60 * [$block getDbUnitsPerMicron]}]
 clock_tree::group_free_flops [[$block findBTerm clk] getNet] 24 BUFx4_ASAP7_75t_SL
 
 # Points every STEP um on the path from the port north to Y, then east or west
@@ -55,9 +61,10 @@ proc centroid {loads} {
 # The top's flops stand in the west strip (about 3,400 on clk, 210 on ring_clk)
 # and the east strip (about 500 on clk, 9 on ring_clk). For each clock, a BUFx24
 # beside its port drives a chain of BUFx16f to each strip, north to the middle
-# channel and along it, a buffer every 100 um, all SLVT for speed. The west
-# strip's loads on clk split by height into three groups with a tap each, so
-# that the builder's local trees stay shallow. A few loads, such as the reset
+# channel and along it, a buffer every 100 um, all SLVT for speed. Each strip's
+# loads on clk split by height into three groups, so that the builder's local
+# trees stay shallow (the east strip's single tap spread its 35 loads over
+# 345 um in run top-route-2). A few loads, such as the reset
 # synchronizer beside the reset port, stand in the channels, 200 um or more
 # from either strip; each gets a chain of its own. Returns the root net and
 # the taps.
@@ -68,7 +75,7 @@ set ::middle_y [expr {double([[$block getDieArea] yMax]) / [$block getDbUnitsPer
 set ::west_end [expr {$::env(TOP_WEST_STRIP) + 100}]
 set ::east_start [expr {2 * $die_middle - $::env(TOP_EAST_STRIP) - 100}]
 
-proc register_trunk {port west_taps} {
+proc register_trunk {port side_taps} {
   global trunk_step trunk_buffer middle_y west_end east_start
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $port] getNet]
@@ -94,16 +101,24 @@ proc register_trunk {port west_taps} {
     lassign [centroid $loads] x y
     set net [clock_tree::chain $root_net [trunk_points $port_x $port_y $x $middle_y $trunk_step] \
       $trunk_buffer ${port}_trunk_$side]
-    set groups [expr {$side eq "west" ? $west_taps : 1}]
     set sorted [lsort -real -index 2 $loads]
+    set groups [expr {min([dict get $side_taps $side], [llength $sorted])}]
     for {set group 0} {$group < $groups} {incr group} {
       set first [expr {[llength $sorted] * $group / $groups}]
       set last [expr {[llength $sorted] * ($group + 1) / $groups - 1}]
-      set members [lrange $sorted $first $last]
-      set tap [clock_tree::chain $net [list [centroid $members]] $trunk_buffer ${port}_tap_$side]
-      foreach load $members { [lindex $load 0] connect $tap }
-      lappend taps $tap
-      utl::info FLW 75 "[llength $members] loads of $port in the $side go to [$tap getName]"
+      # Clock gates and group buffers get taps of their own, so that the
+      # balancing after the tree can pad whichever kind is early.
+      set kinds [dict create]
+      foreach load [lrange $sorted $first $last] {
+        set kind [expr {[string match ICG* [[[[lindex $load 0] getInst] getMaster] getName]] ? "gates" : "flops"}]
+        dict lappend kinds $kind $load
+      }
+      dict for {kind members} $kinds {
+        set tap [clock_tree::chain $net [list [centroid $members]] $trunk_buffer ${port}_tap_${side}_$kind]
+        foreach load $members { [lindex $load 0] connect $tap }
+        lappend taps $tap
+        utl::info FLW 75 "[llength $members] loads of $port in the $side go to [$tap getName]"
+      }
     }
   }
   set index 0
@@ -120,8 +135,8 @@ proc register_trunk {port west_taps} {
 }
 
 clock_tree::group_free_flops [[$block findBTerm ring_clk] getNet] 24 BUFx4_ASAP7_75t_SL
-lassign [register_trunk clk 3] root_net clk_taps
-lassign [register_trunk ring_clk 1] ring_root ring_taps
+lassign [register_trunk clk {west 3 east 3}] root_net clk_taps
+lassign [register_trunk ring_clk {west 1 east 1}] ring_root ring_taps
 set ::register_taps [dict create clk $clk_taps ring_clk $ring_taps]
 set port_x [lindex [clock_tree::center [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] 0]
 set port_y [lindex [clock_tree::center [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] 1]
@@ -145,15 +160,10 @@ dict for {key banks} $columns {
 }
 detailed_placement
 
-# The builder makes trees below the strips' taps and each clock gate only.
-# Without the list it would buffer the trunks again.
+# The builder makes trees below the strips' taps only. Without the list it
+# would buffer the trunks again.
 set clock_nets {}
 foreach net [concat $clk_taps $ring_taps] {
   lappend clock_nets [$net getName]
-}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
 }
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "]]]

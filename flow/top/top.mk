@@ -33,9 +33,11 @@ $(TOP_BUILD)/estimate/llc_bank.lef: $(TOP_FLOW)/bank_estimate.py $(wildcard $(RE
 	  write_json $(TOP_BUILD)/estimate/llc_bank_rtl.json"
 	python3 $(TOP_FLOW)/bank_estimate.py --ports $(TOP_BUILD)/estimate/llc_bank_rtl.json --out $(TOP_BUILD)/estimate
 
-# Results whose inputs kept their content stay; the rest are built again. The bank's views
-# and layout count from the floorplan on.
-BANK_FILES = $(wildcard $(BANK_VIEWS)/llc_bank.lef $(BANK_VIEWS)/llc_bank_*.lib $(BANK_GDS))
+# Results whose inputs kept their content stay; the rest are built again. The bank's views,
+# clock budget and layout count from synthesis on, so that no stage is kept that was built
+# against another bank.
+BANK_FILES = $(BANK_VIEWS)/llc_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/llc_bank_$(corner).lib \
+  $(BANK_VIEWS)/llc_bank_clock_$(corner).txt) $(if $(findstring /estimate,$(BANK_VIEWS)),,$(BANK_GDS))
 
 top-stamps: top-estimate
 	python3 $(REPO_ROOT)/scripts/flow_stamps.py llc_slice $(TOP_BUILD) $(BANK_FILES)
