@@ -41,7 +41,7 @@ top-place:
 # Both levels from the checkout to GDS, bank first, then sign-off of each level and the
 # project's own checks, each followed by its run on a bad input. Every check runs even when
 # an earlier one fails; the list of misses comes at the end.
-OWN_CHECKS := flat-timing flat-timing-fails clock-table clock-table-fails port-timing port-timing-fails \
+OWN_CHECKS := flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fails port-timing port-timing-fails \
   physical-bank physical-bank-fails physical-top physical-top-fails physical-ir physical-ir-fails \
   scan-shift-bank scan-shift-bank-fails scan-shift-top scan-shift-top-fails xcheck xcheck-fails
 MISSES := build/own_checks/misses.txt
@@ -68,7 +68,7 @@ signoff-bank:
 signoff-top:
 	$(MAKE) -f flow/top/top.mk top-signoff $(SIGNOFF_BANK)
 
-flat-timing flat-timing-fails clock-table clock-table-fails port-timing port-timing-fails:
+flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fails port-timing port-timing-fails:
 	$(MAKE) -f scripts/timing.mk $@
 
 physical-bank physical-bank-fails physical-top physical-top-fails physical-ir physical-ir-fails:

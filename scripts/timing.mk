@@ -28,7 +28,7 @@ CORNER_LIST_FF := FAST_LIB_FILES
 
 SESSIONS := func_SS func_FF shift_SS shift_FF
 
-.PHONY: flat-inputs flat-sessions flat-timing flat-timing-fails clock-table clock-table-fails \
+.PHONY: flat-inputs flat-sessions flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fails \
   port-timing port-timing-fails flat-development
 
 flat-inputs:
@@ -82,6 +82,17 @@ clock-table-fails: flat-sessions
 	  $(OWN)/func_SS $(OWN)/func_FF ; status=$$? ; \
 	if [ $$status -eq 1 ] ; then echo "clock-table-fails: the bad input failed the check as it must" ; \
 	else echo "clock-table-fails: FAIL, the check returned $$status on the bad input" ; exit 1 ; fi
+
+# Without the bank SRAMs' clock pins the table must stop rather than pass on the flops alone.
+SRAM_BAD ?= $(OWN)/bad_sram
+
+clock-table-sram-fails: flat-sessions
+	rm -rf $(SRAM_BAD) && mkdir -p $(SRAM_BAD)/func_SS
+	cp $(OWN)/func_SS/figures.tsv $(OWN)/func_SS/bank_ports.tsv $(OWN)/func_SS/port_registers.tsv $(SRAM_BAD)/func_SS/
+	grep -v 'u_bank\[[0-9]*\]/[^[:space:]]*u_ram/clk' $(OWN)/func_SS/clock_sinks.tsv > $(SRAM_BAD)/func_SS/clock_sinks.tsv
+	python3 $(SCRIPTS)/clock_table.py --limits $(CLOCK_LIMITS) --out $(SRAM_BAD) $(SRAM_BAD)/func_SS ; status=$$? ; \
+	if [ $$status -eq 2 ] ; then echo "clock-table-sram-fails: the bad input stopped the check as it must" ; \
+	else echo "clock-table-sram-fails: FAIL, the check returned $$status on the bad input" ; exit 1 ; fi
 
 # Bank port hold and budgets
 # The budgets are the bank's own port delays for each mode, as its constraints set them.

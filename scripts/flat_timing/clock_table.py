@@ -45,7 +45,9 @@ def table(session, limits):
     banks = sorted({sessions.cell_of(sessions.cell_of(sink["pin"])) for sink in pins})
     if not banks:
         raise ValueError(f"{session}: no load on any bank clock pin")
-    registers = [sink for sink in sinks if sink["kind"] in ("flop", "sram")]
+    # The timer lists the SRAM clock pins among the registers too. Each is counted once.
+    srams = {sink["pin"] for sink in sinks if sink["kind"] == "sram"}
+    registers = [sink for sink in sinks if sink["kind"] == "sram" or (sink["kind"] == "flop" and sink["pin"] not in srams)]
     arrival = {}
     for sink in registers:
         arrival[sessions.cell_of(sink["pin"])] = (sessions.level_of(sink["pin"], banks), sink["middle"])
@@ -57,6 +59,8 @@ def table(session, limits):
         inside = [sink["middle"] for sink in registers if sessions.level_of(sink["pin"], banks) == level]
         if not inside:
             raise ValueError(f"{session}: no clock sink in {level}")
+        if level != "top" and not any(sessions.level_of(pin, banks) == level for pin in srams):
+            raise ValueError(f"{session}: no SRAM clock pin in {level}")
         row = {
             "mode": values["mode"], "corner": values["corner"], "level": level,
             "port_arrival": None, "insertion": None,

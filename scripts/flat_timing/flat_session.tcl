@@ -29,10 +29,37 @@ report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 
 # Constraints
 # The tree is built at both levels, so the SDC finds its reference registers by
-# propagated clock arrival.
+# propagated clock arrival. The top's own sign-off reads each bank and SRAM as a block,
+# which the port budget helper leaves out of the mean arrival. Here the banks are
+# expanded, so we hide their registers and every SRAM from the helper while the SDC is
+# read. Counted, the bank flops moved the reference 29 ps later (top-route-2 at SS), and
+# every input budget with it.
 set ::SIGNOFF_MODE $::env(FLAT_MODE)
 set ::clock_tree_built 1
+rename ::sta::all_registers ::sta::all_registers_unfiltered
+proc ::sta::all_registers {args} {
+  set found [::sta::all_registers_unfiltered {*}$args]
+  if {"-clock_pins" ni $args} {
+    return $found
+  }
+  set kept {}
+  foreach pin $found {
+    set name [get_full_name $pin]
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[lsearch -exact $::banks [lindex [split $name /] 0]] >= 0} continue
+    lappend kept $pin
+  }
+  return $kept
+}
 read_sdc $::env(FLAT_SDC)
+rename ::sta::all_registers {}
+rename ::sta::all_registers_unfiltered ::sta::all_registers
+foreach chosen [array names ::clock_arrival::chosen] {
+  lassign [split $chosen ,] clock pin
+  if {[lsearch -exact $banks [lindex [split $pin /] 0]] >= 0} {
+    error "the reference register of $clock lies in a bank: $pin"
+  }
+}
 set_propagated_clock [all_clocks]
 puts "flat_session: loaded in [expr {[clock seconds] - $started}] s"
 
