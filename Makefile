@@ -39,13 +39,18 @@ top-place:
 
 # Full build and sign-off
 # Both levels from the checkout to GDS, bank first, then sign-off of each level and the
-# project's own checks, each followed by its run on a bad input. Every check runs even when
-# an earlier one fails; the list of misses comes at the end.
-OWN_CHECKS := flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fails port-timing port-timing-fails \
-  physical-bank physical-bank-fails physical-top physical-top-fails physical-ir physical-ir-fails \
-  scan-shift-bank scan-shift-bank-fails scan-shift-top scan-shift-top-fails xcheck xcheck-fails
+# project's own checks, each followed by its run on a bad input. The bank's sign-off and
+# checks run beside the top's flow, on three threads, since the top's detailed route keeps
+# only about seven of its twelve busy. Every check runs even when an earlier one fails; the
+# list of misses comes at the end.
+BANK_CHECKS := signoff-bank physical-bank physical-bank-fails scan-shift-bank scan-shift-bank-fails \
+  xcheck xcheck-fails
+TOP_CHECKS := signoff-top flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fails \
+  port-timing port-timing-fails physical-top physical-top-fails physical-ir physical-ir-fails \
+  scan-shift-top scan-shift-top-fails
+OWN_CHECKS := $(filter-out signoff-%,$(BANK_CHECKS) $(TOP_CHECKS))
 MISSES := build/own_checks/misses.txt
-.PHONY: $(OWN_CHECKS)
+.PHONY: $(OWN_CHECKS) signoff-top-flow signoff-bank-checks
 
 # The top always builds on the present bank's views and layout: command-line values
 # override any BANK_VIEWS or BANK_GDS in the environment.
@@ -53,14 +58,24 @@ SIGNOFF_BANK := BANK_VIEWS=$(CURDIR)/build/flow/llc_bank/views \
   BANK_GDS=$(CURDIR)/build/flow/llc_bank/results/asap7/llc_bank/base/6_final.gds
 
 signoff:
+	@date +%s > build/signoff_start.txt 2>/dev/null || { mkdir -p build && date +%s > build/signoff_start.txt ; }
 	$(MAKE) -f flow/bank/bank.mk bank-route bank-views
-	$(MAKE) -f flow/top/top.mk top-route $(SIGNOFF_BANK)
 	mkdir -p build/own_checks
 	rm -f $(MISSES)
-	for check in signoff-bank signoff-top $(OWN_CHECKS) ; do \
+	$(MAKE) -j2 signoff-top-flow signoff-bank-checks
+	for check in $(TOP_CHECKS) ; do \
 	  $(MAKE) $$check || echo $$check >> $(MISSES) ; \
 	done
+	@echo "signoff: $$(( ($$(date +%s) - $$(cat build/signoff_start.txt)) / 60 )) minutes"
 	if [ -s $(MISSES) ] ; then echo "signoff: misses:" ; cat $(MISSES) ; exit 1 ; fi
+
+signoff-top-flow:
+	$(MAKE) -f flow/top/top.mk top-route $(SIGNOFF_BANK)
+
+signoff-bank-checks:
+	for check in $(BANK_CHECKS) ; do \
+	  $(MAKE) $$check SIGNOFF_ARGS="-j 3" || echo $$check >> $(MISSES) ; \
+	done
 
 signoff-bank:
 	$(MAKE) -f flow/bank/bank.mk bank-signoff

@@ -98,10 +98,8 @@ foreach mterm [$bank_master getMTerms] {
     }
   }
 }
-# The column stands 3.5 um off the core edge, so that the VSS M9 strap of the first bump
-# column lies wholly over the samplers and their M8 straps land on it.
 set sram_gap 2.0
-set sram_x [expr {$core_x + 3.5}]
+set sram_x [expr {$core_x + $sram_gap}]
 
 set window [instances_of fakeram_256x64]
 set hints [instances_of fakeram7_128x64]

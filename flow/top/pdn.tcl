@@ -9,11 +9,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 # M5 and M6 straps serve the top's own cells and SRAMs in the strips and channels, and
 # pdngen cuts them back where the banks occupy those layers. M6 is sparse, because the
-# bank chains cross the column channels on it. M7 runs over everything and
-# lands on the banks' M6 supply pins. M8 and M9 pairs run under every bump row and
-# column, VDD 4 um before and VSS 4 um after the bump's centre, so each bump sits on
-# straps of its own net. A second pair 6.8 um from the bump's centre doubles each net's
-# mesh under the pad, since M9 is thin and the straps may be no wider than 2 um.
+# bank chains cross the column channels on it. M7 runs over everything and lands on the
+# banks' M6 supply pins. The M8/M9 mesh alternates VDD and VSS every 3.33 um, six pairs a
+# bump pitch, so that every bump's 16 um pad covers two straps of its own net. M9 is thin
+# and a strap may be no wider than 2 um: in run top-route-2, with one 1.6 um pair a bump
+# and M7 at 10.8 um, the banks saw 5% of drop on a floorplan check with only the macros
+# drawing current, against 1.5% now.
 set bump_pitch $::env(TOP_BUMP_PITCH)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,25 +22,21 @@ set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
 set bump_x0 [expr {fmod($die_width, $bump_pitch) / 2}]
 set bump_y0 [expr {fmod($die_height, $bump_pitch) / 2}]
-set mesh_width 1.6
-set mesh_spacing [expr {8.0 - $mesh_width}]
+set mesh_width 1.8
+set mesh_pitch [expr {$bump_pitch / 6.0}]
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 set mesh_offset 4.0
-set outer_offset 6.8
 
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset [expr {$bump_y0 - $mesh_offset}] -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset [expr {$bump_x0 - $mesh_offset}] -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {2 * $outer_offset - $mesh_width}] \
-  -pitch $bump_pitch -offset [expr {$bump_y0 - $outer_offset}] -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {2 * $outer_offset - $mesh_width}] \
-  -pitch $bump_pitch -offset [expr {$bump_x0 - $outer_offset}] -starts_with POWER -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -61,51 +61,86 @@ proc tap_arrival {net clock corner} {
   return [expr {$total / $count}]
 }
 
-# A pad buffer adds about 20 ps at SS. Pads of LVT cells slow down twice as
-# much from FF to SS as the trunk's SLVT buffers and wires, and balanced at SS
-# they left the west strip's flops 40 ps late at FF.
-proc pads_for {arrival target} {
-  return [expr {max(1, int(($target - $arrival) / 20.0))}]
+# Pads for one branch
+# A BUFx4 pad adds about 20 ps at SS and 12 ps at FF. The banks' flops slow down
+# more from FF to SS (1.44 times) than the top's trunk and trees (1.34 times), so
+# branches balanced at SS alone left the top's flops 20 ps late at FF (run
+# top-route-2). Each branch gets the number of pads whose larger miss of the
+# targets, at SS or at FF, is least.
+set ::pad_delay(slow) 20.0
+set ::pad_delay(fast) 12.0
+proc pads_for {arrivals targets} {
+  set best 0
+  set best_miss inf
+  for {set count 0} {$count <= 12} {incr count} {
+    set miss 0
+    foreach corner {slow fast} {
+      set error [expr {[dict get $arrivals $corner] + $count * $::pad_delay($corner) - [dict get $targets $corner]}]
+      set miss [expr {max($miss, abs($error))}]
+    }
+    if {$miss < $best_miss - 2} {
+      set best $count
+      set best_miss $miss
+    }
+  }
+  return $best
+}
+
+proc branch_arrivals {kind net clock} {
+  set arrivals {}
+  foreach corner {slow fast} {
+    if {$kind eq "column"} {
+      dict set arrivals $corner [column_arrival $net $corner]
+    } else {
+      dict set arrivals $corner [tap_arrival $net $clock $corner]
+    }
+  }
+  return $arrivals
 }
 
 # Balance across the levels
 # For each clock, the top's flops under each tap, and on clk each column's bank
-# flops, should meet at the latest of them at the slow corner. A tap or a column
-# that is early by more than 15 ps gets BUFx4 at its head, one for each 20 ps
-# that it is early.
+# flops, should meet at the latest of them at each corner. A branch that is early
+# gets BUFx4 pads at its head.
 dict for {clock taps} $::register_taps {
-  set target($clock) 0
+  set target($clock) {slow 0 fast 0}
   foreach net $taps {
-    set arrival [tap_arrival $net $clock slow]
-    utl::info FLW 73 [format "flops below [$net getName] at %.1f ps at SS" $arrival]
-    set target($clock) [expr {max($target($clock), $arrival)}]
+    set arrivals [branch_arrivals tap $net $clock]
+    utl::info FLW 73 [format "flops below [$net getName] at %.1f ps at SS, %.1f ps at FF" \
+      [dict get $arrivals slow] [dict get $arrivals fast]]
+    foreach corner {slow fast} {
+      dict set target($clock) $corner [expr {max([dict get $target($clock) $corner], [dict get $arrivals $corner])}]
+    }
   }
 }
 dict for {key fork} $::bank_forks {
-  set arrival [column_arrival [lindex $fork 1] slow]
-  utl::info FLW 74 [format "column at x %s: bank flops at %.1f ps at SS" $key $arrival]
-  set target(clk) [expr {max($target(clk), $arrival)}]
+  set arrivals [branch_arrivals column [lindex $fork 1] clk]
+  utl::info FLW 74 [format "column at x %s: bank flops at %.1f ps at SS, %.1f ps at FF" $key \
+    [dict get $arrivals slow] [dict get $arrivals fast]]
+  foreach corner {slow fast} {
+    dict set target(clk) $corner [expr {max([dict get $target(clk) $corner], [dict get $arrivals $corner])}]
+  }
 }
-utl::info FLW 71 [format "bank budget %.1f ps at SS, %.1f ps at FF; target %.1f ps at SS" \
-  $::budget(slow) $::budget(fast) $target(clk)]
+utl::info FLW 71 [format "bank budget %.1f ps at SS, %.1f ps at FF; target %.1f ps at SS, %.1f ps at FF" \
+  $::budget(slow) $::budget(fast) [dict get $target(clk) slow] [dict get $target(clk) fast]]
 
 for {set round 0} {$round < 8} {incr round} {
   set added 0
   dict for {key fork} $::bank_forks {
     lassign $fork net banks x y
-    set arrival [column_arrival $banks slow]
-    if {$arrival > $target(clk) - 15} continue
-    set net [pad $net $x $y [pads_for $arrival $target(clk)] bank_clock_pad_$key]
+    set count [pads_for [branch_arrivals column $banks clk] $target(clk)]
+    if {!$count} continue
+    set net [pad $net $x $y $count bank_clock_pad_$key]
     dict set ::bank_forks $key [list $net $banks $x $y]
     incr added
   }
   dict for {clock taps} $::register_taps {
     set padded {}
     foreach net $taps {
-      set arrival [tap_arrival $net $clock slow]
-      if {$arrival < $target($clock) - 15} {
+      set count [pads_for [branch_arrivals tap $net $clock] $target($clock)]
+      if {$count} {
         lassign [clock_tree::center [[[$net getFirstOutput] getInst] getBBox]] x y
-        set net [pad $net $x $y [pads_for $arrival $target($clock)] ${clock}_pad]
+        set net [pad $net $x $y $count ${clock}_pad]
         incr added
       }
       lappend padded $net
