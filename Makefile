@@ -98,13 +98,11 @@ scan-shift-top scan-shift-top-fails:
 xcheck xcheck-fails:
 	$(MAKE) -f scripts/sim.mk $@
 
-# Hand-off to the slice integrator: both levels' layout, abstracts, timing views, netlists,
-# parasitics and constraints, with the clock table and the port budgets
+# Hand-off to the slice integrator, after make signoff on the same build/: both levels'
+# layout, abstracts, timing views, netlists, parasitics and constraints, with the clock
+# table, the bank port budgets and a manifest. Name the run: make handoff RUN_NAME=top-route-3
 handoff:
-	$(MAKE) -f flow/bank/bank.mk bank-handoff
-	$(MAKE) -f flow/top/top.mk top-handoff
-	$(MAKE) -f scripts/timing.mk clock-table port-timing
-	cp build/own_checks/flat_timing/clock_table.rst build/own_checks/flat_timing/port_timing.rst build/handoff/
+	$(MAKE) -f scripts/handoff.mk handoff RUN_NAME="$(RUN_NAME)"
 
 clean:
 	rm -rf build/*

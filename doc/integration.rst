@@ -1,0 +1,440 @@
+Integration notes
+=================
+
+``llc_slice`` is one data slice of the last-level cache, a hard macro of 866.214 x 345.06 um
+that the chip places 64 times along its mesh. Each slice sits between the tag pipeline on its
+west side and a mesh stop on its east side, takes one command per cycle from the one and
+returns one 64-byte line per cycle to the other. Inside are eight ``llc_bank`` partitions in
+two rows of four columns, a 45 um strip on the west edge with the prefetcher, the ring stop
+and four SRAMs, and a 24 um strip on the east edge with the read return register. What is
+seen at the ports, the register map and the ring frames are in ``interface.rst``. The
+floorplan, clocking and budgets are derived in ``spec.rst``. This note gives what the chip
+needs to place, power, clock, reset, test and time the slice, with the measured figures.
+
+The slice is not signed off yet. Unless a figure names another run, it comes from the routed
+top of run top-route-2 on the bank of run bank-route-4, and the open items at the end apply
+to that pair.
+
+Hand-off set
+------------
+
+``make handoff RUN_NAME=<run>``, after ``make signoff`` on the same ``build/``, collects the
+views in ``build/handoff/``. The top's Liberty views and abstract are made there, one corner
+to a session, and the rest is copied from the flow, the sign-off and the flat timing of
+``make signoff``. It stops on a missing input, and on a layout, database or SDC file whose
+checksum differs from the one that the level's sign-off recorded, so that every view comes
+from the databases that were signed off. The manifest also carries each level's sign-off
+verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``llc_slice/llc_slice.gds``
+     - Layout of the slice, with the bank layout merged into each ``llc_bank`` cell
+   * - ``llc_slice/llc_slice.lef``
+     - Abstract: outline, signal and supply pins, obstructions
+   * - ``llc_slice/llc_slice_{slow,typical,fast}.lib``
+     - Timing model at SS, TT and FF, written under the flow's constraints (``func``, with
+       the scan ports at their shift budgets)
+   * - ``llc_slice/llc_slice.v``
+     - Routed netlist, with ``llc_bank`` as a cell
+   * - ``llc_slice/llc_slice_{SS,TT,FF}.spef``
+     - Parasitics of the top, extracted by sign-off
+   * - ``llc_slice/llc_slice_{func,shift}.sdc``
+     - Constraints of each mode, as the timer resolves them at SS
+   * - ``llc_bank/...``
+     - The same set for the bank partition
+   * - ``timing/clock_table.rst``, ``.csv``
+     - Clock arrival at every bank instance and the top's registers, SS and FF
+   * - ``timing/port_budgets.rst``, ``.csv``
+     - Budget, arrival and slack of every port of every bank instance, both modes
+   * - ``manifest.txt``
+     - Size and SHA-256 of each file, the commit and the run
+
+Note that sign-off extracts parasitics once, with the kit's single rule set, so the three
+SPEF files of a level are the same file under three names. The resolved SDC files name
+their reference registers (``-reference_pin``) inside the netlist, so they only apply to
+the netlist and not to the Liberty views. The flow's own SDC files are Tcl scripts that pick
+the mode and measure clock arrival when they are read, and we keep them out of the set.
+
+On top-route-2 with bank-route-4 the three Liberty sessions of the top took 65 s (SS), 82 s
+(TT, with the abstract) and 74 s (FF) on three threads, and the whole hand-off 6.5 minutes.
+
+Outline and pins
+----------------
+
+The die is 866.214 x 345.06 um with its origin at the lower left, and the core is 0.432 to
+865.782 um by 0.54 to 344.52 um. The long side runs west to east. The slice routes signals
+on M2 to M7 and uses M8 and M9 for its supply mesh only. The abstract obstructs every layer
+from M1 to M9 over the whole outline, so the chip cannot route across the slice and must
+reach it at its pins.
+
+.. list-table:: Pins of the slice, from the abstract
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Placement
+   * - West
+     - M4
+     - 649
+     - ``w_wr_data`` at the heights of the banks' command pins, 90.5 to 254.6 um.
+       The other west ports and ``ring_in_*`` in the middle channel, 172.4 to 185.5 um
+   * - East
+     - M4
+     - 531
+     - ``e_rd_data`` at the heights of the banks' return pins, 90.6 to 254.5 um.
+       ``e_rd_valid``, ``e_rd_tag``, ``e_rd_err`` and ``ring_out_*`` at 182.4 to 184.1 um
+   * - South
+     - M5
+     - 25
+     - ``clk``, ``rst_n`` and ``scan_en`` at x = 441.6 to 441.8 um, under the clock trunk.
+       ``ring_clk``, ``ring_rst_n`` and chains 6 to 9 at x = 41.9 to 42.7 um, under the
+       west strip. Chains 4 and 5 at 243.0 um, 2 and 3 at 441.1 um, 0 and 1 at 647.1 um
+   * - North
+     -
+     - 0
+     -
+
+The M4 pins are 0.24 x 0.024 um and the M5 pins 0.024 x 0.084 um. Every data bit of the
+write and read buses sits at the height of the bank pin that it meets, even bits facing the
+south row and odd bits the north row, so the bits along these edges follow the banks' pins
+and not the bit index. The abstract gives each position, and the tag pipeline and the mesh
+stop should place their own pins in the same order, so that the 512 wires on each side run
+straight.
+
+The chip's drivers and loads were assumed as a BUFx4 of the kit at every input and 5 fF at
+every output.
+
+Supply
+------
+
+The slice has one supply, VDD and VSS, fed from a bump array above it. The top grid has M1
+and M2 rails, M5, M6 and M7 straps, and an M8 and M9 mesh under the bumps. The banks bring
+their own grid up to M6 straps, which the top's M7 joins from above, and each top SRAM has a
+grid of its own from its M4 rails up to M8 straps that land on the mesh.
+
+The bumps are 16 um pads on a 40 um grid, 22 columns by 9 rows, with the first pad centre at
+(13.107, 12.530) um from the slice's origin. VDD pads sit where column plus row is even, and
+VSS pads where it is odd, 99 of each. The mesh alternates VDD and VSS straps 1.8 um wide
+every 3.33 um on both layers (M8 horizontal, M9 vertical), six pairs to a bump pitch, so
+that every pad covers two M9 straps of its own net. The static IR drop analysis feeds each
+of those straps at three points under the pad (``signoff/llc_slice.sources.toml``), so the
+chip's bump array must land on this grid for the drop figures to hold.
+
+Run top-route-2 was built on an earlier grid: one 1.6 um pair of straps under each bump row
+and column, M7 at 10.8 um, and top SRAMs that reached the grid only through the core grid's
+M5 straps. The present mesh and the SRAM grids came after its IR drop below, and no routed
+run has them yet.
+
+The limit of 3% of the supply per rail is shared between the levels, because their drops
+add: 1% inside a bank and 2% in the top grid. Macro power counts 3 mW per 256x128 SRAM, 2 mW
+per 256x64 in a bank and 1 mW per top SRAM.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - ``llc_bank``
+     - 1%
+     - 0.76% (5.3 mV)
+     - 0.75%
+     - bank-route-4
+   * - ``llc_slice`` top grid
+     - 2%
+     - 11.84% (82.9 mV)
+     - 11.79%
+     - top-route-2
+   * - Both
+     - 3%
+     - 12.59%
+     - 12.55%
+     - top-route-2 with bank-route-4
+
+The top's worst point in top-route-2 is the metadata sampler SRAM at the west edge. The
+slice draws 560.5 mW on the bench's sustained workload, 552.1 mW of it in the banks and
+SRAMs (top-route-2).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Reaches
+   * - ``clk``
+     - 909 ps (1.1 GHz)
+     - 10 ns
+     - every bank, the top's core logic and the four SRAMs
+   * - ``ring_clk``
+     - 4 ns (250 MHz), asynchronous to ``clk``
+     - 10 ns
+     - the ring stop and its output register
+
+Every port budget of the slice counts from the mean clock arrival at the top's registers,
+not from the ``clk`` port. The chip's tree must therefore deliver ``clk`` at the slice's
+port early by that mean, against the clock at the tag pipeline's and the mesh stop's
+registers. For example, a west input at SS may arrive 360 ps after the clock edge reaches
+the slice's registers, which is 484.7 ps after the edge at the ``clk`` pin. When the tag
+pipeline's register that drives the input is clocked at that same moment, its path to the
+slice's pin may take 360 ps. The Liberty views time every port from the ``clk`` pin, so this
+insertion is already in their arcs. In the SS view, for example, ``w_wr_data[0]`` has a
+setup time of -220 ps and a hold time of 269 ps against a rising ``clk``.
+
+.. list-table:: Mean clock arrival at the top's registers, from the port (sign-off of top-route-2)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``ring_clk``
+   * - SS
+     - 484.7 ps
+     - 534.8 ps
+   * - TT
+     - 406.2 ps
+     - 420.5 ps
+   * - FF
+     - 367.4 ps
+     - 358.0 ps
+
+Inside, ``clk`` enters at the middle of the south edge, where a BUFx24 drives one chain of
+SLVT BUFx16f for each column of banks and for each strip. Each column's chain ends at a fork
+between the clock pins of its two banks. The bank then adds its own insertion, one budget for
+all instances (245 ps at SS and 142 ps at FF, the mean flop insertion in the timing views
+of run bank-route-3). The top clocks its own flops at the bank pins' arrival plus that
+budget, so that the registers on both sides of every bank boundary are close. At SS it adds
+up like this (clock table of top-route-2 with bank-route-4):
+
+.. list-table:: How the insertion adds up, SS
+   :header-rows: 1
+
+   * - Part
+     - Measured
+     - Target
+   * - Port to the banks' clock pins
+     - 256.9 to 276.6 ps
+     - 268 to 280 ps (top-route-1, placement estimate)
+   * - Bank pin to its registers, mean
+     - 249.6 to 256.8 ps
+     - within 20 ps of 245 ps
+   * - Port to the top's registers, mean
+     - 484.7 ps
+     -
+   * - Port to the latest flop or SRAM clock pin
+     - 607.2 ps (late arrival)
+     - at most 595 ps
+   * - Registers across a bank boundary
+     - 92.5 ps (bank 5)
+     - at most 100 ps
+
+At FF the bank pins see 192.9 to 209.3 ps and the banks add 144.1 to 146.6 ps, and the
+largest difference across a boundary is 102.6 ps at banks 0 and 1. The full table, with each
+instance's distance from the budget, is ``timing/clock_table.rst``.
+
+``ring_clk`` serves only the ring stop and needs no balance with ``clk``, since every path
+between the two passes a two-stage synchronizer or a handshake with held data.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are active low,
+may be asserted asynchronously, and are synchronized inside by two stages to their own
+clock. Each must be held for at least four cycles of its clock. The core reset reaches the
+banks through one register for each column of banks, and all columns release at the same
+edge.
+
+.. list-table:: Core reset, counting the first ``clk`` edge that samples ``rst_n`` low as 1
+   :header-rows: 1
+
+   * - Edge
+     - Effect
+   * - 3
+     - ``w_cmd_ready`` low
+   * - 4
+     - The top's registers hold their reset values, so every output has its reset value
+   * - 5
+     - The banks' registers hold their reset values
+
+Release takes the same counts, and ``w_cmd_ready`` rises at the edge at which the banks
+leave reset. A read in flight may still leave east after edge 3, with correct data. The
+chip needs no order between the two resets. A ring reset alone leaves the core and its
+registers untouched. A core reset alone answers the frames for this slice as not done while
+it lasts, and the core then waits 32 cycles before it carries out a ring access. The tag
+pipeline must share ``rst_n``, because a core reset ends every bank borrow in the slice
+(``interface.rst``, Borrow and return handshake). Line data and the hint table are never
+reset.
+
+Scan
+----
+
+The slice has ten chains on ``scan_in[9:0]`` and ``scan_out[9:0]``, with one ``scan_en``.
+Shift runs both clocks at 100 MHz with ``scan_en`` high, and the resolved shift SDC gives
+every scan port 4 ns of the 10 ns period outside the slice.
+
+.. list-table:: Chains, from the scan shift simulation of top-route-2
+   :header-rows: 1
+
+   * - Chain
+     - Runs through
+     - Clock
+     - Flops
+   * - 0 to 7
+     - bank 0 to 7
+     - ``clk``
+     - 2,389 each
+   * - 8
+     - the top's ``clk`` flops
+     - ``clk``
+     - 3,861
+   * - 9
+     - the ring stop
+     - ``ring_clk``
+     - 217
+
+Every chain inverts its data an odd number of times, so a pattern leaves inverted. The
+simulation shifted a pattern through every chain with both resets held low and every other
+input at 0. The longest chain takes 38.6 us to load at 100 MHz.
+
+Register ring
+-------------
+
+The slice is one stop on the byte-wide register ring: ``ring_in_valid`` and
+``ring_in_data`` enter west and ``ring_out_valid`` and ``ring_out_data`` leave east, so the
+chip chains the slices' ring ports from one slice's east edge to the next one's west edge.
+Frames, hop counts, the register map and what each reset does to a frame are specified in
+``interface.rst`` (Register ring, Ring reset and core reset, Registers). Two figures matter
+for the chip: a passing frame leaves 15 ring cycles after its first byte arrived, and the
+ring master must leave at least 24 idle cycles between frames. The ring ports have 2.0 ns of
+the 4 ns period outside the slice.
+
+Port budgets
+------------
+
+The chip's share of each cycle at the slice's ports, counted from the mean clock arrival at
+the top's registers, at SS in ``func`` mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``w_*``
+     - 360 ps
+     - 360 ps
+   * - ``e_*``
+     -
+     - 450 ps
+   * - ``ring_*``
+     - 2.0 ns
+     - 2.0 ns
+   * - scan ports (``shift``)
+     - 4.0 ns
+     - 4.0 ns
+
+The minimum delay is 0 at every port, so the slice is timed for hold with no delay outside
+it, and any delay on the chip's side adds to the hold margin. ``rst_n`` and ``ring_rst_n``
+have no hold check, and their paths are bounded to one core period after the launching
+edge.
+
+The bank partition is budgeted the same way, as the share of the period that each port
+spends outside the bank (``spec.rst``, Clock tree and budgets). ``timing/port_budgets.rst``
+lists every bus with its worst margin and slack over the eight instances, and
+``timing/port_budgets.csv`` every bit of every instance, with its arrival, outside time,
+margin, setup and hold slack at SS and FF.
+
+.. list-table:: Worst bank ports in flat timing, ``func`` (top-route-2 with bank-route-4)
+   :header-rows: 1
+
+   * - Port
+     - Budget outside
+     - Worst margin at SS
+     - Worst hold slack at FF
+   * - ``cmd_in_valid``
+     - 227.2 ps (25%)
+     - -186.6 ps (bank 7)
+     - +86.5 ps
+   * - ``ret_in_valid``
+     - 227.2 ps (25%)
+     - -32.6 ps (bank 3)
+     - +110.2 ps
+   * - ``cmd_in_data``
+     - 545.4 ps (60%)
+     - -9.5 ps
+     - +59.3 ps
+   * - ``ret_out_data``
+     - 545.4 ps (60%)
+     - +154.1 ps
+     - -65.6 ps (bank 0)
+
+The input budgets are missed on the top's side of the link, and each of these paths still
+meets setup in flat timing (``cmd_in_valid`` by 23.9 ps), because the bank's side is shorter
+than its share.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cell libraries
+     - Liberty view
+   * - SS
+     - 0.63 V, 100 C
+     - ``slow``
+   * - TT
+     - 0.70 V, 25 C
+     - ``typical``
+   * - FF
+     - 0.77 V, 0 C
+     - ``fast``
+
+Sign-off times setup and hold at all three corners in both modes. The specification sets
+its targets at SS, and hold also at FF. Timing uses 5% on-chip variation and 27 ps (setup)
+and 10 ps (hold) of clock uncertainty. The kit's SRAMs have a typical view only (0.70 V,
+25 C), which every corner uses derated by 10%, and they have no layout, so their cells are
+empty in both GDS files. Every timing figure on a path through an SRAM is therefore an
+estimate. That covers the bank's setup paths, the SRAM clock pins in the insertion figures
+and the clock table, and every Liberty view of both levels. The power and IR drop figures
+count the fixed SRAM power above and are estimates too.
+
+Known limits and open items
+---------------------------
+
+Every failing item of sign-off and of our own checks stands in ``signoff/pending``. Those
+that concern the chip are:
+
+- The top misses hold at FF by 54.9 ps (329 endpoints) from the banks' return data to the
+  east merge, and by 65.6 ps in flat timing, because the top was built on bank-route-3's
+  views and signed off with bank-route-4's.
+- Setup misses by 3.3 ps at the top (lookahead queue), and by 24.4 ps at a bank output and
+  22.7 ps inside the bank, which flat timing finds in every instance.
+- The latest clock sink is at 607.2 ps against 595 ps, the east merge's registers lie 77.3
+  ps from the mean of the top's port registers against 45.5 ps, and the skew across the
+  boundary of banks 0 and 1 is 102.6 ps at FF against 100 ps.
+- The bank port budgets are missed at ``cmd_in_valid`` of banks 2, 3, 6 and 7 (by up to
+  186.6 ps, bank 7), at ``ret_in_valid`` of banks 0 to 3 (by up to 32.6 ps) and at
+  ``cmd_in_data[487]`` of bank 7 (9.5 ps), besides the hold misses at the return data.
+- The static IR drop of the top grid is 11.8% against its 2% share.
+- The top has 26 router violations, one LVS short and 6 DRC markers, all but two router
+  markers at x = 639.8 um, the east edge of the third bank column.
+- One inverter in the west strip reaches 708 ps of slew at SS.
+
+The abstract gives the supply pins only as the ends of the M8 and M9 straps at the die edge,
+and the straps themselves lie under the obstruction. A chip tool that connects the bumps from
+the abstract alone will therefore not see the straps under the pads, and needs the bump grid
+above.
+
+The views of top-route-2 rest on that run's database, which was renamed after the flow
+(``runs/top-route-2.rst``). A release hand-off must come from one clean ``make signoff``.

@@ -71,7 +71,7 @@ strips and the channels, is 866.214 x 345.06 um (`doc/spec.rst`, Floorplan).
 | `rtl/` | SystemVerilog: `common/` wrappers (SRAMs, clock gate, synchronizers), `bank/` the partition, `top/` the top level, `models/` simulation models of the kit's SRAM macros |
 | `tb/` | Self-checking top-level testbench, written from `doc/interface.rst` |
 | `model/` | Python reference model with its self-tests, and two Murphi models |
-| `doc/` | `spec.rst` (structure, floorplan, clocking, budgets), `interface.rst` (ports, registers, ring frames, conflicts), `design_review.rst` |
+| `doc/` | `spec.rst` (structure, floorplan, clocking, budgets), `interface.rst` (ports, registers, ring frames, conflicts), `integration.rst` (notes for the slice integrator), `design_review.rst` |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks: `common/`, `bank/`, `top/`, and the ECO stage in `eco/` |
 | `signoff/` | Sign-off configuration of each level, the specification's limits, open items |
 | `designs/` | Design descriptions read by the sign-off command |
@@ -112,8 +112,10 @@ timing across both levels (`scripts/timing.mk`), the clock table and the partiti
 checks, the physical targets (utilization, channel widths, SLVT share, hold-buffer share, IR
 drop shares; `scripts/physical.mk`), the scan shift simulation through every chain of each
 level, and the four-state simulation (`scripts/sim.mk`). It lists every miss at the end.
-`make handoff` collects the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) with the
-clock table and port timing in `build/handoff/`. Each flow stage is built again only when
+`make handoff RUN_NAME=<run>`, after `make signoff`, collects the hand-off views in
+`build/handoff/` (`scripts/handoff.mk`): GDS, LEF, Liberty, netlist, SPEF and SDC of both
+levels, the clock table, the bank port budgets and a manifest with checksums.
+`doc/integration.rst` describes them for the slice integrator. Each flow stage is built again only when
 the content of its inputs has changed.
 
 The ECO stage runs on a routed level by itself (`make -f flow/eco/eco.mk bank-eco` or
