@@ -2,18 +2,11 @@
 """The files a hand-off is made from against those that a level's sign-off judged."""
 
 import argparse
-import hashlib
 import json
 import sys
 from pathlib import Path
 
-
-def digest(path):
-    sha = hashlib.sha256()
-    with open(path, "rb") as data:
-        for block in iter(lambda: data.read(1 << 20), b""):
-            sha.update(block)
-    return sha.hexdigest()
+from manifest import digest
 
 
 def main():
