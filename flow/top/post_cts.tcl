@@ -62,13 +62,14 @@ proc tap_arrival {net clock corner} {
 }
 
 # Pads for one branch
-# A BUFx4 pad adds about 20 ps at SS and 12 ps at FF. The banks' flops slow down
+# A BUFx4 pad adds about 24 ps at SS and 14.6 ps at FF (five pads gave 118 and 73
+# ps on a middle column in run top-route-3's first try). The banks' flops slow down
 # more from FF to SS (1.44 times) than the top's trunk and trees (1.34 times), so
 # branches balanced at SS alone left the top's flops 20 ps late at FF (run
 # top-route-2). Each branch gets the number of pads whose larger miss of the
 # targets, at SS or at FF, is least.
-set ::pad_delay(slow) 20.0
-set ::pad_delay(fast) 12.0
+set ::pad_delay(slow) 24.0
+set ::pad_delay(fast) 14.6
 proc pads_for {arrivals targets} {
   set best 0
   set best_miss inf
