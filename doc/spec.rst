@@ -331,7 +331,9 @@ The bank's ports are budgeted as the share of the period spent outside the bank,
 from the mean clock arrival at its registers. A chain's valid bit enables the receiver's
 clock gates, which need 70 ps of setup at SS and are clocked ahead of their
 flops, while the sender drives it straight from a register. Its cycle is split the other
-way round.
+way round. The command write bit enables the command data gates together with the valid
+bit, and its sender also selects the SRAM write with it, so it moves only 10% of its link
+toward the receiver.
 
 .. list-table:: Bank port budgets, share of the period outside the bank
    :header-rows: 1
@@ -342,6 +344,9 @@ way round.
    * - ``cmd_in_valid``, ``ret_in_valid`` and their outputs
      - 25%
      - 75%
+   * - ``cmd_in_write`` and ``cmd_out_write``
+     - 50%
+     - 70%
    * - Other ``cmd_*`` and ``ret_*`` chain bits
      - 60%
      - 60%

@@ -40,6 +40,16 @@ output_pct = [0, 75]
 name = "ret_out_valid"
 output_pct = [0, 75]
 
+# The command write bit enables the command data gates with the valid bit, and its
+# sender also selects the SRAM write with it: 10% of its link moves to the receiver.
+[[timing.port]]
+name = "cmd_in_write"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "cmd_out_write"
+output_pct = [0, 70]
+
 [[timing.port]]
 name = "cmd_*"
 input_pct = [0, 60]

@@ -7,7 +7,7 @@ BANK_ROOT := $(abspath $(BANK_FLOW_DIR)/../..)
 include $(BANK_ROOT)/flow/common/dont_use.mk
 
 FLOW_HOME ?= /opt/orfs/flow
-BANK_WORK := $(BANK_ROOT)/build/flow/llc_bank
+BANK_WORK ?= $(BANK_ROOT)/build/flow/llc_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/llc_bank/base
 BANK_REPORTS := $(BANK_WORK)/reports/asap7/llc_bank/base
 BANK_PLACED := $(BANK_RESULTS)/3_3_place_gp.odb
@@ -23,7 +23,7 @@ BANK_ORFS = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -
 BANK_PYTHON = openroad -no_init -no_splash -exit -threads $(BANK_CORES) -python
 
 .PHONY: bank-stamps bank-synth bank-place bank-place-checks bank-floorplan-check bank-floorplan-check-fails \
-  bank-early bank-place-timing bank-cts bank-route bank-route-report bank-views bank-signoff \
+  bank-early bank-place-timing bank-cts bank-global-route bank-route bank-route-report bank-views bank-signoff \
   bank-handoff bank-image bank-route-image bank-clean
 
 # Results whose inputs kept their content stay; the rest are built again.
@@ -64,6 +64,11 @@ bank-place-timing:
 # Clock tree with its timing repair
 bank-cts: bank-stamps
 	$(BANK_ORFS) $(BANK_RESULTS)/4_cts.odb
+
+# Through global route and its repair, where setup changes are judged before a
+# detailed route is started
+bank-global-route: bank-stamps
+	$(BANK_ORFS) $(BANK_RESULTS)/5_1_grt.odb
 
 # Through routing, fill, the final report and the GDS. Each stage starts again
 # only when its inputs have changed.

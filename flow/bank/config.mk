@@ -55,3 +55,11 @@ export POST_CTS_TCL = $(BANK_DIR)/post_cts.tcl
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Timing repair
+# The east output path of run bank-route-4 read 40 ps better at global route than
+# after routing and extraction, where its long strip wires came out up to a third
+# heavier than estimated. Repair on the tree and at global route aims that far past
+# zero. With 10 ps on the tree and 40 only at global route, hold repair on the tree
+# spent the chain inputs' setup slack first, and global route ended at 12 ps.
+export SETUP_SLACK_MARGIN = 40

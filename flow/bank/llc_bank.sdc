@@ -75,6 +75,17 @@ set valid_outputs [get_ports {cmd_out_valid ret_out_valid}]
 set_input_delay {*}$outside -max [expr {0.25 * $period}] $valid_inputs
 set_output_delay {*}$outside -max [expr {0.75 * $period}] $valid_outputs
 
+# Command write bit
+# It enables the command data gates with the valid bit, so it has the same 70 ps of
+# gate setup to meet. The sender drives it from its command register, which also
+# selects the SRAM write, so only 10% of the link moves inward: 50% outside at the
+# input, 70% at the output. At 60% the gate enables missed by 1.3 ps after routing
+# (run bank-route-4), while the output had 109 ps to spare.
+set write_input [get_ports cmd_in_write]
+set write_output [get_ports cmd_out_write]
+set_input_delay {*}$outside -max [expr {0.50 * $period}] $write_input
+set_output_delay {*}$outside -max [expr {0.70 * $period}] $write_output
+
 # Metadata request and response
 # Both buses run about 400 um along the middle channel between the top's west
 # strip and the bank, and the response passes the channel's OR tree. Our side is
