@@ -151,3 +151,91 @@ Second round
        seen the request low since its reset, and answers a request that is already high as
        not done. The ring side drops a request when it sees the core in reset.
      - bench ``core_reset``: short core resets at several phases of a register write
+
+Third round
+-----------
+
+These cases came from a reading of the requirements and the plan alone, against a description
+of two changes made for the closure: the top's clock tree (clock gates driving their flops
+directly, separate taps for gates and free flops, pads chosen by the larger miss at SS or FF,
+and the bank budget taken from the bank's extracted mean flop insertion) and the top's power
+grid (a dense M8/M9 mesh, M7 every 5.4 um, and a macro grid over the top SRAMs). The figures in
+the failing cases are the reviewer's estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - From FF to SS the bank flops slow by about 167 ps and the top's by 129 ps, so no pad
+       count meets both corners: balanced by the larger miss, the top is 12 to 23 ps early
+       at SS and 17 to 25 ps late at FF, and hold across the boundary loses about 20 ps.
+     - high
+     - None yet. Pads remove the miss at one corner only; the top's leaf stages would have
+       to scale like the bank's tree. Hold repair covers the loss, and its share of the
+       cell area is measured.
+     - sign-off hold at FF and the hold-buffer share of run top-route-3; the clock table's
+       skew across levels at SS and FF
+   * - DR-17
+     - Early top flops at SS cost the metadata response bus up to 23 ps of setup, against
+       the plan's 730 to 810 ps estimate for it.
+     - medium
+     - None; the bus is timed at sign-off and by flat timing.
+     - sign-off setup at SS and flat timing of run top-route-3
+   * - DR-18
+     - A split clock gate copy that lost its scan enable would shift wrongly, and the split
+       comes after the netlist that equivalence reads.
+     - medium
+     - The split connects every input of the original gate (CLK, ENA, SE) to each copy.
+     - the scan shift simulation and gate-level simulation on the routed netlist (``make
+       signoff``)
+   * - DR-19
+     - A budget taken from the bank's own flop mean leaves out its SRAM clock pins and can
+       no longer miss the 20 ps rule in its own bank.
+     - medium
+     - The clock table counts the SRAM clock pins in each bank's insertion and skew, and
+       checks every instance against the bank's figure (``clock-table-sram-fails`` shows
+       it stops without them).
+     - the clock table of ``make signoff``
+   * - DR-20
+     - Port registers within 30 ps of their mean allow 60 ps of spread against the 45.5 ps
+       limit.
+     - medium
+     - None; sign-off's port-skew check reads the limit itself.
+     - sign-off clocks (port_skew) of run top-route-3
+   * - DR-21
+     - A later repair could put buffers back between a clock gate and its flops.
+     - low
+     - None; clock nets are not buffered by the later repairs, and sign-off checks clock
+       slew.
+     - sign-off electrical (clock slew) of run top-route-3
+   * - DR-22
+     - The floorplan IR check draws current only in the macros; the cells add perhaps 5 to
+       7 mW a bank.
+     - medium
+     - None; the floorplan check is a comparison of grids, and sign-off's IR check with every
+       cell decides.
+     - sign-off ir of run top-route-3
+   * - DR-23
+     - The SRAM drop scales with the current that each SRAM is given.
+     - medium
+     - The floorplan check gives each top SRAM the 4.09 mW that sign-off's IR check assigns
+       it in run top-route-2, so both checks count the same current.
+     - sign-off ir of run top-route-3
+   * - DR-24
+     - The dense grid over the top SRAMs takes M5 to M7 over them, against west pin
+       crossings and access to their M4 pins.
+     - medium
+     - None yet; the SRAMs' pins face east into the strip and no chain crosses the SRAM
+       column.
+     - global and detailed route of run top-route-3
+   * - DR-25
+     - M8 over the top SRAMs comes both from their grid and from the mesh.
+     - low
+     - pdngen cuts the mesh's straps inside the SRAMs' grid region; drc judges the result.
+     - sign-off drc of run top-route-3

@@ -15,6 +15,7 @@ TOP_SPEF_DIR ?= build/signoff/llc_slice_full/parasitics
 TOP_SDC ?= flow/top/llc_slice.sdc
 BANK_SDC ?= flow/bank/llc_bank.sdc
 CLOCK_LIMITS ?= $(SCRIPTS)/clock_limits.toml
+BANK_VIEWS ?= build/flow/llc_bank/views
 SESSION_TIMEOUT ?= 1800
 
 # Corners: the top's lists without the bank's own view, since the bank is expanded here,
@@ -75,10 +76,10 @@ flat-timing-fails: flat-inputs
 
 # Clock table, from the functional sessions
 clock-table: flat-sessions
-	python3 $(SCRIPTS)/clock_table.py --limits $(CLOCK_LIMITS) --out $(OWN) $(OWN)/func_SS $(OWN)/func_FF
+	python3 $(SCRIPTS)/clock_table.py --limits $(CLOCK_LIMITS) --budgets $(BANK_VIEWS) --out $(OWN) $(OWN)/func_SS $(OWN)/func_FF
 
 clock-table-fails: flat-sessions
-	python3 $(SCRIPTS)/clock_table.py --limits tests/cases/flat_timing_clock_limits.toml --out $(OWN)/bad_clock \
+	python3 $(SCRIPTS)/clock_table.py --limits tests/cases/flat_timing_clock_limits.toml --budgets $(BANK_VIEWS) --out $(OWN)/bad_clock \
 	  $(OWN)/func_SS $(OWN)/func_FF ; status=$$? ; \
 	if [ $$status -eq 1 ] ; then echo "clock-table-fails: the bad input failed the check as it must" ; \
 	else echo "clock-table-fails: FAIL, the check returned $$status on the bad input" ; exit 1 ; fi
@@ -90,7 +91,7 @@ clock-table-sram-fails: flat-sessions
 	rm -rf $(SRAM_BAD) && mkdir -p $(SRAM_BAD)/func_SS
 	cp $(OWN)/func_SS/figures.tsv $(OWN)/func_SS/bank_ports.tsv $(OWN)/func_SS/port_registers.tsv $(SRAM_BAD)/func_SS/
 	grep -v 'u_bank\[[0-9]*\]/[^[:space:]]*u_ram/clk' $(OWN)/func_SS/clock_sinks.tsv > $(SRAM_BAD)/func_SS/clock_sinks.tsv
-	python3 $(SCRIPTS)/clock_table.py --limits $(CLOCK_LIMITS) --out $(SRAM_BAD) $(SRAM_BAD)/func_SS ; status=$$? ; \
+	python3 $(SCRIPTS)/clock_table.py --limits $(CLOCK_LIMITS) --budgets $(BANK_VIEWS) --out $(SRAM_BAD) $(SRAM_BAD)/func_SS ; status=$$? ; \
 	if [ $$status -eq 2 ] ; then echo "clock-table-sram-fails: the bad input stopped the check as it must" ; \
 	else echo "clock-table-sram-fails: FAIL, the check returned $$status on the bad input" ; exit 1 ; fi
 

@@ -2,6 +2,7 @@
 """Clock table of llc_slice and its bank instances from flat timing sessions."""
 
 import argparse
+import re
 import csv
 import sys
 import tomllib
@@ -77,10 +78,11 @@ def table(session, limits):
         rows.append(row)
 
     # One bank budget
-    # The specification gives the budget at the slow corner. Elsewhere every instance is
-    # held to the instances' mean, which keeps them on one budget.
+    # The bank's views give its mean flop insertion at each corner, the figure that the
+    # top's tree balances against. At a corner without one, every instance is held to the
+    # instances' mean, which keeps them on one budget.
     budget = limits["bank_budget"].get(values["corner"])
-    source = "the specification's"
+    source = "the bank views'"
     if budget is None:
         budget = mean(row["insertion"] for row in rows if row["insertion"] is not None)
         source = "the instances' mean"
@@ -129,11 +131,19 @@ def rst_table(rows):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--budgets", required=True, help="the bank's views, with llc_bank_clock_<corner>.txt")
     parser.add_argument("--out", required=True)
     parser.add_argument("sessions", nargs="+")
     arguments = parser.parse_args()
 
     limits = tomllib.loads(Path(arguments.limits).read_text())
+    limits["bank_budget"] = {}
+    for corner, view in (("SS", "slow"), ("TT", "typical"), ("FF", "fast")):
+        path = Path(arguments.budgets) / f"llc_bank_clock_{view}.txt"
+        found = re.search(r"mean_flop_insertion_ps ([0-9.]+)", path.read_text()) if path.exists() else None
+        if not found:
+            raise SystemExit(f"clock table: no mean flop insertion in {path}")
+        limits["bank_budget"][corner] = float(found.group(1))
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
 
