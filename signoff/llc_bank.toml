@@ -97,13 +97,16 @@ name = "shift"
 sdc = ["flow/bank/llc_bank.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# The bank SRAMs run on the testbench's models, which can store a bit error that the bench
+# arms in any word of a line (INJECT reaches only the first word). The top's window SRAM
+# is the same macro and takes the same model.
 [[macro]]
 name = "fakeram_256x128"
-model = ["rtl/models/fakeram_model.sv", "rtl/models/fakeram_256x128.sv"]
+model = ["tb/llc_bank_sram_models.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["rtl/models/fakeram_model.sv", "rtl/models/fakeram_256x64.sv"]
+model = ["tb/llc_bank_sram_models.sv"]
 
 # The top's SRAMs, for the top's bench that the bank is tested in
 [[macro]]

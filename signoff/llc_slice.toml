@@ -25,13 +25,16 @@ name = "shift"
 sdc = ["flow/top/llc_slice.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# The bank SRAMs run on the testbench's models, which can store a bit error that the bench
+# arms in any word of a line (INJECT reaches only the first word). The top's window SRAM
+# is the same macro and takes the same model.
 [[macro]]
 name = "fakeram_256x128"
-model = ["rtl/models/fakeram_model.sv", "rtl/models/fakeram_256x128.sv"]
+model = ["tb/llc_bank_sram_models.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["rtl/models/fakeram_model.sv", "rtl/models/fakeram_256x64.sv"]
+model = ["tb/llc_bank_sram_models.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"

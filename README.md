@@ -154,11 +154,26 @@ Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `mak
   names that the fixed hooks give (commit 47d125f), before its final report and sign-off.
 - The Liberty midpoint of the bank's clock tree paths (230 ps at SS) that the top's clock
   script balances against is 15 ps below the bank's mean flop insertion (245 ps).
-- The bench does not replay the reference model's vectors (`tests/cases/meta_chain.hex`),
-  and six-bank behaviour is checked only in the reference model.
-- ECC decoder mutants in words 1 to 7 can only be reached through a stored bit error, which
-  the ports cannot make (the INJECT register flips bits of word 0 only); a draw with more of
-  them would miss the bank's mutant bar.
+- Six-bank behaviour is checked only in the reference model. The RTL accepts `NUM_BANKS` of
+  6 or 8 and is frozen at 8, and sign-off lets no bench override a parameter, so every RTL and
+  gate-level run, the coverage and the mutant scores are for eight banks. The model's
+  self-tests (`model/test_llc_model.py`) cover the 7-cycle read latency and the missing ways
+  12 to 15 at six banks (a read returns zero data with `e_rd_err` set, and a write is dropped
+  and counted in `CNT_WRITE_DROP`). Borrowing with six banks is not tested anywhere.
+- The bench replays the reference model's vectors (`tests/cases/meta_chain.hex`, 193 lookup
+  and training commands, 377 candidates) in its `meta` run and requires the model's
+  candidates in order, the first 9 cycles after each command. In 11 chains the RTL sends a
+  later candidate 8 cycles after the one before, where the model's generator describes 7:
+  the RTL issues a command's training update two cycles later than the model, and when that
+  update meets the bank of the next lookup, the bank's spacing rule delays the lookup by one
+  cycle. The specification fixes neither, and the bench does not compare that spacing. The
+  bench's own SystemVerilog model gives one candidate for record 0x1450 where the Python
+  model and the RTL agree on four; during the replay it is kept in step and not compared.
+- The bench stores bit errors in every word of every bank through its own SRAM models
+  (`tb/llc_bank_sram_models.sv`, which sign-off's configurations name as the bank SRAMs'
+  models): single errors at all 72 bit positions in every word, and double errors covering
+  every syndrome of weight 2, 4 and 6. The check-bit columns that it flips come from the
+  bench's own copy of the ECC columns. Gate-level simulation has not yet run on these models.
 - No `--record` row for either level in `runs/signoff.csv`.
 
 Run records are in `runs/`.
