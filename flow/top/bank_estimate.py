@@ -256,8 +256,8 @@ def write_liberty(path, corner, ports, width, height):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--ports", required=True, type=Path, help="yosys JSON of the bank RTL")
-    parser.add_argument("--width", type=float, default=190.0)
-    parser.add_argument("--height", type=float, default=158.0)
+    parser.add_argument("--width", type=float, default=190.08)
+    parser.add_argument("--height", type=float, default=157.95)
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
