@@ -29,7 +29,7 @@ STAGES = {
         ("1", ["rtl/common/*.sv", "rtl/bank/*.sv", "flow/bank/config.mk", "flow/bank/llc_bank.sdc"] + COMMON),
         ("2", ["flow/common/tracks.tcl", "flow/bank/post_floorplan.tcl", "flow/bank/scan_replace.tcl", "flow/bank/macros.tcl",
                "flow/bank/keepout.tcl", "flow/bank/pdn.tcl", "flow/bank/pins.tcl"]),
-        ("3", ["flow/bank/scan_stitch.tcl"]),
+        ("3", ["flow/bank/scan_stitch.tcl", "flow/bank/port_buffers.tcl"]),
         ("4", ["flow/common/clock_tree.tcl", "flow/common/stage_report.tcl", "flow/bank/pre_cts.tcl",
                "flow/bank/post_cts.tcl"]),
         ("5", []),

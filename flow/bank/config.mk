@@ -46,6 +46,7 @@ export POST_PDN_TCL = $(BANK_DIR)/pins.tcl
 export PLACE_DENSITY = 0.45
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(BANK_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(BANK_DIR)/port_buffers.tcl
 
 # Clock tree
 # One tree for the flops and the SRAMs (settings in flow/common/asap7.mk).
