@@ -111,9 +111,24 @@ foreach sram [list {*}$hints {*}$window] {
   set y [expr {$y + double([[$sram getMaster] getHeight]) / $dbu + $sram_gap}]
 }
 
-set y [expr {$core_y + $bank_height - $pin_reach - $sram_gap}]
+# Each sampler is centred half-way between a VDD and a VSS bump of the west bump column, one
+# bump pitch apart, so that it draws on its own straps of both nets. In run top-route-3 the two
+# stood together next to a VDD bump and 20 to 34 um from the nearest VSS bump, and the
+# floorplan's drop analysis read 2.39% on VSS there against the top's 2% share.
+set bump_pitch $::env(TOP_BUMP_PITCH)
+set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set bump_y0 [expr {fmod($die_height, $bump_pitch) / 2}]
+set y_limit [expr {$core_y + $bank_height - $pin_reach - $sram_gap}]
+set half_row [expr {floor(($y_limit - $bump_y0) / $bump_pitch - 0.5)}]
 foreach sram $samplers {
-  set y [expr {$y - double([[$sram getMaster] getHeight]) / $dbu}]
+  set height [expr {double([[$sram getMaster] getHeight]) / $dbu}]
+  while {$bump_y0 + ($half_row + 0.5) * $bump_pitch + $height / 2 > $y_limit} {
+    set half_row [expr {$half_row - 1}]
+  }
+  set y [expr {$bump_y0 + ($half_row + 0.5) * $bump_pitch - $height / 2}]
+  if {$y < $core_y} {
+    error "macro_place: no room for [$sram getName] between bump rows below the band"
+  }
   place $sram $sram_x $y MY
-  set y [expr {$y - $sram_gap}]
+  set half_row [expr {$half_row - 1}]
 }

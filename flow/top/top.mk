@@ -109,6 +109,27 @@ top-grt:
 	  DONT_USE_CELLS="$(ASAP7_DONT_USE)" openroad -no_init -no_splash -exit -threads 6 \
 	  -log $(TOP_BUILD)/route_check$(ROUTE_TAG).log $(TOP_FLOW)/route_check.tcl
 
+# Static IR drop of the floorplan's grid, macros only; the bad case holds it to 0.5%
+# FLOORPLAN_IR_PDN=<script> builds a trial grid on the database before the grid.
+TOP_BUMP_PITCH ?= $(shell sed -n "s/^export TOP_BUMP_PITCH = //p" $(TOP_FLOW)/config.mk)
+FLOORPLAN_IR_ODB ?= $(TOP_RESULTS)/2_floorplan.odb
+FLOORPLAN_IR_OUT ?= $(TOP_BUILD)/floorplan_ir
+FLOORPLAN_IR_SOURCES ?= $(if $(FLOORPLAN_IR_PDN),$(FLOORPLAN_IR_OUT)/trial_sources.toml,$(TOP_BUILD)/power_sources.toml)
+FLOORPLAN_IR = FLOORPLAN_IR_ODB=$(FLOORPLAN_IR_ODB) TOP_POWER_SOURCES=$(FLOORPLAN_IR_SOURCES) \
+  FLOORPLAN_IR_BANK_W=0.067 FLOORPLAN_IR_SRAM_W=0.00409 FLOORPLAN_IR_OUT=$(FLOORPLAN_IR_OUT) \
+  TOP_BUMP_PITCH=$(TOP_BUMP_PITCH) $(if $(FLOORPLAN_IR_PDN),FLOORPLAN_IR_PDN=$(FLOORPLAN_IR_PDN))
+.PHONY: top-floorplan-ir top-floorplan-ir-fails
+
+top-floorplan-ir:
+	mkdir -p $(FLOORPLAN_IR_OUT)
+	$(FLOORPLAN_IR) FLOORPLAN_IR_MAX=2.0 openroad -no_init -no_splash -exit -threads 4 \
+	  -log $(FLOORPLAN_IR_OUT)/run.log $(TOP_FLOW)/floorplan_ir.tcl
+
+top-floorplan-ir-fails:
+	mkdir -p $(FLOORPLAN_IR_OUT)
+	! $(FLOORPLAN_IR) FLOORPLAN_IR_MAX=0.5 openroad -no_init -no_splash -exit -threads 4 \
+	  -log $(FLOORPLAN_IR_OUT)/bad.log $(TOP_FLOW)/floorplan_ir.tcl
+
 # Picture of the routed top
 top-route-image:
 	IMAGE_STAGE=6_final IMAGE_RESOLUTION=0.4 $(ORFS) run RUN_SCRIPT=$(REPO_ROOT)/flow/common/image.tcl \
