@@ -160,7 +160,8 @@ of two changes made for the closure: the top's clock tree (clock gates driving t
 directly, separate taps for gates and free flops, pads chosen by the larger miss at SS or FF,
 and the bank budget taken from the bank's extracted mean flop insertion) and the top's power
 grid (a dense M8/M9 mesh, M7 every 5.4 um, and a macro grid over the top SRAMs). The figures in
-the failing cases are the reviewer's estimates.
+the failing cases are the reviewer's estimates. The runs named below were first top-route-3, which was cut off in
+its detailed route before sign-off (see its record), and are now top-route-4.
 
 .. list-table::
    :header-rows: 1
@@ -179,14 +180,14 @@ the failing cases are the reviewer's estimates.
      - None yet. Pads remove the miss at one corner only; the top's leaf stages would have
        to scale like the bank's tree. Hold repair covers the loss, and its share of the
        cell area is measured.
-     - sign-off hold at FF and the hold-buffer share of run top-route-3; the clock table's
+     - sign-off hold at FF and the hold-buffer share of run top-route-4; the clock table's
        skew across levels at SS and FF
    * - DR-17
      - Early top flops at SS cost the metadata response bus up to 23 ps of setup, against
        the plan's 730 to 810 ps estimate for it.
      - medium
      - None; the bus is timed at sign-off and by flat timing.
-     - sign-off setup at SS and flat timing of run top-route-3
+     - sign-off setup at SS and flat timing of run top-route-4
    * - DR-18
      - A split clock gate copy that lost its scan enable would shift wrongly, and the split
        comes after the netlist that equivalence reads.
@@ -207,35 +208,100 @@ the failing cases are the reviewer's estimates.
        limit.
      - medium
      - None; sign-off's port-skew check reads the limit itself.
-     - sign-off clocks (port_skew) of run top-route-3
+     - sign-off clocks (port_skew) of run top-route-4
    * - DR-21
      - A later repair could put buffers back between a clock gate and its flops.
      - low
      - None; clock nets are not buffered by the later repairs, and sign-off checks clock
        slew.
-     - sign-off electrical (clock slew) of run top-route-3
+     - sign-off electrical (clock slew) of run top-route-4
    * - DR-22
      - The floorplan IR check draws current only in the macros; the cells add perhaps 5 to
        7 mW a bank.
      - medium
      - None; the floorplan check is a comparison of grids, and sign-off's IR check with every
        cell decides.
-     - sign-off ir of run top-route-3
+     - sign-off ir of run top-route-4
    * - DR-23
      - The SRAM drop scales with the current that each SRAM is given.
      - medium
      - The floorplan check gives each top SRAM the 4.09 mW that sign-off's IR check assigns
        it in run top-route-2, so both checks count the same current.
-     - sign-off ir of run top-route-3
+     - sign-off ir of run top-route-4
    * - DR-24
      - The dense grid over the top SRAMs takes M5 to M7 over them, against west pin
        crossings and access to their M4 pins.
      - medium
      - None yet; the SRAMs' pins face east into the strip and no chain crosses the SRAM
        column.
-     - global and detailed route of run top-route-3
+     - global and detailed route of run top-route-4
    * - DR-25
      - M8 over the top SRAMs comes both from their grid and from the mesh.
      - low
      - pdngen cuts the mesh's straps inside the SRAMs' grid region; drc judges the result.
-     - sign-off drc of run top-route-3
+     - sign-off drc of run top-route-4
+
+Fourth round
+------------
+
+These cases came from a reading of the requirements and the plan alone, against a description
+of one floorplan change: the two sampler SRAMs, which stood together just below the west
+column's chain pin band, now each sit half-way between a VDD and a VSS bump of the west bump
+column (run top-floorplan-ir-1). The figures are the reviewer's estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-26
+     - The slice is not a whole number of bump pitches, so a chip-wide bump lattice would
+       land on each of the 64 slices at a different phase, and a sampler could then sit on a
+       bump of one net and 40 um from the other.
+     - high
+     - The integration notes give the bump lattice, its phase from the slice's origin and
+       its parity, and say that the chip's bumps must land on it for the drop figures to
+       hold. No drop analysis at other phases has been run.
+     - ``doc/integration.rst`` (supply); sign-off ir of run top-route-4
+   * - DR-27
+     - The floorplan check draws current only in the macros, at sign-off's figures of run
+       top-route-2, and leaves out the top's own cells, most of them in the west strip.
+     - medium
+     - None; the floorplan check compares grids, and sign-off's IR check, with every cell at
+       the workload's power and the specification's added SRAM power, decides.
+     - sign-off ir of run top-route-4
+   * - DR-28
+     - The placement script derives the bump rows again rather than reading the bump file,
+       and its guard only keeps a sampler inside the core.
+     - low
+     - None; both scripts derive the lattice from the same pitch and die height, and the
+       outline is fixed.
+     - ``make top-floorplan-ir`` on each new floorplan
+   * - DR-29
+     - The two sampler origins are 39.98 um apart, so one sampler's M4 pins could sit off
+       the track grid.
+     - medium
+     - None; ``place_macro`` snaps each macro onto the track grid, as for the banks.
+     - detailed route of run top-route-4
+   * - DR-30
+     - Floorplan drop figures could be taken for sign-off figures.
+     - medium
+     - The run record names them floorplan estimates; the integration notes quote sign-off's
+       figures only.
+     - ``runs/top-floorplan-ir-1.rst``; sign-off ir of run top-route-4
+   * - DR-31
+     - The metadata sampler now sits about 140 um further from the middle channel, which
+       lengthens its paths to the lookup logic.
+     - low
+     - None yet; the sampler paths are not on the latency-bound lookup path.
+     - sign-off setup at SS of run top-route-4
+   * - DR-32
+     - Row pieces or west ports west of a sampler would be reachable only around it.
+     - low
+     - None; the west ports stand in the middle band only, and the rows end 1 um from each
+       macro.
+     - global route and detailed placement of run top-route-4
