@@ -69,12 +69,14 @@ signoff:
 	@echo "signoff: $$(( ($$(date +%s) - $$(cat build/signoff_start.txt)) / 60 )) minutes"
 	if [ -s $(MISSES) ] ; then echo "signoff: misses:" ; cat $(MISSES) ; exit 1 ; fi
 
+# Each side runs its own steps one at a time: under the parent's -j2 the flow's make checked
+# 2_1_floorplan.sdc, which only the floorplan step writes, before that step had run.
 signoff-top-flow:
-	$(MAKE) -f flow/top/top.mk top-route $(SIGNOFF_BANK)
+	$(MAKE) -j1 -f flow/top/top.mk top-route $(SIGNOFF_BANK)
 
 signoff-bank-checks:
 	for check in $(BANK_CHECKS) ; do \
-	  $(MAKE) $$check SIGNOFF_ARGS="-j 3" || echo $$check >> $(MISSES) ; \
+	  $(MAKE) -j1 $$check SIGNOFF_ARGS="-j 3" || echo $$check >> $(MISSES) ; \
 	done
 
 signoff-bank:
