@@ -22,24 +22,70 @@ ECO_SETUP_MARGIN ?= 0
 ECO_BANK_VIEWS ?= $(if $(BANK_VIEWS),$(BANK_VIEWS),$(ECO_BANK_WORK)/views)
 ECO_BANK_GDS ?= $(if $(BANK_GDS),$(BANK_GDS),$(ECO_BANK_WORK)/results/asap7/llc_bank/base/6_final.gds)
 
-# ORFS in the eco variant of one level: design, work folder, extra variables
+# ORFS in one variant of one level: design, work folder, variant, extra variables
 ECO_ORFS = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -C $(2) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ECO_ROOT)/flow/$(1)/config.mk WORK_HOME=$(2) FLOW_VARIANT=eco \
-  NUM_CORES=$(ECO_CORES) DONT_USE_CELLS="$(ASAP7_DONT_USE)" $(3)
+  DESIGN_CONFIG=$(ECO_ROOT)/flow/$(1)/config.mk WORK_HOME=$(2) FLOW_VARIANT=$(3) \
+  NUM_CORES=$(ECO_CORES) DONT_USE_CELLS="$(ASAP7_DONT_USE)" $(4)
+
+# Repair and route, from the base variant into another: design, work folder,
+# variant, extra variables, design name
+ECO_ROUND = $(call ECO_ORFS,$(1),$(2),$(3),$(4)) run RUN_SCRIPT=$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+  ECO_SOURCE_DIR=$(2)/results/asap7/$(5)/base
 
 # Repair, fill, the final report and the GDS
 ECO_STAGE = \
-  $(call ECO_ORFS,$(1),$(2),$(3)) run RUN_SCRIPT=$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-    HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) ECO_SOURCE_DIR=$(2)/results/asap7/$(4)/base && \
-  $(call ECO_ORFS,$(1),$(2),$(3)) do-6_report do-gds && \
+  $(call ECO_ROUND,$(1),$(2),eco,$(3) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN),$(4)) && \
+  $(call ECO_ORFS,$(1),$(2),eco,$(3)) do-6_report do-gds && \
   cp $(2)/results/asap7/$(4)/eco/6_1_fill.sdc $(2)/results/asap7/$(4)/eco/6_final.sdc
 
 ECO_TOP_BANK = BANK_VIEWS=$(ECO_BANK_VIEWS) BANK_GDS=$(ECO_BANK_GDS)
 
-.PHONY: bank-eco top-eco
+.PHONY: bank-eco top-eco bank-eco-idle-check bank-eco-compare bank-eco-compare-fails
 
 bank-eco:
 	$(call ECO_STAGE,bank,$(ECO_BANK_WORK),,llc_bank)
 
 top-eco:
 	$(call ECO_STAGE,top,$(ECO_TOP_WORK),$(ECO_TOP_BANK),llc_slice)
+
+# Idle round
+# A round that is given nothing to repair must write the database that it read,
+# fill and guides included. Margins cannot make the routed bank idle: at a slew
+# margin of 0 the round still finds nine nets over the limit on bank-route-4,
+# which sign-off passes, and repair_design takes no negative margin (RSZ-0067).
+# So the idle round runs every step of a round but the repair itself.
+ECO_IDLE_TARGETS ?= ECO_REPAIRS=
+ECO_COMPARE_INPUT ?= $(ECO_BANK_WORK)/results/asap7/llc_bank/base/6_final.odb
+ECO_COMPARE_OUTPUT ?= $(ECO_BANK_WORK)/results/asap7/llc_bank/eco_idle/6_1_fill.odb
+ECO_COMPARE_DIR ?= $(ECO_BANK_WORK)/eco_idle_check
+
+bank-eco-idle-check:
+	$(call ECO_ROUND,bank,$(ECO_BANK_WORK),eco_idle,$(ECO_IDLE_TARGETS),llc_bank)
+	$(MAKE) --no-print-directory -f $(ECO_DIR)/eco.mk bank-eco-compare
+
+# Digests of cells, pins, wires, guides and special wires, input against output
+bank-eco-compare:
+	mkdir -p $(ECO_COMPARE_DIR)
+	DIGEST_DB=$(ECO_COMPARE_INPUT) DIGEST_FILE=$(ECO_COMPARE_DIR)/input.txt \
+	  openroad -no_init -no_splash -exit $(ECO_DIR)/digest.tcl > $(ECO_COMPARE_DIR)/input.log 2>&1
+	DIGEST_DB=$(ECO_COMPARE_OUTPUT) DIGEST_FILE=$(ECO_COMPARE_DIR)/output.txt \
+	  openroad -no_init -no_splash -exit $(ECO_DIR)/digest.tcl > $(ECO_COMPARE_DIR)/output.log 2>&1
+	@if cmp -s $(ECO_COMPARE_DIR)/input.txt $(ECO_COMPARE_DIR)/output.txt; then \
+	  echo "ECO idle check: $$(grep -c '^inst ' $(ECO_COMPARE_DIR)/output.txt) cells and $$(grep -c '^net ' $(ECO_COMPARE_DIR)/output.txt) nets unchanged"; \
+	else \
+	  diff $(ECO_COMPARE_DIR)/input.txt $(ECO_COMPARE_DIR)/output.txt | cut -c1-200 > $(ECO_COMPARE_DIR)/difference.txt; \
+	  echo "ECO idle check FAILED: $$(grep -c '^[<>]' $(ECO_COMPARE_DIR)/difference.txt) digest lines differ ($(ECO_COMPARE_DIR)/difference.txt)"; \
+	  head -20 $(ECO_COMPARE_DIR)/difference.txt; \
+	  exit 1; \
+	fi
+
+# The comparison must fail on the output of a round that changed cells.
+ECO_CHANGED_OUTPUT ?= $(ECO_BANK_WORK)/results/asap7/llc_bank/eco/6_1_fill.odb
+ECO_FAILS_DIR ?= $(ECO_BANK_WORK)/eco_compare_fails
+
+bank-eco-compare-fails:
+	mkdir -p $(ECO_FAILS_DIR)
+	$(MAKE) --no-print-directory -f $(ECO_DIR)/eco.mk bank-eco-compare ECO_COMPARE_OUTPUT=$(ECO_CHANGED_OUTPUT) \
+	  ECO_COMPARE_DIR=$(ECO_FAILS_DIR) > $(ECO_FAILS_DIR)/compare.log 2>&1 ; \
+	grep "ECO idle check FAILED" $(ECO_FAILS_DIR)/compare.log || \
+	  { echo "bank-eco-compare-fails: FAIL, a round that changed cells passed"; cat $(ECO_FAILS_DIR)/compare.log; exit 1; }

@@ -34,10 +34,11 @@ proc slack_figures {} {
   return $figures
 }
 
-# Cells by name, with master and location
+# Cells by name, with master and location, without fill
 proc placed_cells {block} {
   set cells {}
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   return $cells
@@ -63,71 +64,89 @@ proc net_pins {block} {
 
 # Clock network
 # Repair times the clock but never buffers or sizes the tree. We set the
-# clock nets dont_touch as well. Their cells stay free, since a dont_touch
-# cell's pins take no buffer (RSZ-3006, ODB-0370 at a clock gate's enable).
-set clock_nets 0
+# clock nets dont_touch as well, and clear that again before the database is
+# written. Their cells stay free, since a dont_touch cell's pins take no
+# buffer (RSZ-3006, ODB-0370 at a clock gate's enable).
+set clock_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
   set_dont_touch [get_nets [$net getName]]
-  incr clock_nets
+  lappend clock_nets $net
 }
-utl::info FLW 70 "$clock_nets clock nets are dont_touch"
+utl::info FLW 70 "[llength $clock_nets] clock nets are dont_touch"
 
 # Repair
 # Nets that repair changes have no parasitics until they are routed, so they
 # are timed with wire load models (EST-0027) while the rest keep the SPEF.
 set figures_before [slack_figures]
-remove_fillers
 set cells_before [placed_cells $block]
 set pins_before [net_pins $block]
 global_route -start_incremental
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+set repairs {design setup hold}
+if {[info exists ::env(ECO_REPAIRS)]} {
+  set repairs $::env(ECO_REPAIRS)
+}
+if {"design" in $repairs} {
+  repair_design_helper
+}
+foreach check {setup hold} {
+  if {$check in $repairs} {
+    repair_timing_helper -$check
+  }
+}
 set figures_repaired [slack_figures]
 
-# Legalization of new and resized cells
-# Every other placed cell is locked, so that detailed placement moves only the
-# cells that repair added or resized.
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-# New cells stay within 20 um of where repair put them.
-detailed_placement -max_displacement {20 5}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Cells added, resized, moved and removed
-set cells_after [placed_cells $block]
+# Cells added, resized and removed by repair
+set cells_repaired [placed_cells $block]
 set added 0
 set resized 0
-set moved 0
-dict for {name cell} $cells_after {
+dict for {name cell} $cells_repaired {
   if {![dict exists $cells_before $name]} {
     incr added
-    continue
-  }
-  set old [dict get $cells_before $name]
-  if {[lindex $old 0] ne [lindex $cell 0]} {
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $cell 0]} {
     incr resized
-  } elseif {$old ne $cell} {
-    incr moved
   }
 }
 set removed 0
 foreach name [dict keys $cells_before] {
-  if {![dict exists $cells_after $name]} {
+  if {![dict exists $cells_repaired $name]} {
     incr removed
+  }
+}
+set cells_changed [expr {$added + $resized + $removed}]
+
+# Legalization of new and resized cells
+# Fill stays in place until repair has changed a cell, so that a round with
+# nothing to repair writes the database that it read. Every other placed cell
+# is locked, so that detailed placement moves only the cells that repair added
+# or resized.
+if {$cells_changed} {
+  remove_fillers
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  # New cells stay within 20 um of where repair put them.
+  detailed_placement -max_displacement {20 5}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Cells moved by legalization
+set moved 0
+dict for {name cell} [placed_cells $block] {
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [lindex $cell 0]
+      && [dict get $cells_before $name] ne $cell} {
+    incr moved
   }
 }
 
@@ -151,6 +170,11 @@ dict for {name pins} $pins_after {
 utl::info FLW 71 "$rerouted nets are routed again, $clocks_rerouted of them clock nets"
 global_route -end_incremental
 
+# Repaired database before detailed route, to route again alone
+if {$rerouted} {
+  write_db $::env(OBJECTS_DIR)/6_eco_repaired.odb
+}
+
 # Detailed route, with the flow's settings
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -160,21 +184,37 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -verbose 1
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-  set route_args $::env(DETAILED_ROUTE_ARGS)
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt] $route_args]
+set route_passes 30
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  set route_passes $::env(DETAILED_ROUTE_END_ITERATION)
 }
-set route_args [concat [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-  -output_maze $::env(OBJECTS_DIR)/6_eco_maze.log] $route_args]
+
+# The router rips up and routes again every regular net in each tile of a pass
+# that covers the die, with or without a guide and in ripup modes 1, 3 and 4
+# alike. On the bank one such pass takes 40 to 50 minutes on 4 threads however
+# little changed, and the stock schedule makes three of them. We make one, then
+# passes in mode 2, which visit only the tiles around the remaining violations.
+proc route_passes {route_args passes} {
+  detailed_route -single_step_dr {*}$route_args
+  drt::step_dr 7 0 3 8 32 8 1.0 1 1
+  set pass 1
+  while {[drt::detailed_route_num_drvs] > 0 && $pass < $passes} {
+    drt::step_dr 7 [expr {-((2 * $pass) % 7)}] 8 8 32 8 0.95 2 1
+    incr pass
+  }
+  drt::step_end
+  utl::info FLW 73 "detailed route: $pass passes, [drt::detailed_route_num_drvs] violations"
+}
 
 # A pin without an access point (DRT-1231) stops the router, also on nets
 # that repair did not touch. We destroy those nets' wires as well and route
 # again, up to three times.
-proc route_detailed {block route_args} {
+proc route_detailed {block route_args passes} {
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
+    set failed [catch {route_passes $route_args $passes} message]
     set output [utl::teeStringEnd]
     if {!$failed} return
     if {$attempt > 3 || ![string match *DRT-1231* "$message $output"]} {
@@ -209,16 +249,13 @@ proc route_detailed {block route_args} {
   }
 }
 
-# The router's first pass covers the whole die however few nets changed,
-# which costs as much as the flow's own detailed route. With no net changed,
-# the routing stands and we skip it.
 if {$rerouted} {
-  route_detailed $block $route_args
+  route_detailed $block $route_args $route_passes
   if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     set antenna_rounds 0
     while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
       repair_antennas
-      route_detailed $block $route_args
+      route_detailed $block $route_args $route_passes
       incr antenna_rounds
     }
   }
@@ -232,9 +269,14 @@ if {![design_is_routed]} {
 }
 
 # Fill and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+if {$cells_changed} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}
+foreach net $clock_nets {
+  unset_dont_touch [get_nets [$net getName]]
+}
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
