@@ -128,3 +128,43 @@ placement parasitics, so they are estimates.
      - not run
      - 1,755 after the router's first pass
      - not recorded
+   * - `bank-grt-1 <bank-grt-1.rst>`_
+     - ``llc_bank``
+     - 422fa00
+     - global route, four variants on 4 threads
+     - +39.4 (global route, flow)
+     - 0
+     - +11.6 (global route, flow)
+     - 0
+     - not run
+     - not recorded
+   * - `top-route-3 <top-route-3.rst>`_
+     - ``llc_slice``
+     - not recorded
+     - global route; cut off in the router's first pass when the machine was replaced
+     - -68.7 (global route, reset copy)
+     - not recorded
+     - +3.1 (after the tree, flow)
+     - 0
+     - not reached
+     - not recorded
+   * - `top-floorplan-ir-1 <top-floorplan-ir-1.rst>`_
+     - ``llc_slice``
+     - 2f80ee0
+     - floorplan, static drop of the grid with the macros drawing current
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - `bank-route-5 <bank-route-5.rst>`_
+     - ``llc_bank``
+     - ff9e077
+     - GDS, views, full sign-off (SIGNOFF FAIL on two stale pending rows, since removed)
+     - +1.5 (sign-off)
+     - 0 (sign-off)
+     - +6.9 (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 3,317
