@@ -271,8 +271,8 @@ Each bank has one internal insertion budget, held within 20 ps in every instance
 clocks its own flops at the bank pins' arrival plus that budget, so that registers on both
 sides of every boundary are within 100 ps. The bank's budget is its mean flop insertion,
 measured on its extracted parasitics when its timing views are written, one figure a corner
-(``llc_bank_clock_<corner>.txt`` beside the views): 244.5 ps at SS and 141.4 ps at FF for the
-routed bank of run bank-route-4. The top's clock script balances against it, and the clock
+(``llc_bank_clock_<corner>.txt`` beside the views): 244.9 ps at SS, 178.8 ps at TT and 141.3 ps
+at FF for the routed bank of run bank-route-5. The top's clock script balances against it, and the clock
 table holds every instance to it.
 
 The ``clk`` port is in the middle of the south edge. A BUFx24 beside it drives one chain of
@@ -298,7 +298,8 @@ more than 15 ps early, until all meet the latest.
    * - Top tree, port to the bank pins
      - 268 to 280 ps at SS (run top-route-1, placement estimate)
    * - Bank insertion, pin to flop and SRAM clock pin
-     - one budget (244.5 ps at SS, 141.4 ps at FF), within 20 ps in every bank
+     - one budget (the views' figure, 244.9 ps at SS and 141.3 ps at FF in run bank-route-5),
+       within 20 ps in every bank
    * - Insertion, port to any flop or SRAM clock pin
      - at most 595 ps
    * - Skew within a partition

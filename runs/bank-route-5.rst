@@ -126,3 +126,15 @@ rows are gone. Every other check passed, gatesim among them on the bench's new S
 The own checks all passed: physical targets (utilization 53.6%, SLVT 10.5% of the cells, hold
 buffers 7.1% of the cell area), the scan shift through the bank's chain, and the four-state
 simulation, each with its run on a bad input failing as it must.
+
+With those rows removed, ``signoff run --record`` wrote the bank's figures to
+``runs/signoff.csv`` (its only failure was the pending row for the record itself, also
+removed), and a further full run at commit 51437be (``make signoff-bank``, three jobs, 53
+minutes) gave::
+
+   SIGNOFF PASS llc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not met: the specification's own target of 30 ps for port registers against their mean,
+which sign-off does not hold (its limit is 45.5 ps). ``ret_out_data[272]`` is clocked 36.8
+ps before the mean at SS; why the tree puts it there was not read.
+

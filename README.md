@@ -30,17 +30,17 @@ is frozen (see below) and the outline is fixed at 866.214 x 345.06 um.
 | Lookup latency, west command to candidate | at most 10 cycles | 9 cycles | bench `meta` |
 | Coverage, lines and branches | at least 90% | 99.06% and 98.59% (top), 100% and 100% (bank) | top-route-2, bank-route-4 |
 | Mutants caught, all and control | 85% and 70% | top 90% and 95%, bank 90% and 90% | top-route-2, bank-route-4 |
-| Bank setup WNS at SS, sign-off | at least 0 | -24.4 ps (one output), -22.7 ps (32 register endpoints) | bank-route-4, 6b20df6 |
-| Bank hold WNS at FF, sign-off | at least 0 | +12.5 ps | bank-route-4 |
-| Bank slew | at most 320 ps | pass (worst 273 ps in the flow's report) | bank-route-4 |
-| Bank utilization | 52% | 53.6% | bank-route-4 |
-| Bank insertion and skew (SS, sign-off) | one budget within 20 ps, skew at most 80 ps | 260.9 ps mean (244.5 ps in the views, without the port driver), skew 41.9 ps | bank-route-4 |
-| Bank port registers against their mean | within 30 ps | 22.4 ps | bank-route-4 |
-| Bank hold buffers | under 10% of cell area | 7.3% (flow) | bank-route-4 |
-| Bank SLVT share | at most 28% | 9.0% (flow) | bank-route-4 |
-| Bank static IR drop | at most 1% | 0.76% | bank-route-4 |
-| Bank drc, lvs, equiv, gatesim | pass | pass | bank-route-4 |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF FAIL (setup in `signoff/pending`; stale slew rows, since removed) | bank-route-4 |
+| Bank setup WNS at SS, sign-off | at least 0 | +1.5 ps | bank-route-5, ff9e077 |
+| Bank hold WNS at FF, sign-off | at least 0 | +6.9 ps | bank-route-5 |
+| Bank slew | at most 320 ps | pass (sign-off electrical) | bank-route-5 |
+| Bank utilization | 52% | 53.6% | bank-route-5 |
+| Bank insertion and skew (SS, sign-off) | one budget within 20 ps, skew at most 80 ps | 261.7 ps mean (244.9 ps in the views, without the port driver), skew 61.6 ps | bank-route-5 |
+| Bank port registers against their mean | within 30 ps (sign-off's limit 45.5 ps) | 36.8 ps at SS (`ret_out_data[272]` early), a miss of the specification's 30 ps | bank-route-5 |
+| Bank hold buffers | under 10% of cell area | 7.1% | bank-route-5 (`make physical-bank`) |
+| Bank SLVT share | at most 28% | 10.5% of the cells, 9.0% of the area | bank-route-5 (`make physical-bank`) |
+| Bank static IR drop | at most 1% | 0.76% | bank-route-5 |
+| Bank drc, lvs, equiv, gatesim | pass | pass (gatesim on the bench's own SRAM models) | bank-route-5 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) | bank-route-5, sign-off at 51437be |
 | Top setup WNS at SS, sign-off | at least 0 | -3.3 ps, 4 endpoints (lookahead queue to a clock-gate enable) | top-route-2, 47d125f |
 | Top hold WNS at FF, sign-off | at least 0 | -54.9 ps, 329 endpoints (bank return data to the east merge) | top-route-2 |
 | Flat timing across both levels | at least 0 | setup -26.2 ps at SS, hold -65.6 ps at FF | top-route-2 |
