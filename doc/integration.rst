@@ -11,9 +11,10 @@ seen at the ports, the register map and the ring frames are in ``interface.rst``
 floorplan, clocking and budgets are derived in ``spec.rst``. This note gives what the chip
 needs to place, power, clock, reset, test and time the slice, with the measured figures.
 
-The slice is not signed off yet. Unless a figure names another run, it comes from the routed
-top of run top-route-2 on the bank of run bank-route-4, and the open items at the end apply
-to that pair.
+The bank is signed off (run bank-route-5); the slice is not. The power grid, IR drop and open
+items below come from the routed top of run top-route-4 on the bank of run bank-route-5. Other
+figures name their run, and those that name top-route-2 (on bank-route-4) have not yet been
+measured again.
 
 Hand-off set
 ------------
@@ -125,10 +126,8 @@ that every pad covers two M9 straps of its own net. The static IR drop analysis 
 of those straps at three points under the pad (``signoff/llc_slice.sources.toml``), so the
 chip's bump array must land on this grid for the drop figures to hold.
 
-Run top-route-2 was built on an earlier grid: one 1.6 um pair of straps under each bump row
-and column, M7 at 10.8 um, and top SRAMs that reached the grid only through the core grid's
-M5 straps. The present mesh and the SRAM grids came after its IR drop below, and no routed
-run has them yet.
+Each sampler SRAM sits half-way between a VDD and a VSS bump of the west bump column, so
+that it draws on its own straps of both nets (run top-floorplan-ir-1).
 
 The limit of 3% of the supply per rail is shared between the levels, because their drops
 add: 1% inside a bank and 2% in the top grid. Macro power counts 3 mW per 256x128 SRAM, 2 mW
@@ -146,21 +145,16 @@ per 256x64 in a bank and 1 mW per top SRAM.
      - 1%
      - 0.76% (5.3 mV)
      - 0.75%
-     - bank-route-4
+     - bank-route-5
    * - ``llc_slice`` top grid
      - 2%
-     - 11.84% (82.9 mV)
-     - 11.79%
-     - top-route-2
-   * - Both
-     - 3%
-     - 12.59%
-     - 12.55%
-     - top-route-2 with bank-route-4
+     - 1.85% (13.0 mV)
+     - 1.41% (9.9 mV)
+     - top-route-4
 
-The top's worst point in top-route-2 is the metadata sampler SRAM at the west edge. The
-slice draws 560.5 mW on the bench's sustained workload, 552.1 mW of it in the banks and
-SRAMs (top-route-2).
+The sum of the two levels' worst drops is 2.61% on VDD, inside the 3% limit; the own check
+that adds them (``make physical-ir``) has not yet run on top-route-4. The slice drew 560.5 mW
+on the bench's sustained workload in top-route-2, 552.1 mW of it in the banks and SRAMs.
 
 Clocks
 ------
@@ -413,28 +407,23 @@ Known limits and open items
 ---------------------------
 
 Every failing item of sign-off and of our own checks stands in ``signoff/pending``. Those
-that concern the chip are:
+that concern the chip are (run top-route-4):
 
-- The top misses hold at FF by 54.9 ps (329 endpoints) from the banks' return data to the
-  east merge, and by 65.6 ps in flat timing, because the top was built on bank-route-3's
-  views and signed off with bank-route-4's.
-- Setup misses by 3.3 ps at the top (lookahead queue), and by 24.4 ps at a bank output and
-  22.7 ps inside the bank, which flat timing finds in every instance.
-- The latest clock sink is at 607.2 ps against 595 ps, the east merge's registers lie 77.3
-  ps from the mean of the top's port registers against 45.5 ps, and the skew across the
-  boundary of banks 0 and 1 is 102.6 ps at FF against 100 ps.
-- The bank port budgets are missed at ``cmd_in_valid`` of banks 2, 3, 6 and 7 (by up to
-  186.6 ps, bank 7), at ``ret_in_valid`` of banks 0 to 3 (by up to 32.6 ps) and at
-  ``cmd_in_data[487]`` of bank 7 (9.5 ps), besides the hold misses at the return data.
-- The static IR drop of the top grid is 11.8% against its 2% share.
-- The top has 26 router violations, one LVS short and 6 DRC markers, all but two router
-  markers at x = 639.8 um, the east edge of the third bank column.
-- One inverter in the west strip reaches 708 ps of slew at SS.
+- Setup misses by 81.4 ps at SS inside the top (scheduler to a clock-gate enable); hold in
+  shift mode by 9.6 ps at ``scan_in[9]``.
+- Flat timing misses hold by 13.0 ps at FF from a bank's return data to the east merge,
+  which the top's own sign-off on the bank's views passes.
+- The latest clock sink is at 595.7 ps against 595 ps (a bank register).
+- The bank port budgets are missed at ``cmd_in_valid`` of banks 6 and 7 (384.2 ps outside
+  against 227.2 ps) and ``ret_out_fix`` of bank 1 (564.3 ps against 545.4 ps), besides the
+  hold misses at 11 return data ports.
+- 41 pins exceed 320 ps of slew at SS (worst 374 ps), and six clock pins 60 ps at TT.
 
 The abstract gives the supply pins only as the ends of the M8 and M9 straps at the die edge,
 and the straps themselves lie under the obstruction. A chip tool that connects the bumps from
 the abstract alone will therefore not see the straps under the pads, and needs the bump grid
 above.
 
-The views of top-route-2 rest on that run's database, which was renamed after the flow
-(``runs/top-route-2.rst``). A release hand-off must come from one clean ``make signoff``.
+The global route of top-route-4 ran without its setup repair, an override outside the
+committed files (``runs/top-route-4.rst``), so its database is not what ``make signoff``
+builds. A release hand-off must come from one clean ``make signoff``.

@@ -168,3 +168,65 @@ placement parasitics, so they are estimates.
      - 0
      - 0 router violations; drc and lvs pass
      - 3,317
+   * - `bank-eco-2 <bank-eco-2.rst>`_
+     - ``llc_bank``
+     - e2ec402
+     - ECO rounds on bank-route-5 (4 threads): idle round, repair at a 15 ps margin; no
+       round routed to the end
+     - +15.0 (repair's estimate)
+     - not recorded
+     - +6.7 (estimate)
+     - not run
+     - first pass over the die stopped at 10%
+     - not recorded
+   * - `top-route-4 <top-route-4.rst>`_
+     - ``llc_slice``
+     - 83d74d9, global route without setup repair (command line)
+     - GDS, full sign-off on bank-route-5's views (SIGNOFF FAIL)
+     - -81.4 (sign-off)
+     - -215.4 (flat)
+     - pass in func; -9.6 in shift (sign-off)
+     - 0
+     - 0 router violations; lvs and routing pass
+     - 3,412
+
+Run time
+--------
+
+Wall minutes on this machine (15 cores), from the runs' own logs. The bank ran alone on 12
+threads; the top ran on 12 beside the bank's sign-off on three jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - bank-route-5
+     - top-route-4
+   * - Synthesis
+     - 1.6
+     - 1.6
+   * - Floorplan
+     - 1.4
+     - 2.5
+   * - Placement
+     - 6.2
+     - 8.8
+   * - Clock tree
+     - 5.0
+     - 12.2
+   * - Global route
+     - 5.8
+     - 7.4 (the first attempt was stopped after 33)
+   * - Detailed route
+     - 72.0
+     - 59.5
+   * - Fill, final report, GDS
+     - about 7 with views and reports
+     - 13.1
+   * - Sign-off (``signoff run``, full)
+     - 44 to 53 on three jobs
+     - about 30 to the last check but drc, on twelve jobs; drc alone would take about two hours at
+       its rate of five windows a minute
+   * - Own checks
+     - under 10
+     - flat timing about 26, clock table and port timing about 8, scan shift about 8

@@ -8,28 +8,30 @@ of the banks can be lent to a temporal correlation prefetcher, which keeps miss-
 pairs in their ways and sends prefetch candidates back west. The top level adds the training
 unit, two samplers, the lookahead queue, a byte-wide register ring stop and four SRAMs.
 
-![llc_slice routed, run top-route-2](runs/img/top-route-2.png)
+![llc_slice routed, run top-route-4](runs/img/top-route-4.png)
 
-**Status: not signed off.** Both levels have been taken to GDS and through a complete `signoff
-run` in both modes. The bank (run bank-route-4) fails only on setup, by 24.4 ps at one output
-and 22.7 ps inside, and on the pending rows that the run cured (now removed). The top (run
-top-route-2) was built on the views of the previous bank run and signed off with the present
-bank's: SIGNOFF FAIL. It misses hold at FF by 55 ps where the bank's faster clock-to-output
-arrives, setup by 3.3 ps, slew on one inverter, the skew of the east port registers, static
-IR drop (11.8% at a west SRAM), and has 26 router violations, which lvs and drc also report,
-at the east edge of the third bank column. Every failing item of both levels is in
-`signoff/pending`. The RTL
-is frozen (see below) and the outline is fixed at 866.214 x 345.06 um.
+**Status: the bank is signed off, the top is not.** `llc_bank` passes sign-off (SIGNOFF
+PASS, run bank-route-5) and every own check of its level. The top (run top-route-4, built on
+that bank's views and layout) routes clean and passes lvs, routing, the static drop (1.85%
+against its 2% share), the clock checks but one and hold in the functional mode. It misses
+setup by 81.4 ps at SS on 12 paths into a clock-gate enable of the scheduler (this run
+skipped the global route's setup repair, see its record), hold in shift mode by 9.6 ps at
+one scan input, slew at 41 pins (worst 374 ps against 320 ps), clock slew at TT at six pins
+(62.4 ps against 60 ps), the hold-buffer share (8.33% against under 8%), and three own
+timing checks (flat hold -13.0 ps at FF across the bank boundary, insertion 0.7 ps over at
+one bank register, three bank ports over their budget and hold at eleven). Every failing item is in
+`signoff/pending`. The RTL is frozen (see below) and the outline is fixed at 866.214 x
+345.06 um.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Read bandwidth, bench workload | at least 70.4 GB/s | 70.41 GB/s | bench `workload`, sign-off of bank-route-4 |
+| Read bandwidth, bench workload | at least 70.4 GB/s | 70.41 GB/s | bench `workload`, sign-off of bank-route-5 |
 | Read latency, west input to east output register | at most 8 cycles | 8 cycles, every read | bench `random` |
 | Lookup latency, west command to candidate | at most 10 cycles | 9 cycles | bench `meta` |
-| Coverage, lines and branches | at least 90% | 99.06% and 98.59% (top), 100% and 100% (bank) | top-route-2, bank-route-4 |
-| Mutants caught, all and control | 85% and 70% | top 90% and 95%, bank 90% and 90% | top-route-2, bank-route-4 |
+| Coverage, lines and branches | at least 90% | 99.06% and 98.59% (top), 100% and 100% (bank) | top-route-2, bank-route-5 |
+| Mutants caught, all and control | 85% and 70% | top 90% and 95% (top-route-2), bank 100% and 90% (bank-route-5) | top-route-2, bank-route-5 |
 | Bank setup WNS at SS, sign-off | at least 0 | +1.5 ps | bank-route-5, ff9e077 |
 | Bank hold WNS at FF, sign-off | at least 0 | +6.9 ps | bank-route-5 |
 | Bank slew | at most 320 ps | pass (sign-off electrical) | bank-route-5 |
@@ -41,19 +43,19 @@ is frozen (see below) and the outline is fixed at 866.214 x 345.06 um.
 | Bank static IR drop | at most 1% | 0.76% | bank-route-5 |
 | Bank drc, lvs, equiv, gatesim | pass | pass (gatesim on the bench's own SRAM models) | bank-route-5 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) | bank-route-5, sign-off at 51437be |
-| Top setup WNS at SS, sign-off | at least 0 | -3.3 ps, 4 endpoints (lookahead queue to a clock-gate enable) | top-route-2, 47d125f |
-| Top hold WNS at FF, sign-off | at least 0 | -54.9 ps, 329 endpoints (bank return data to the east merge) | top-route-2 |
-| Flat timing across both levels | at least 0 | setup -26.2 ps at SS, hold -65.6 ps at FF | top-route-2 |
-| Top port registers against their mean | within 45.5 ps | 77.3 ps (east merge data registers behind their clock gates) | top-route-2 |
-| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 607.2 ps at SS at the east merge's data registers (clock table, late arrival) | top-route-2 |
-| Skew across levels | at most 100 ps | 102.6 ps at FF across banks 0 and 1, 71.1 ps at SS (clock table) | top-route-2 |
-| Bank budget in every instance | within 20 ps | internal insertion 249.4 to 256.7 ps at SS over the eight banks (clock table) | top-route-2 |
-| Top hold buffers | under 8% of cell area | 8.30% routed (7.8% after the tree) | top-route-2 |
-| Top SLVT share | at most 28% | 16.95% of the cells, 15.08% of the area, routed | top-route-2 |
-| Top static IR drop | at most 2% | 11.8% at the metadata sampler SRAM | top-route-2 |
-| Top routing, lvs, drc | no violation | 26 router violations, 5 routing shorts, 1 lvs short, 6 drc markers, all but two router markers at x = 639.8 um | top-route-2 |
+| Top setup WNS at SS, sign-off | at least 0 | -81.4 ps, 12 endpoints (scheduler to its field clock-gate enable; global-route setup repair skipped) | top-route-4, 83d74d9 |
+| Top hold WNS at FF, sign-off | at least 0 | pass in the functional mode; -9.6 ps at SS in shift mode at `scan_in[9]` | top-route-4 |
+| Flat timing across both levels | at least 0 | setup -81.4 ps at SS (the top's own path), hold -13.0 ps at FF across the bank boundary | top-route-4 |
+| Top port registers against their mean | within 45.5 ps (sign-off), 30 ps (specification) | within 26.2 ps at SS and 19.1 ps at FF (clock table) | top-route-4 |
+| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 595.7 ps at SS at `u_bank[5]/raw_data[58]` (clock table) | top-route-4 |
+| Skew across levels | at most 100 ps | at most 71.4 ps at SS and 50.3 ps at FF (clock table) | top-route-4 |
+| Bank budget in every instance | within 20 ps | internal insertion 250.0 to 256.9 ps at SS against 244.9 ps, 143.9 to 146.3 ps at FF against 141.3 ps (clock table) | top-route-4 |
+| Top hold buffers | under 8% of cell area | 8.33% routed (8.0% after the tree) | top-route-4 |
+| Top SLVT share | at most 28% | 15.0% of the cells, 12.8% of the area, routed | top-route-4 |
+| Top static IR drop | at most 2% | 1.85% on VDD, 1.41% on VSS | top-route-4 |
+| Top routing, lvs, drc | no violation | routing and lvs pass; drc had judged 77 of 609 windows when this session ended, and its verdict was not reached | top-route-4 |
 | Top power on the bench workload | none set | 560.5 mW, 552.1 mW of it in the banks and SRAMs | top-route-2 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (routing, ir, drc, lvs, slack, clocks, electrical, levels, record; all in `signoff/pending`) | top-route-2 |
+| Top sign-off | SIGNOFF PASS | not signed off: electrical, slack and clocks fail (every item in `signoff/pending`); drc, levels and record not reached | top-route-4 |
 
 Figures at placement or clock tree use estimated parasitics. The SRAMs have typical timing
 views only, which sign-off derates by 10%.
@@ -120,40 +122,50 @@ the content of its inputs has changed.
 
 The ECO stage runs on a routed level by itself (`make -f flow/eco/eco.mk bank-eco` or
 `top-eco`) and writes the ORFS variant `eco`; `make -f flow/bank/bank.mk bank-signoff
-SIGNOFF_ARGS="-D variant=eco"` signs that variant off. It has not yet completed a round (see
-Open items), so `make signoff` does not call it.
+SIGNOFF_ARGS="-D variant=eco"` signs that variant off. `make -f flow/eco/eco.mk
+bank-eco-idle-check` checks that a round with nothing to repair writes the database it read,
+and `bank-eco-compare-fails` that the comparison fails on a changed one. No round with
+changes has yet been routed to the end (see Open items), so `make signoff` does not call it.
 
 Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `make top-place`.
 
 ## Open items
 
-- The top was built on the views of bank-route-3, while its sign-off reads bank-route-4's,
-  whose clock-to-output at FF is about 23 ps shorter (`ret_out_data[199]`: 209 ps against 232
-  ps). Hold at the east merge therefore misses by 55 ps. The next top run starts from the
-  present bank's views.
-- The top's detailed route ended after 30 passes with 26 violations (9,915, 2,160, 1,667, 63,
-  then 26 to 40 from the fifth pass on). All but two lie at x = 639.7 um, the east edge of the
-  third bank column, where the top's M6 supply straps, cut back at the bank's edge, end at
-  the rows of its chain pins on M4 to M6. The next floorplan keeps the straps off the banks'
-  pin edges.
-- Static IR drop at the top is 11.8% against 2%, at the metadata sampler SRAM in the west
-  strip (the flow's own analysis read 11.4%). The SRAMs' M4 rails reach the grid only
-  through the M5 straps that cross them.
-- The east merge's data registers sit behind clock gates 77 ps after the mean of the top's
-  port registers (limit 45.5 ps).
-- One top inverter (`chain_cmd_data[4583]`, to the banks of the west column) reaches 708 ps
-  of slew at SS, and 45 pins are over 320 ps.
-- The bank misses setup by 24.4 ps at `cmd_out_data[344]` and by 22.7 ps inside after
-  detailed routing. The ECO stage (`flow/eco`, `make -f flow/eco/eco.mk bank-eco`) repairs
-  them to an estimated -1.3 ps, but its first round (run bank-eco-1) moved cells by up to 80
-  um and its router's first pass took 59 minutes with 1,755 violations, the same with a
-  displacement limit (second round); it is not yet part of
-  `make signoff`.
-- The top's routed database of top-route-2 was renamed after the flow (the 99 free-flop group
-  buffers and the nets of `scan_in[8]`, `scan_in[9]`, `scan_out[8]` and `scan_out[9]`), to the
-  names that the fixed hooks give (commit 47d125f), before its final report and sign-off.
-- The Liberty midpoint of the bank's clock tree paths (230 ps at SS) that the top's clock
-  script balances against is 15 ps below the bank's mean flop insertion (245 ps).
+- Top setup at SS misses by 81.4 ps on 12 paths from the scheduler's `index_two_ago` into
+  its field clock gate's enable. Run top-route-4 skipped the global route's setup repair
+  (`SETUP_SLACK_MARGIN=-250` on the command line for that stage only): the repair had sat for
+  12 minutes in incremental global routing, chasing -107.5 ps at the east column's reset copy
+  `u_reset_ctrl.bank_rst_n[3]`, whose input crosses about 700 um from `core_rst_n` through
+  five levels of the reset's fan-out buffers. That path is estimate-only so far (sign-off
+  passes it), but it has to be made to meet at global route (for example by taking the
+  column copies from the synchronizer's output rather than through the fan-out) before the
+  repair can serve the rest. The stage stamp of that global route was invalidated, so the
+  next `make signoff` builds the top again from global route.
+- Hold in shift mode misses by 9.6 ps at SS at `scan_in[9]` into the ring reset
+  synchronizer's first stage, where the ring chain begins.
+- Slew at SS is over 320 ps at 41 pins (worst 374 ps). top-route-2's 708 ps net is gone: the
+  bank's input buffers now stand at its pins, so its input capacitance no longer follows
+  placement.
+- Clock slew at TT is 62.4 ps against 60 ps at six scheduler flops below their clock gate.
+- Flat timing reads -13.0 ps of hold at FF from `u_bank[1]/ret_out_data[192]` to the east
+  merge, which the top's sign-off on the bank's views passes; the port timing check shows it
+  at 11 return data ports of banks 0 and 1, and also three bank inputs over their outside
+  budget at SS (`cmd_in_valid` of banks 6 and 7 at up to 384.2 ps against 227.2 ps).
+- The clock table reads 595.7 ps of insertion at one register of bank 5 against 595 ps.
+- Hold buffers are 8.33% of the top's cell area against under 8%. Most stand in the west
+  strip, where every input needs hold delay from a minimum input delay of 0 at the port
+  registers' mean arrival.
+- The bank's port registers lie within 36.8 ps of their mean at SS, inside sign-off's 45.5
+  ps but over the specification's 30 ps (`ret_out_data[272]` early).
+- `make signoff` has not yet run from an empty `build/` in one go. On this machine the bank
+  took 99.5 minutes alone (detailed route 72), its sign-off 44 to 53 minutes on three jobs
+  beside the top, the top's flow about 105 minutes without the stalled repair (detailed route
+  59.5), and the top's sign-off (`runs/README.rst`, Run time). That is near six hours before
+  the own checks, with no margin.
+- The ECO stage (`flow/eco`) is not part of `make signoff`, since the bank passes without
+  it. An idle round leaves the database unchanged (run bank-eco-2), but every router pass
+  over the die reroutes every net, so a round with changes still takes a full detailed
+  route; a round that routes only the changed nets is not yet written.
 - Six-bank behaviour is checked only in the reference model. The RTL accepts `NUM_BANKS` of
   6 or 8 and is frozen at 8, and sign-off lets no bench override a parameter, so every RTL and
   gate-level run, the coverage and the mutant scores are for eight banks. The model's
@@ -173,7 +185,8 @@ Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `mak
   (`tb/llc_bank_sram_models.sv`, which sign-off's configurations name as the bank SRAMs'
   models): single errors at all 72 bit positions in every word, and double errors covering
   every syndrome of weight 2, 4 and 6. The check-bit columns that it flips come from the
-  bench's own copy of the ECC columns. Gate-level simulation has not yet run on these models.
-- No `--record` row for either level in `runs/signoff.csv`.
+  bench's own copy of the ECC columns. Gate-level simulation on these models passed in the
+  sign-off of both levels (runs bank-route-5 and top-route-4).
+- No `--record` row for the top in `runs/signoff.csv`.
 
 Run records are in `runs/`.
