@@ -106,9 +106,9 @@ top-route-2 that nothing fails any more: hold at FF on the bank return data (the
 its bank's views), the slew at TT and FF, the east merge's port-register skew, the static
 drop (now 1.85% on VDD and 1.41% on VSS against 2%), the router markers, routing shorts and the
 lvs short at the banks' east edges. Those rows are gone from ``signoff/pending``. Every other
-check that finished passed, gatesim and mutants among them. drc had judged 77 of the
-die's 609 windows (about five a minute on twelve jobs) when this session ended, so its
-verdict, and those of levels and record, were not reached.
+check that finished passed, gatesim and mutants among them. drc had judged 184 of the
+die's 609 windows (about five a minute on twelve jobs) when it was stopped at the end of the
+session, so its verdict, and those of levels and record, were not reached.
 
 Own checks
 ----------

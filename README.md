@@ -53,7 +53,7 @@ one bank register, three bank ports over their budget and hold at eleven). Every
 | Top hold buffers | under 8% of cell area | 8.33% routed (8.0% after the tree) | top-route-4 |
 | Top SLVT share | at most 28% | 15.0% of the cells, 12.8% of the area, routed | top-route-4 |
 | Top static IR drop | at most 2% | 1.85% on VDD, 1.41% on VSS | top-route-4 |
-| Top routing, lvs, drc | no violation | routing and lvs pass; drc had judged 77 of 609 windows when this session ended, and its verdict was not reached | top-route-4 |
+| Top routing, lvs, drc | no violation | routing and lvs pass; drc had judged 184 of 609 windows when it was stopped at the end of the session, and its verdict was not reached | top-route-4 |
 | Top power on the bench workload | none set | 560.5 mW, 552.1 mW of it in the banks and SRAMs | top-route-2 |
 | Top sign-off | SIGNOFF PASS | not signed off: electrical, slack and clocks fail (every item in `signoff/pending`); drc, levels and record not reached | top-route-4 |
 
