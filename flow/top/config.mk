@@ -81,6 +81,15 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # banks' 20 ps.
 export HOLD_SLACK_MARGIN = 10
 
+# Design repair aims 30% below the slew limit, not 20%. At run top-route-4's worst nets
+# the extracted slew was up to 1.4 times the global route's estimate, even with the
+# fitted wire values.
+export SLEW_MARGIN = 30
+
+# Global route, with the wire values fitted to extraction
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_rc.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
+
 # Final report and GDS
 # The platform gives M8 and M9 no resistance, which stops the final report's
 # grid analysis.

@@ -32,6 +32,36 @@ clock_tree::swap_gates ICGx4_ASAP7_75t_SL
 clock_tree::split_gates 24 [expr {60 * [$block getDbUnitsPerMicron]}]
 clock_tree::group_free_flops [[$block findBTerm clk] getNet] 24 BUFx4_ASAP7_75t_SL
 
+# Wide groups
+# In run top-route-4 a BUFx4 whose seven flops spread over 59 um (20 fF of wire)
+# gave them 62.4 ps of clock slew at TT, against the limit of 60. A group wider
+# than 40 um (half-perimeter of its flops) gets a BUFx6f instead.
+proc upsize_wide_groups {pattern master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set limit [expr {40 * [$block getDbUnitsPerMicron]}]
+  set upsized 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $limit} {
+      $inst swapMaster $master
+      incr upsized
+    }
+  }
+  utl::info FLW 81 "$upsized group buffers of $pattern wider than 40 um are now $master_name"
+}
+upsize_wide_groups clk_group_buffer_* BUFx6f_ASAP7_75t_SL
+
 # Points every STEP um on the path from the port north to Y, then east or west
 # to X
 proc trunk_points {port_x port_y x y step} {
@@ -135,6 +165,7 @@ proc register_trunk {port side_taps} {
 }
 
 clock_tree::group_free_flops [[$block findBTerm ring_clk] getNet] 24 BUFx4_ASAP7_75t_SL
+upsize_wide_groups ring_clk_group_buffer_* BUFx6f_ASAP7_75t_SL
 lassign [register_trunk clk {west 3 east 3}] root_net clk_taps
 lassign [register_trunk ring_clk {west 1 east 1}] ring_root ring_taps
 set ::register_taps [dict create clk $clk_taps ring_clk $ring_taps]

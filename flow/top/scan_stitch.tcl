@@ -149,8 +149,17 @@ foreach {root index} {clk 8 ring_clk 9} {
   set out_port "scan_out\[$index\]"
   set buffer [port_buffer "scan_in_${index}_buffer" $in_port]
   [$buffer findITerm A] connect [rewire_port $in_port]
+
+  # Chain head delay
+  # The chain's first flop can be clocked 100 ps after the mean arrival that scan_in
+  # counts from, and run top-route-4 missed shift hold there by 9.6 ps once routed. Shift
+  # runs at 10 ns, so a second buffer at the port costs nothing.
+  set delay [port_buffer "scan_in_${index}_delay" $in_port]
+  set delayed_net [odb::dbNet_create $block "scan_chain_${index}_port"]
+  [$buffer findITerm Y] connect $delayed_net
+  [$delay findITerm A] connect $delayed_net
   set chain_net [odb::dbNet_create $block "scan_chain_${index}_in"]
-  [$buffer findITerm Y] connect $chain_net
+  [$delay findITerm Y] connect $chain_net
   foreach flop $ordered {
     [$flop findITerm SI] connect $chain_net
     set chain_net [[$flop findITerm QN] getNet]
