@@ -45,12 +45,13 @@ top-place:
 # list of misses comes at the end.
 BANK_CHECKS := signoff-bank physical-bank physical-bank-fails scan-shift-bank scan-shift-bank-fails \
   xcheck xcheck-fails
-TOP_CHECKS := signoff-top flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fails \
-  port-timing port-timing-fails physical-top physical-top-fails physical-ir physical-ir-fails \
-  scan-shift-top scan-shift-top-fails
-OWN_CHECKS := $(filter-out signoff-%,$(BANK_CHECKS) $(TOP_CHECKS))
+TOP_BESIDE := flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fails \
+  port-timing port-timing-fails physical-top physical-top-fails scan-shift-top scan-shift-top-fails
+TOP_AFTER := physical-ir physical-ir-fails
+OWN_CHECKS := $(filter-out signoff-%,$(BANK_CHECKS)) $(TOP_BESIDE) $(TOP_AFTER)
 MISSES := build/own_checks/misses.txt
-.PHONY: $(OWN_CHECKS) signoff-top-flow signoff-bank-checks
+TOP_SIGNOFF_START := build/signoff_top_start.stamp
+.PHONY: $(OWN_CHECKS) signoff-top-flow signoff-bank-checks signoff-top-beside top-checks-beside
 
 # The top always builds on the present bank's views and layout: command-line values
 # override any BANK_VIEWS or BANK_GDS in the environment.
@@ -63,7 +64,9 @@ signoff:
 	mkdir -p build/own_checks
 	rm -f $(MISSES)
 	$(MAKE) -j2 signoff-top-flow signoff-bank-checks
-	for check in $(TOP_CHECKS) ; do \
+	touch $(TOP_SIGNOFF_START)
+	$(MAKE) -j2 signoff-top-beside top-checks-beside
+	for check in $(TOP_AFTER) ; do \
 	  $(MAKE) $$check || echo $$check >> $(MISSES) ; \
 	done
 	@echo "signoff: $$(( ($$(date +%s) - $$(cat build/signoff_start.txt)) / 60 )) minutes"
@@ -73,6 +76,16 @@ signoff:
 # 2_1_floorplan.sdc, which only the floorplan step writes, before that step had run.
 signoff-top-flow:
 	$(MAKE) -j1 -f flow/top/top.mk top-route $(SIGNOFF_BANK)
+
+# The top's sign-off spends most of its time in drc, so the own checks that need only its
+# parasitics, or nothing of it, run beside it on the four threads that it leaves.
+signoff-top-beside:
+	$(MAKE) signoff-top SIGNOFF_ARGS="-j 11" || echo signoff-top >> $(MISSES)
+
+top-checks-beside:
+	for check in $(TOP_BESIDE) ; do \
+	  $(MAKE) -j1 $$check PARASITICS_AFTER=$(CURDIR)/$(TOP_SIGNOFF_START) || echo $$check >> $(MISSES) ; \
+	done
 
 signoff-bank-checks:
 	for check in $(BANK_CHECKS) ; do \

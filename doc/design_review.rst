@@ -305,3 +305,53 @@ column (run top-floorplan-ir-1). The figures are the reviewer's estimates.
      - None; the west ports stand in the middle band only, and the rows end 1 um from each
        macro.
      - global route and detailed placement of run top-route-4
+
+Fifth round
+-----------
+
+These cases came from a reading of the requirements, the plan and one RTL change: each bank
+column's reset copy is now two registers fed from the core reset synchronizer's output rather
+than one register behind ``core_rst_n`` (run top-route-5). The reviewer also synthesized the
+reset controller alone and simulated the old and new controllers side by side for 4,000
+cycles with random resets, and found no difference at any output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-33
+     - The release or assertion cycle of a reset could move: core logic at T+1, the banks and
+       ``w_cmd_ready`` at T+2 and the east strip at T+3 after the synchronizer releases.
+     - low
+     - None; the first register of each copy takes the value of ``core_rst_n`` at the same
+       edge.
+     - bench ``core_reset``; sign-off bench, equivalence and gate-level simulation of run
+       top-route-5
+   * - DR-34
+     - ``column_copy[c]`` has the same input as ``core_rst_n``, so synthesis could merge them
+       and bring back the old structure.
+     - medium
+     - ``keep`` on ``core_rst_n`` and on both registers of each copy (without it, synthesis
+       merged one copy into ``core_rst_n``).
+     - count of four ``column_copy`` and four ``bank_rst_n`` registers in the synthesized
+       netlist of run top-route-5
+   * - DR-35
+     - Only the second register of each copy is fixed beside its banks, so the first could
+       be placed at either end of the 300 um run and leave it in one cycle.
+     - medium
+     - None; the run starts at the synchronizer in the middle channel, not at
+       ``core_rst_n`` in the west strip, and no longer passes through a fan-out tree.
+     - global-route setup repair and sign-off setup of run top-route-5
+   * - DR-36
+     - The synchronizer's second stage now drives all four copies, so the placer could pull
+       it away from the first stage and shorten the time left for it to settle.
+     - medium
+     - None; it already drove the east copy and ``core_rst_n``, and both stages stay beside
+       the ``rst_n`` pin in the middle channel.
+     - distance between the two stages after placement, and sign-off crossings, of run
+       top-route-5

@@ -44,7 +44,7 @@ STAGES = {
         ("3", ["flow/top/scan_stitch.tcl"]),
         ("4", ["flow/common/clock_tree.tcl", "flow/common/stage_report.tcl", "flow/top/pre_cts.tcl",
                "flow/top/post_cts.tcl"]),
-        ("5", ["flow/top/grt_rc.tcl", "flow/top/rc.tcl", "flow/top/post_grt.tcl"]),
+        ("5", ["flow/top/grt_rc.tcl", "flow/top/rc.tcl", "flow/top/post_grt.tcl", "flow/top/top.mk"]),
         ("6", ["flow/top/final_rc.tcl"]),
     ],
 }

@@ -32,8 +32,23 @@ SESSIONS := func_SS func_FF shift_SS shift_FF
 .PHONY: flat-inputs flat-sessions flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fails \
   port-timing port-timing-fails flat-development
 
+# Given PARASITICS_AFTER (a file that make signoff touches as the top's sign-off starts),
+# the checks first wait up to an hour for that sign-off to extract the top's parasitics.
+PARASITICS_AFTER ?=
+
 flat-inputs:
-	@missing=0; \
+	@if [ -n "$(PARASITICS_AFTER)" ]; then \
+	  for minute in $$(seq 60); do \
+	    if [ $(TOP_SPEF_DIR)/FF.spef -nt $(PARASITICS_AFTER) ] && \
+	      grep -q "SCRIPT FINISHED" $(TOP_SPEF_DIR)/SS.log 2>/dev/null; then \
+	      sleep 30; break; \
+	    fi; \
+	    sleep 60; \
+	  done; \
+	  [ $(TOP_SPEF_DIR)/FF.spef -nt $(PARASITICS_AFTER) ] || \
+	    { echo "flat-inputs: FAIL, sign-off wrote no parasitics of the top within an hour"; exit 1; }; \
+	fi; \
+	missing=0; \
 	for file in $(BANK_NETLIST) $(TOP_NETLIST) $(BANK_SPEF_DIR)/SS.spef $(BANK_SPEF_DIR)/FF.spef \
 	  $(TOP_SPEF_DIR)/SS.spef $(TOP_SPEF_DIR)/FF.spef $(TOP_SDC) $(BANK_SDC) $(CLOCK_LIMITS); do \
 	  if [ ! -s $$file ]; then echo "flat-inputs: FAIL, no $$file"; missing=1; fi; \

@@ -113,3 +113,38 @@ foreach inst [registers u_ring_stop.u_out_reg.*] {
   set y [expr {$y + round(0.54 * $dbu)}]
   fix_register $inst $east_x $y
 }
+
+# Inverter of the bank reset copies
+# The synchronizer's scan flop has only QN, so synthesis drives core_rst_n and the four
+# column copies through one inverter, which the placer puts beside core_rst_n in the west
+# strip. In run top-route-5's first try the east copy's input then ran 400 um west from
+# the synchronizer and 700 um back east. The copies get an inverter of their own.
+set found [registers u_reset_ctrl.u_core_reset_sync.sync_rst_n*]
+if {[llength $found] != 1} {
+  error "anchors: [llength $found] core reset synchronizer output registers, not one"
+}
+set source [[[lindex $found 0] findITerm QN] getNet]
+set copies [registers u_reset_ctrl.column_copy*]
+set shared [[[lindex $copies 0] findITerm D] getNet]
+set inverter NULL
+foreach iterm [$shared getITerms] {
+  if {[$iterm isOutputSignal]} { set inverter [$iterm getInst] }
+}
+if {$inverter eq "NULL" || ![string match INV* [[$inverter getMaster] getName]] || \
+  [[$inverter findITerm A] getNet] ne $source} {
+  error "anchors: the bank reset copies are not driven by an inverter of the synchronizer's output"
+}
+set column_inverter [odb::dbInst_create $block [$inverter getMaster] reset_column_inverter]
+set column_net [odb::dbNet_create $block reset_column_copy]
+[$column_inverter findITerm A] connect $source
+[$column_inverter findITerm Y] connect $column_net
+foreach inst $copies {
+  set pin [$inst findITerm D]
+  if {[$pin getNet] ne $shared} {
+    error "anchors: [$inst getName] does not take the shared reset"
+  }
+  $pin disconnect
+  $pin connect $column_net
+}
+global_connect
+puts "anchors: [llength $copies] bank reset copies moved to reset_column_inverter"

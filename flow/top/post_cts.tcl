@@ -70,6 +70,11 @@ proc tap_arrival {net clock corner} {
 # targets, at SS or at FF, is least.
 set ::pad_delay(slow) 24.0
 set ::pad_delay(fast) 14.6
+#
+# A branch may not end more than 2 ps after the target at SS, since the target is the
+# latest branch and the die's insertion limit is judged there. In run top-route-5 the middle
+# columns took four pads and ended 10 ps after it, which put their banks' latest flops
+# over the limit.
 proc pads_for {arrivals targets} {
   set best 0
   set best_miss inf
@@ -79,6 +84,8 @@ proc pads_for {arrivals targets} {
       set error [expr {[dict get $arrivals $corner] + $count * $::pad_delay($corner) - [dict get $targets $corner]}]
       set miss [expr {max($miss, abs($error))}]
     }
+    set late [expr {[dict get $arrivals slow] + $count * $::pad_delay(slow) - [dict get $targets slow]}]
+    if {$count > 0 && $late > 2} break
     if {$miss < $best_miss - 2} {
       set best $count
       set best_miss $miss

@@ -57,11 +57,17 @@ top-place-repair: top-place
 
 # Clock tree with its timing repair, then routing, fill, the final report and the GDS.
 # Each stage starts again only when its inputs have changed.
+#
+# Global route sets the list of barred cells again before its repair, so the HB delay
+# cells that post_cts.tcl frees for hold repair are freed here by leaving them out of the
+# list. In run top-route-4 the 237 hold buffers of global route were all BUFx2.
+ROUTE_DONT_USE := $(filter-out *xp*_ASAP7*,$(ASAP7_DONT_USE)) *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* \
+  *xp75_ASAP7* *xp2_ASAP7* AOI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* OAI31xp67_ASAP7*
 top-cts: top-place
 	$(ORFS) cts
 
 top-route: top-cts
-	$(ORFS) finish
+	$(ORFS) finish DONT_USE_CELLS="$(ROUTE_DONT_USE)"
 
 # Sign-off of the routed top, both modes, on the routed bank's views
 # The sign-off configuration includes a committed copy of the bump feed points that

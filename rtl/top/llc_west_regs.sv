@@ -61,6 +61,11 @@ module llc_west_regs #(
   logic       way_present;
   logic       line_command;
   logic       line_write;
+  logic       port_line_command;
+
+  // Line command at the port, for the column 0 valids
+  assign port_line_command = w_cmd_valid & cmd_ready & ~w_cmd_op[1] &
+    ({1'b0, w_cmd_way[3:2]} < 3'(COLUMNS));
 
   // Edge 0 registers
   always_ff @(posedge clk) begin
@@ -103,8 +108,20 @@ module llc_west_regs #(
   assign line_write = line_command & command_op[0];
 
   // Column 0 command
-  assign north_cmd_valid = line_command & way_present & ~command_way[1];
-  assign south_cmd_valid = line_command & way_present & command_way[1];
+  // The two valids are decoded from the port fields ahead of edge 0 and registered, so
+  // that column 0's banks see a register and a wire. Decoded after the edge, they took
+  // 305 to 384 ps to reach banks 6 and 7 (run top-route-4), where the banks' budget is
+  // 227 ps.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      north_cmd_valid <= 1'b0;
+      south_cmd_valid <= 1'b0;
+    end else begin
+      north_cmd_valid <= port_line_command & ~w_cmd_way[1];
+      south_cmd_valid <= port_line_command & w_cmd_way[1];
+    end
+  end
+
   assign cmd_write = command_op[0];
   assign cmd_hop = LAST_COLUMN - bank_pair;
   assign cmd_set = command_set;
