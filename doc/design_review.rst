@@ -344,8 +344,10 @@ cycles with random resets, and found no difference at any output.
      - Only the second register of each copy is fixed beside its banks, so the first could
        be placed at either end of the 300 um run and leave it in one cycle.
      - medium
-     - None; the run starts at the synchronizer in the middle channel, not at
-       ``core_rst_n`` in the west strip, and no longer passes through a fan-out tree.
+     - The first registers are fixed beside the synchronizer (``flow/top/anchors.tcl``), so
+       each column's run is a two-pin net from there to its second register. Placed freely
+       in run top-route-5's second try, they sat beside their banks and the east copy's
+       input took 828 ps at placement.
      - global-route setup repair and sign-off setup of run top-route-5
    * - DR-36
      - The synchronizer's second stage now drives all four copies, so the placer could pull
@@ -354,4 +356,59 @@ cycles with random resets, and found no difference at any output.
      - None; it already drove the east copy and ``core_rst_n``, and both stages stay beside
        the ``rst_n`` pin in the middle channel.
      - distance between the two stages after placement, and sign-off crossings, of run
+       top-route-5
+
+Sixth round
+-----------
+
+These cases came from a reading of the requirements, the plan and three later changes:
+column 0's valids registered from the port fields, an inverter of its own for the bank
+reset copies, and a cap on clock pads at the SS target (run top-route-5). The reviewer
+compared the old and new west registers with a SAT check from any state, at four and at
+three columns, and in a four-state simulation of 200,000 cycles, and found no difference at
+any output from the second cycle on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-37
+     - The registered valids could differ from the decoded ones at reset, with ``cmd_ready``
+       low, for a way that does not exist, or with an error injection armed.
+     - low
+     - None; every register of both versions is loaded each cycle from the same fields.
+     - bench ``core_reset``, ``banks``, ``ecc`` and ``random``; sign-off equivalence of run
+       top-route-5
+   * - DR-38
+     - The two new registers capture west ports, so the port-register window applies to
+       them, and their hold into banks 6 and 7 is now a register and a wire.
+     - low
+     - None; ``cmd_in_data`` has the same structure and kept 36 ps of hold at FF.
+     - clock table and port timing of run top-route-5
+   * - DR-39
+     - With the pad cap the middle columns end about 15 ps before the target at SS and 24 ps
+       at FF, which takes that much hold from the return chain of banks 2 and 3 into banks 0
+       and 1 and setup from banks 6 and 7 into 4 and 5.
+     - medium
+     - None in this run; the least hold slack on those ports was 56.2 ps at FF in run
+       top-route-4. A pad of half the delay would close the gap.
+     - port timing at SS and FF of run top-route-5
+   * - DR-40
+     - The cap judges the columns' mean arrival with a nominal pad delay, while the limit
+       binds the latest flop; four pads gave 10.8 ps where 9.2 ps was predicted.
+     - low
+     - None; the clock table judges the latest flop of every bank against the limit.
+     - clock table of run top-route-5
+   * - DR-41
+     - The new inverter and the copies' first registers are placed freely, leaving a net of
+       about 600 um with four loads to placement and repair.
+     - low
+     - The first registers are fixed beside the synchronizer (see DR-35), so the new
+       inverter's net spans a few um.
+     - setup at ``u_reset_ctrl.column_copy*`` after the tree and at global route of run
        top-route-5

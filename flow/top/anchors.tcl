@@ -2,8 +2,8 @@
 # Each column of banks has its own bank reset register, which drives the reset pins of the
 # column's two banks, and the east reset register drives the synchronous reset of the 512
 # east output flops. We fix each bank reset register in the middle channel below its north
-# bank's reset pin, so that the long run from the core reset register in the west strip is
-# on its input and the wire to the two pins is short. We fix the east one in the east strip
+# bank's reset pin, so that the long run from the copy's first register beside the
+# synchronizer is on its input and the wire to the two pins is short. We fix the east one in the east strip
 # at the channel's height, so that the long wire is on its input and not on the wide fanout.
 # The ring output register drives the ring_out ports at the east edge, but wirelength alone
 # leaves it beside the ring stop in the west strip, with 800 um of port wire behind it. We
@@ -148,3 +148,13 @@ foreach inst $copies {
 }
 global_connect
 puts "anchors: [llength $copies] bank reset copies moved to reset_column_inverter"
+
+# The copies' first registers stand beside the synchronizer, which placement keeps at the
+# rst_n pin in the channel between the middle columns, half-way between the outer bank
+# reset registers. Placed freely, they sat beside their banks, and design repair chained
+# the inverter's net from west to east: 828 ps to the east copy at placement.
+set xs [lmap inst [registers u_reset_ctrl.bank_rst_n*] { lindex [$inst getLocation] 0 }]
+set reset_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+foreach inst $copies {
+  fix_register $inst $reset_x $centre_y
+}

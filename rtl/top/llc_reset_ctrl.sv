@@ -38,9 +38,9 @@ module llc_reset_ctrl #(
   end
 
   // Bank reset by column
-  // Each column takes its own two-register copy of the synchronizer's output, beside its
-  // banks. Fed from core_rst_n, the east copy sat 700 um away behind that net's fan-out
-  // tree and missed the cycle. The banks still leave reset one cycle after the top's
+  // Each column takes its own two-register copy of the synchronizer's output, the first
+  // register beside the synchronizer and the second beside its banks. Fed from core_rst_n,
+  // the east copy sat 700 um away behind that net's fan-out tree and missed the cycle. The banks still leave reset one cycle after the top's
   // logic, and keep stops synthesis from merging the copies with each other or with
   // core_rst_n.
   logic [COLUMNS-1:0] column_copy;
