@@ -11,10 +11,9 @@ seen at the ports, the register map and the ring frames are in ``interface.rst``
 floorplan, clocking and budgets are derived in ``spec.rst``. This note gives what the chip
 needs to place, power, clock, reset, test and time the slice, with the measured figures.
 
-The bank is signed off (run bank-route-5); the slice is not. The power grid, IR drop and open
-items below come from the routed top of run top-route-4 on the bank of run bank-route-5. Other
-figures name their run, and those that name top-route-2 (on bank-route-4) have not yet been
-measured again.
+The bank is signed off (run bank-route-5); the slice is not. The figures below come from
+the routed top of run top-route-5 on the bank of run bank-route-5, unless they name another
+run.
 
 Hand-off set
 ------------
@@ -148,13 +147,14 @@ per 256x64 in a bank and 1 mW per top SRAM.
      - bank-route-5
    * - ``llc_slice`` top grid
      - 2%
-     - 1.85% (13.0 mV)
-     - 1.41% (9.9 mV)
-     - top-route-4
+     - 2.0031% (14.0 mV)
+     - 1.34% (9.4 mV)
+     - top-route-5
 
-The sum of the two levels' worst drops is 2.61% on VDD, inside the 3% limit; the own check
-that adds them (``make physical-ir``) has not yet run on top-route-4. The slice drew 560.5 mW
-on the bench's sustained workload in top-route-2, 552.1 mW of it in the banks and SRAMs.
+The sum of the two levels' worst drops is 2.76% on VDD, inside the 3% limit (``make
+physical-ir``), but the top's own drop is just over its 2% share, at the first clock trunk
+buffers beside the ``clk`` port. The slice drew 565.2 mW on the bench's sustained workload in
+top-route-5, 557.1 mW of it in the banks and SRAMs.
 
 Clocks
 ------
@@ -179,35 +179,34 @@ Every port budget of the slice counts from the mean clock arrival at the top's r
 not from the ``clk`` port. The chip's tree must therefore deliver ``clk`` at the slice's
 port early by that mean, against the clock at the tag pipeline's and the mesh stop's
 registers. For example, a west input at SS may arrive 360 ps after the clock edge reaches
-the slice's registers, which is 484.7 ps after the edge at the ``clk`` pin. When the tag
+the slice's registers, which is 497.0 ps after the edge at the ``clk`` pin (run top-route-5). When the tag
 pipeline's register that drives the input is clocked at that same moment, its path to the
 slice's pin may take 360 ps. The Liberty views time every port from the ``clk`` pin, so this
-insertion is already in their arcs. In the SS view, for example, ``w_wr_data[0]`` has a
-setup time of -220 ps and a hold time of 269 ps against a rising ``clk``.
+insertion is already in their arcs.
 
-.. list-table:: Mean clock arrival at the top's registers, from the port (sign-off of top-route-2)
+.. list-table:: Mean clock arrival at the top's registers, from the port (sign-off of top-route-5)
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``ring_clk``
    * - SS
-     - 484.7 ps
-     - 534.8 ps
+     - 497.0 ps
+     - 527.7 ps
    * - TT
-     - 406.2 ps
-     - 420.5 ps
+     - 413.8 ps
+     - 418.0 ps
    * - FF
-     - 367.4 ps
-     - 358.0 ps
+     - 372.8 ps
+     - 358.2 ps
 
 Inside, ``clk`` enters at the middle of the south edge, where a BUFx24 drives one chain of
 SLVT BUFx16f for each column of banks and for each strip. Each column's chain ends at a fork
 between the clock pins of its two banks. The bank then adds its own insertion, one budget for
-all instances (245 ps at SS and 142 ps at FF, the mean flop insertion in the timing views
-of run bank-route-3). The top clocks its own flops at the bank pins' arrival plus that
+all instances (244.9 ps at SS and 141.3 ps at FF, the mean flop insertion in the timing
+views of run bank-route-5). The top clocks its own flops at the bank pins' arrival plus that
 budget, so that the registers on both sides of every bank boundary are close. At SS it adds
-up like this (clock table of top-route-2 with bank-route-4):
+up like this (clock table of top-route-5 with bank-route-5):
 
 .. list-table:: How the insertion adds up, SS
    :header-rows: 1
@@ -216,24 +215,26 @@ up like this (clock table of top-route-2 with bank-route-4):
      - Measured
      - Target
    * - Port to the banks' clock pins
-     - 256.9 to 276.6 ps
-     - 268 to 280 ps (top-route-1, placement estimate)
+     - 252.3 to 263.7 ps
+     - 265.2 to 275.8 ps (the flow's estimate after the tree)
    * - Bank pin to its registers, mean
-     - 249.6 to 256.8 ps
-     - within 20 ps of 245 ps
-   * - Port to the top's registers, mean
-     - 484.7 ps
+     - 250.1 to 256.9 ps
+     - within 20 ps of 244.9 ps
+   * - Port to the top's port registers, mean
+     - 502.7 ps
      -
    * - Port to the latest flop or SRAM clock pin
-     - 607.2 ps (late arrival)
+     - 581.5 ps (late arrival, ``u_bank[0]/raw_data[58]``)
      - at most 595 ps
    * - Registers across a bank boundary
-     - 92.5 ps (bank 5)
+     - 59.7 ps (banks 0 and 1)
      - at most 100 ps
 
-At FF the bank pins see 192.9 to 209.3 ps and the banks add 144.1 to 146.6 ps, and the
-largest difference across a boundary is 102.6 ps at banks 0 and 1. The full table, with each
-instance's distance from the budget, is ``timing/clock_table.rst``.
+At FF the bank pins see 190.9 to 213.5 ps and the banks add 144.0 to 146.3 ps, and the
+largest difference across a boundary is 65.9 ps. The east merge's read data registers are
+clocked 30 to 47 ps after the flops of banks 0 and 1 at FF, which is where hold fails (see
+Known limits). The full table, with each instance's distance from the budget, is
+``timing/clock_table.rst``.
 
 ``ring_clk`` serves only the ring stop and needs no balance with ``clk``, since every path
 between the two passes a two-stage synchronizer or a handshake with held data.
@@ -275,7 +276,7 @@ The slice has ten chains on ``scan_in[9:0]`` and ``scan_out[9:0]``, with one ``s
 Shift runs both clocks at 100 MHz with ``scan_en`` high, and the resolved shift SDC gives
 every scan port 4 ns of the 10 ns period outside the slice.
 
-.. list-table:: Chains, from the scan shift simulation of top-route-2
+.. list-table:: Chains, from the scan shift simulation of top-route-5
    :header-rows: 1
 
    * - Chain
@@ -289,7 +290,7 @@ every scan port 4 ns of the 10 ns period outside the slice.
    * - 8
      - the top's ``clk`` flops
      - ``clk``
-     - 3,861
+     - 3,866
    * - 9
      - the ring stop
      - ``ring_clk``
@@ -347,7 +348,7 @@ lists every bus with its worst margin and slack over the eight instances, and
 ``timing/port_budgets.csv`` every bit of every instance, with its arrival, outside time,
 margin, setup and hold slack at SS and FF.
 
-.. list-table:: Worst bank ports in flat timing, ``func`` (top-route-2 with bank-route-4)
+.. list-table:: Worst bank ports in flat timing, ``func`` (top-route-5 with bank-route-5)
    :header-rows: 1
 
    * - Port
@@ -356,24 +357,27 @@ margin, setup and hold slack at SS and FF.
      - Worst hold slack at FF
    * - ``cmd_in_valid``
      - 227.2 ps (25%)
-     - -186.6 ps (bank 7)
-     - +86.5 ps
+     - +6.7 ps (bank 7)
+     - +70.4 ps
    * - ``ret_in_valid``
      - 227.2 ps (25%)
-     - -32.6 ps (bank 3)
-     - +110.2 ps
+     - +45.2 ps (bank 5)
+     - +75.8 ps
    * - ``cmd_in_data``
      - 545.4 ps (60%)
-     - -9.5 ps
-     - +59.3 ps
+     - +189.0 ps
+     - +62.0 ps
    * - ``ret_out_data``
      - 545.4 ps (60%)
-     - +154.1 ps
-     - -65.6 ps (bank 0)
+     - +162.2 ps
+     - -40.6 ps (bank 0)
+   * - ``ret_out_fix``
+     - 545.4 ps (60%)
+     - +124.5 ps (bank 1)
+     - +145.1 ps
 
-The input budgets are missed on the top's side of the link, and each of these paths still
-meets setup in flat timing (``cmd_in_valid`` by 23.9 ps), because the bank's side is shorter
-than its share.
+Every port now meets its budget. Column 0's valids leave registers in the west strip, so
+banks 6 and 7 see a register and a wire at ``cmd_in_valid``.
 
 Corners
 -------
@@ -407,23 +411,23 @@ Known limits and open items
 ---------------------------
 
 Every failing item of sign-off and of our own checks stands in ``signoff/pending``. Those
-that concern the chip are (run top-route-4):
+that concern the chip are (run top-route-5):
 
-- Setup misses by 81.4 ps at SS inside the top (scheduler to a clock-gate enable); hold in
-  shift mode by 9.6 ps at ``scan_in[9]``.
-- Flat timing misses hold by 13.0 ps at FF from a bank's return data to the east merge,
-  which the top's own sign-off on the bank's views passes.
-- The latest clock sink is at 595.7 ps against 595 ps (a bank register).
-- The bank port budgets are missed at ``cmd_in_valid`` of banks 6 and 7 (384.2 ps outside
-  against 227.2 ps) and ``ret_out_fix`` of bank 1 (564.3 ps against 545.4 ps), besides the
-  hold misses at 11 return data ports.
-- 41 pins exceed 320 ps of slew at SS (worst 374 ps), and six clock pins 60 ps at TT.
+- Hold misses by 13.6 ps at FF on 70 paths from the return data of banks 0 and 1 into the
+  east merge's read data registers in the top's sign-off, and by 40.6 ps on 179 of them in
+  flat timing. The fast bank view gives those ports about 25 ps more clock-to-output than
+  the flat path, so figures from the views are optimistic there.
+- Setup misses by 4.1 ps at SS on two paths inside the top (lookahead queue to the
+  scheduler).
+- One pin exceeds 320 ps of slew at SS (345 ps), and the static drop on VDD is 2.0031%
+  against the top's 2% share.
+- The top's port registers lie up to 35.3 ps from their mean at SS, against the 30 ps of the
+  specification (sign-off's limit is 45.5 ps), so the port budgets above carry that much
+  error at the east and west edges.
 
 The abstract gives the supply pins only as the ends of the M8 and M9 straps at the die edge,
 and the straps themselves lie under the obstruction. A chip tool that connects the bumps from
 the abstract alone will therefore not see the straps under the pads, and needs the bump grid
 above.
 
-The global route of top-route-4 ran without its setup repair, an override outside the
-committed files (``runs/top-route-4.rst``), so its database is not what ``make signoff``
-builds. A release hand-off must come from one clean ``make signoff``.
+A release hand-off must come from one clean ``make signoff``, which has not yet run.

@@ -190,11 +190,24 @@ placement parasitics, so they are estimates.
      - 0 router violations; lvs and routing pass
      - 3,412
 
+   * - `top-route-5 <top-route-5.rst>`_
+     - ``llc_slice``
+     - 5c63a6e
+     - GDS, full sign-off on bank-route-5's views (SIGNOFF FAIL); two earlier tries stopped at
+       the tree and at placement on the reset copies (see its record)
+     - -4.1 (sign-off)
+     - -4.7 (flat)
+     - -13.6 (sign-off); -40.6 (flat)
+     - 0
+     - 0 router violations; lvs and routing pass; drc passes
+     - 3,460
+
 Run time
 --------
 
 Wall minutes on this machine (15 cores), from the runs' own logs. The bank ran alone on 12
-threads; the top ran on 12 beside the bank's sign-off on three jobs.
+threads; top-route-4 ran on 12 beside the bank's sign-off on three jobs, and top-route-5's
+flow had the machine to itself.
 
 .. list-table::
    :header-rows: 1
@@ -202,31 +215,42 @@ threads; the top ran on 12 beside the bank's sign-off on three jobs.
    * - Step
      - bank-route-5
      - top-route-4
+     - top-route-5
    * - Synthesis
      - 1.6
      - 1.6
+     - 1.3
    * - Floorplan
      - 1.4
      - 2.5
+     - 3.5
    * - Placement
      - 6.2
      - 8.8
+     - 10.8
    * - Clock tree
      - 5.0
      - 12.2
+     - 14.3
    * - Global route
      - 5.8
      - 7.4 (the first attempt was stopped after 33)
+     - 12.7, with its repair
    * - Detailed route
      - 72.0
      - 59.5
+     - 60.9
    * - Fill, final report, GDS
      - about 7 with views and reports
      - 13.1
+     - 10.4
    * - Sign-off (``signoff run``, full)
      - 44 to 53 on three jobs
      - about 30 to the last check but drc, on twelve jobs; drc alone would take about two hours at
        its rate of five windows a minute
+     - 73 on eleven jobs with the own checks beside it (drc 72.6, about 12 windows a minute once
+       the other checks had finished)
    * - Own checks
      - under 10
      - flat timing about 26, clock table and port timing about 8, scan shift about 8
+     - beside the sign-off, done 32 minutes after it started; IR shares after it

@@ -8,20 +8,18 @@ of the banks can be lent to a temporal correlation prefetcher, which keeps miss-
 pairs in their ways and sends prefetch candidates back west. The top level adds the training
 unit, two samplers, the lookahead queue, a byte-wide register ring stop and four SRAMs.
 
-![llc_slice routed, run top-route-4](runs/img/top-route-4.png)
+![llc_slice routed, run top-route-5](runs/img/top-route-5.png)
 
 **Status: the bank is signed off, the top is not.** `llc_bank` passes sign-off (SIGNOFF
-PASS, run bank-route-5) and every own check of its level. The top (run top-route-4, built on
-that bank's views and layout) routes clean and passes lvs, routing, the static drop (1.85%
-against its 2% share), the clock checks but one and hold in the functional mode. It misses
-setup by 81.4 ps at SS on 12 paths into a clock-gate enable of the scheduler (this run
-skipped the global route's setup repair, see its record), hold in shift mode by 9.6 ps at
-one scan input, slew at 41 pins (worst 374 ps against 320 ps), clock slew at TT at six pins
-(62.4 ps against 60 ps), the hold-buffer share (8.33% against under 8%), and three own
-timing checks (flat hold -13.0 ps at FF across the bank boundary, insertion 0.7 ps over at
-one bank register, three bank ports over their budget and hold at eleven). Every failing item is in
-`signoff/pending`. The RTL is frozen (see below) and the outline is fixed at 866.214 x
-345.06 um.
+PASS, run bank-route-5) and every own check of its level. The top (run top-route-5, at
+commit 5c63a6e, on that bank's views and layout) routes clean and passes lvs, routing,
+equivalence, gate-level simulation, crossings, the clock checks and hold in shift mode at
+SS and TT. It misses setup by 4.1 ps at SS on two paths, hold at FF by 13.6 ps on 70 bank
+return data paths into the east merge (flat timing reads -40.6 ps there), slew at one pin
+(345 ps against 320 ps), the static drop on VDD by a hair (2.0031% against 2%), the
+hold-buffer share (8.18% against under 8%) and the port-register window at SS (35.3 ps
+against 30 ps). drc passes (0 markers). Every failing item is in `signoff/pending`. The outline is fixed at
+866.214 x 345.06 um.
 
 ## Targets and results
 
@@ -30,8 +28,8 @@ one bank register, three bank ports over their budget and hold at eleven). Every
 | Read bandwidth, bench workload | at least 70.4 GB/s | 70.41 GB/s | bench `workload`, sign-off of bank-route-5 |
 | Read latency, west input to east output register | at most 8 cycles | 8 cycles, every read | bench `random` |
 | Lookup latency, west command to candidate | at most 10 cycles | 9 cycles | bench `meta` |
-| Coverage, lines and branches | at least 90% | 99.06% and 98.59% (top), 100% and 100% (bank) | top-route-2, bank-route-5 |
-| Mutants caught, all and control | 85% and 70% | top 90% and 95% (top-route-2), bank 100% and 90% (bank-route-5) | top-route-2, bank-route-5 |
+| Coverage, lines and branches | at least 90% | 99.07% and 98.60% (top), 100% and 100% (bank) | top-route-5, bank-route-5 |
+| Mutants caught, all and control | 85% and 70% | top 90% and 95% (top-route-5), bank 100% and 90% (bank-route-5) | top-route-5, bank-route-5 |
 | Bank setup WNS at SS, sign-off | at least 0 | +1.5 ps | bank-route-5, ff9e077 |
 | Bank hold WNS at FF, sign-off | at least 0 | +6.9 ps | bank-route-5 |
 | Bank slew | at most 320 ps | pass (sign-off electrical) | bank-route-5 |
@@ -43,19 +41,19 @@ one bank register, three bank ports over their budget and hold at eleven). Every
 | Bank static IR drop | at most 1% | 0.76% | bank-route-5 |
 | Bank drc, lvs, equiv, gatesim | pass | pass (gatesim on the bench's own SRAM models) | bank-route-5 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) | bank-route-5, sign-off at 51437be |
-| Top setup WNS at SS, sign-off | at least 0 | -81.4 ps, 12 endpoints (scheduler to its field clock-gate enable; global-route setup repair skipped) | top-route-4, 83d74d9 |
-| Top hold WNS at FF, sign-off | at least 0 | pass in the functional mode; -9.6 ps at SS in shift mode at `scan_in[9]` | top-route-4 |
-| Flat timing across both levels | at least 0 | setup -81.4 ps at SS (the top's own path), hold -13.0 ps at FF across the bank boundary | top-route-4 |
-| Top port registers against their mean | within 45.5 ps (sign-off), 30 ps (specification) | within 26.2 ps at SS and 19.1 ps at FF (clock table) | top-route-4 |
-| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 595.7 ps at SS at `u_bank[5]/raw_data[58]` (clock table) | top-route-4 |
-| Skew across levels | at most 100 ps | at most 71.4 ps at SS and 50.3 ps at FF (clock table) | top-route-4 |
-| Bank budget in every instance | within 20 ps | internal insertion 250.0 to 256.9 ps at SS against 244.9 ps, 143.9 to 146.3 ps at FF against 141.3 ps (clock table) | top-route-4 |
-| Top hold buffers | under 8% of cell area | 8.33% routed (8.0% after the tree) | top-route-4 |
-| Top SLVT share | at most 28% | 15.0% of the cells, 12.8% of the area, routed | top-route-4 |
-| Top static IR drop | at most 2% | 1.85% on VDD, 1.41% on VSS | top-route-4 |
-| Top routing, lvs, drc | no violation | routing and lvs pass; drc had judged 184 of 609 windows when it was stopped at the end of the session, and its verdict was not reached | top-route-4 |
-| Top power on the bench workload | none set | 560.5 mW, 552.1 mW of it in the banks and SRAMs | top-route-2 |
-| Top sign-off | SIGNOFF PASS | not signed off: electrical, slack and clocks fail (every item in `signoff/pending`); drc, levels and record not reached | top-route-4 |
+| Top setup WNS at SS, sign-off | at least 0 | -4.1 ps, 2 endpoints (lookahead queue to the scheduler's `md_req_valid`) | top-route-5, 5c63a6e |
+| Top hold WNS at FF, sign-off | at least 0 | -13.6 ps, 70 endpoints (banks 0 and 1 into the east merge), both modes; shift mode passes at SS and TT | top-route-5 |
+| Flat timing across both levels | at least 0 | setup -4.1 ps at SS (the top's own path), hold -40.6 ps at FF on 179 return data ports of banks 0 and 1 | top-route-5 |
+| Top port registers against their mean | within 45.5 ps (sign-off), 30 ps (specification) | within 35.3 ps at SS (east merge late, west registers early) and 27.9 ps at FF (clock table) | top-route-5 |
+| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 581.5 ps at SS at `u_bank[0]/raw_data[58]` (clock table) | top-route-5 |
+| Skew across levels | at most 100 ps | at most 59.7 ps at SS and 65.9 ps at FF (clock table) | top-route-5 |
+| Bank budget in every instance | within 20 ps | internal insertion 250.1 to 256.9 ps at SS against 244.9 ps, 144.0 to 146.3 ps at FF against 141.3 ps (clock table) | top-route-5 |
+| Top hold buffers | under 8% of cell area | 8.18% routed (7.7% after the tree) | top-route-5 |
+| Top SLVT share | at most 28% | 11.8% of the cells, 9.8% of the area, routed | top-route-5 |
+| Top static IR drop | at most 2% | 2.0031% on VDD, 1.34% (9.4 mV) on VSS | top-route-5 |
+| Top routing, lvs, drc | no violation | routing and lvs pass; drc passes (0 markers, all 609 windows) | top-route-5 |
+| Top power on the bench workload | none set | 565.2 mW, 557.1 mW of it in the banks and SRAMs | top-route-5 |
+| Top sign-off | SIGNOFF PASS | not signed off: slack, electrical and ir fail (every item in `signoff/pending`); levels fails only because the bank's sign-off report predates the top's RTL change (bank sign-off run again) | top-route-5 |
 
 Figures at placement or clock tree use estimated parasitics. The SRAMs have typical timing
 views only, which sign-off derates by 10%.
@@ -63,7 +61,11 @@ views only, which sign-off derates by 10%.
 ## RTL freeze
 
 The RTL is frozen at commit b7951d4, with `NUM_BANKS` at 8. Later changes need a reason
-from a report, a review or a failing test. The outline, derived from the routed bank, the
+from a report, a review or a failing test. Since then the bank reset copies take the core
+reset synchronizer's output in two registers per column (a global-route setup miss of
+run top-route-4), and column 0's two valids are registered from the west port fields (their
+outside time at banks 6 and 7 in top-route-4); both keep every cycle of behaviour
+(`doc/design_review.rst`, fifth and sixth rounds). The outline, derived from the routed bank, the
 strips and the channels, is 866.214 x 345.06 um (`doc/spec.rst`, Floorplan).
 
 ## Layout of the repository
@@ -113,7 +115,10 @@ corners), and then the project's own checks, each followed by its run on a bad i
 timing across both levels (`scripts/timing.mk`), the clock table and the partition port
 checks, the physical targets (utilization, channel widths, SLVT share, hold-buffer share, IR
 drop shares; `scripts/physical.mk`), the scan shift simulation through every chain of each
-level, and the four-state simulation (`scripts/sim.mk`). It lists every miss at the end.
+level, and the four-state simulation (`scripts/sim.mk`). The bank's sign-off and checks run
+beside the top's flow, and the top's own checks beside the top's sign-off (the timing ones
+once sign-off has extracted the top's parasitics, the IR share check after it). It lists
+every miss at the end.
 `make handoff RUN_NAME=<run>`, after `make signoff`, collects the hand-off views in
 `build/handoff/` (`scripts/handoff.mk`): GDS, LEF, Liberty, netlist, SPEF and SDC of both
 levels, the clock table, the bank port budgets and a manifest with checksums.
@@ -131,37 +136,36 @@ Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `mak
 
 ## Open items
 
-- Top setup at SS misses by 81.4 ps on 12 paths from the scheduler's `index_two_ago` into
-  its field clock gate's enable. Run top-route-4 skipped the global route's setup repair
-  (`SETUP_SLACK_MARGIN=-250` on the command line for that stage only): the repair had sat for
-  12 minutes in incremental global routing, chasing -107.5 ps at the east column's reset copy
-  `u_reset_ctrl.bank_rst_n[3]`, whose input crosses about 700 um from `core_rst_n` through
-  five levels of the reset's fan-out buffers. That path is estimate-only so far (sign-off
-  passes it), but it has to be made to meet at global route (for example by taking the
-  column copies from the synchronizer's output rather than through the fan-out) before the
-  repair can serve the rest. The stage stamp of that global route was invalidated, so the
-  next `make signoff` builds the top again from global route.
-- Hold in shift mode misses by 9.6 ps at SS at `scan_in[9]` into the ring reset
-  synchronizer's first stage, where the ring chain begins.
-- Slew at SS is over 320 ps at 41 pins (worst 374 ps). top-route-2's 708 ps net is gone: the
-  bank's input buffers now stand at its pins, so its input capacitance no longer follows
-  placement.
-- Clock slew at TT is 62.4 ps against 60 ps at six scheduler flops below their clock gate.
-- Flat timing reads -13.0 ps of hold at FF from `u_bank[1]/ret_out_data[192]` to the east
-  merge, which the top's sign-off on the bank's views passes; the port timing check shows it
-  at 11 return data ports of banks 0 and 1, and also three bank inputs over their outside
-  budget at SS (`cmd_in_valid` of banks 6 and 7 at up to 384.2 ps against 227.2 ps).
-- The clock table reads 595.7 ps of insertion at one register of bank 5 against 595 ps.
-- Hold buffers are 8.33% of the top's cell area against under 8%. Most stand in the west
-  strip, where every input needs hold delay from a minimum input delay of 0 at the port
-  registers' mean arrival.
+- Hold at FF misses by 13.6 ps on 70 return data paths from banks 0 and 1 into the east
+  merge's `e_rd_data` registers (sign-off, on the bank's views), and by 40.6 ps on 179 of
+  them in flat timing. Two causes add up. The routed tree clocks those registers 30 to 47 ps
+  after the banks' flops at FF, while the flow, on its estimates, balanced the tree and
+  left every endpoint at +10 ps of hold, and the bank's fast view gives those
+  ports about 25 ps more clock-to-output than the flat path (about 210 ps against 187
+  ps), so the top's repair cannot see the rest. Both need fixing at the tree: the east
+  merge's clock taps should be judged on routed arrivals, or aimed earlier at FF.
+- Setup at SS misses by 4.1 ps on two paths from the lookahead queue into the scheduler's
+  `md_req_valid` (global route's repair had them at +10 ps on its estimate).
+- Slew at SS is 345 ps against 320 ps at one pin, the east merge gate that one of bank 1's
+  return data outputs (net `chain_ret_data[939]`) reaches over 134 um of wire from the
+  bank's output driver, which design repair cannot resize. top-route-4 had 41 such pins;
+  global route now estimates wires with values fitted to extraction and repairs slew after
+  its hold repair.
+- Static drop on VDD is 2.0031% against the top's 2% share, at the first trunk buffer of the
+  clock in the channel between the middle columns.
+- Top port registers lie up to 35.3 ps from their mean at SS (east merge late, west
+  registers early) against the specification's 30 ps (sign-off allows 45.5 ps).
+- Hold buffers are 8.18% of the top's cell area against under 8% (7.7% after the tree,
+  already with the HB delay cells). Most stand in the west strip, where every input needs
+  hold delay from a minimum input delay of 0 at the port registers' mean arrival, and takes
+  two HB4 cells that leave about 33 ps more hold slack at FF than needed (run top-route-5).
 - The bank's port registers lie within 36.8 ps of their mean at SS, inside sign-off's 45.5
   ps but over the specification's 30 ps (`ret_out_data[272]` early).
-- `make signoff` has not yet run from an empty `build/` in one go. On this machine the bank
-  took 99.5 minutes alone (detailed route 72), its sign-off 44 to 53 minutes on three jobs
-  beside the top, the top's flow about 105 minutes without the stalled repair (detailed route
-  59.5), and the top's sign-off (`runs/README.rst`, Run time). That is near six hours before
-  the own checks, with no margin.
+- `make signoff` has not yet run from an empty `build/` in one go. Measured on this
+  machine, the bank takes 99.5 minutes alone (run bank-route-5), the top's flow 114 minutes
+  beside the bank's sign-off (run top-route-5), and the top's sign-off 73
+  minutes with its own timing, physical and scan checks beside it. That adds up to about
+  4.8 hours.
 - The ECO stage (`flow/eco`) is not part of `make signoff`, since the bank passes without
   it. An idle round leaves the database unchanged (run bank-eco-2), but every router pass
   over the die reroutes every net, so a round with changes still takes a full detailed
@@ -186,7 +190,7 @@ Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `mak
   models): single errors at all 72 bit positions in every word, and double errors covering
   every syndrome of weight 2, 4 and 6. The check-bit columns that it flips come from the
   bench's own copy of the ECC columns. Gate-level simulation on these models passed in the
-  sign-off of both levels (runs bank-route-5 and top-route-4).
+  sign-off of both levels (runs bank-route-5 and top-route-5).
 - No `--record` row for the top in `runs/signoff.csv`.
 
 Run records are in `runs/`.
