@@ -177,3 +177,11 @@ Diagnosis
   much, since the repair uses one cell type only. A pass after the repair that swaps the
   second cell for a smaller HB where the slack allows, at both corners, would save about a
   quarter of the hold area.
+
+The bank's sign-off, run again at commit 9660ea6 on twelve jobs (22 minutes), gave SIGNOFF
+PASS (29 checks, setup +1.5 ps, hold +6.9 ps, unchanged), and the top's ``levels`` check, run
+alone after it (``--only levels``), passed.
+
+``make handoff RUN_NAME=top-route-5`` then stopped at its sign-off match, as it must: the
+bank's report that the top's sign-off judged had been replaced by the new one, so no hand-off
+set was made from this run.

@@ -53,7 +53,7 @@ against 30 ps). drc passes (0 markers). Every failing item is in `signoff/pendin
 | Top static IR drop | at most 2% | 2.0031% on VDD, 1.34% (9.4 mV) on VSS | top-route-5 |
 | Top routing, lvs, drc | no violation | routing and lvs pass; drc passes (0 markers, all 609 windows) | top-route-5 |
 | Top power on the bench workload | none set | 565.2 mW, 557.1 mW of it in the banks and SRAMs | top-route-5 |
-| Top sign-off | SIGNOFF PASS | not signed off: slack, electrical and ir fail (every item in `signoff/pending`); levels fails only because the bank's sign-off report predates the top's RTL change (bank sign-off run again) | top-route-5 |
+| Top sign-off | SIGNOFF PASS | not signed off: slack, electrical and ir fail (every item in `signoff/pending`); levels failed only because the bank's sign-off report predated the top's RTL change, and passes on the bank's sign-off run again at 9660ea6 | top-route-5 |
 
 Figures at placement or clock tree use estimated parasitics. The SRAMs have typical timing
 views only, which sign-off derates by 10%.
