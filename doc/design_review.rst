@@ -412,3 +412,164 @@ any output from the second cycle on.
        inverter's net spans a few um.
      - setup at ``u_reset_ctrl.column_copy*`` after the tree and at global route of run
        top-route-5
+
+Seventh round
+-------------
+
+These cases came from a reading of the requirements, the plan and one change to the top's flow
+for run top-route-6: the east merge's gated taps clocked ahead of the common target, the clock
+trunks spread over six lanes, a flow-only early derate on the bank partitions' clock-to-output
+arcs, hold cells made smaller after global route, and larger setup and slew margins. The
+figures are the reviewer's estimates from the reports, logs and databases of run top-route-5.
+The reviewer also confirmed in a small timer session on one ASAP7 buffer that a derate set on a
+library cell replaces the global derate rather than multiplying it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-42
+     - The lead moves only the data registers of the east port. ``e_rd_valid``, ``e_rd_tag``
+       and ``e_rd_err`` hang on the east flops tap and stay at the common target. With pads of
+       24 ps at SS and 14.6 ps at FF, the gated taps of run top-route-5's tree before pads
+       (421 to 430 ps at SS and 317 to 325 ps at FF, against targets of 520.7 and 361.8 ps)
+       get two pads fewer, which puts them 43 to 51 ps ahead at SS but only 8 to 16 ps ahead
+       at FF, not 40 and 25 ps. On top-route-5's extracted arrivals, the 512 data registers moved 48 ps earlier
+       leave the port registers within 29.3 ps of their mean at SS, 0.7 ps inside the
+       specification's 30 ps, with the free east registers now at the late end. A move of 24
+       to 28 ps would give 23 to 25 ps.
+     - medium
+     - None in this run. The insertion limit is not touched, since only early branches move.
+       The proposed fix, not made here, is one pad fewer instead of two (24 ps at SS), which
+       centres the window at 24.6 ps on the same arrivals and leaves about 15 ps more of the
+       FF hold to the derated repair (DR-46).
+     - clock table of run top-route-6 (port registers against their mean at SS and FF);
+       sign-off clocks (port_skew); the tree's lines FLW-0072 and FLW-0073
+   * - DR-43
+     - The SDC's reference register is the one nearest the mean of all 3,866 top flops, so
+       the lead moves it about 6.4 ps earlier at SS and 3.9 ps at FF. Each west input then
+       loses about 4 ps of hold at FF. The east data outputs, launched 29.2 ps earlier at FF,
+       lose about 25 ps of output hold, and banks 0 and 1 lose 48 ps of output budget on
+       ``ret_out_data`` at SS.
+     - low
+     - None; the least output hold at FF in run top-route-5 was 42.5 ps (at
+       ``w_bank_id[2]``), so the data outputs keep at least 17 ps. Their output setup grows
+       from 212 ps to about 254 ps at SS, and the ``ret_out_data`` budget margins go from
+       242 ps to about 194 ps. The 4 ps of input hold is counted in DR-50.
+     - sign-off output_hold and output_setup at SS and FF, and port timing at SS, of run
+       top-route-6
+   * - DR-44
+     - Chain 8 crosses the east merge, and in run top-route-5 four of its links go from a data
+       register to one that is not led (three to ``e_rd_tag`` bits and one to the east reset
+       register). Each has one HB4 and loses about 29 ps of hold at FF. The other way round,
+       the east reset register's synchronous reset to the 512 data registers and
+       ``e_rd_valid`` into the data gate's enable lose 48 ps of setup at SS.
+     - low
+     - None; the flow leaves the scan ports free, so its hold repair sees the four links, and
+       the 508 links between data registers keep their skew. The reset and enable paths stay
+       within the east strip and are estimated at several hundred ps of setup slack.
+     - sign-off hold at FF in shift mode and flat timing (shift, FF); sign-off setup at SS,
+       of run top-route-6
+   * - DR-45
+     - The clk pin is at x 441.6 um, and the rows of its column channel run from 438.6 to
+       448.6 um, since ``u_bank[3]`` starts at 449.6 um with a 1 um halo. Lanes 3 to 5
+       (450.6 to 456.6 um) put the first trunk buffer of six clk chains inside ``u_bank[3]``,
+       at 64 to 86 um up (the trunks to the columns at x 747, 545 and 343, and strays 1 to 3),
+       and lane 2 overhangs the row end by 0.2 um. The lane count runs on through ring_clk,
+       whose two chains get lanes 1 and 2 (44.9 and 47.9 um) against ``u_bank[7]`` at
+       45.5 um. Detailed placement moves each of them to the nearest row, so seven first
+       buffers end in one 1.2 um column at about x 447.4 um, and lane 0 still holds three
+       chains. The latest branches get no later, since the column at x 141 keeps lane 0 and
+       the column at x 747, which holds the latest sink, is 9 um shorter.
+     - medium
+     - None in this run; the moves (up to 9 um) are within the legalizer's 27 um, and the
+       first buffers now spread over 64 to 99 um of height (78 to 99 um before), which may
+       still lower the drop. The proposed fix, not made here, is lanes of about 2 um inside
+       the channel's rows, counted per clock.
+     - sign-off ir (VDD at the first trunk buffers) and the own IR shares of run top-route-6;
+       the trunk buffers' places in its database
+   * - DR-46
+     - OpenSTA takes a derate set on a library cell in place of the global one, which the
+       SRAM lines already rely on (0.90 being twice the 5%). The bank arcs therefore count
+       0.75 in the flow against 0.95 at sign-off, 20% and not 25%. On
+       ``u_bank[0]/ret_out_data[141]`` at FF (225.6 ps before derating) that is 45.1 ps, not
+       56 ps, against the 50.6 ps between the flow (+10 ps) and flat timing (-40.6 ps) in run
+       top-route-5. Hold repair to the flow's 10 ps margin then leaves the return paths at
+       about +5 ps in flat timing at FF rather than the intended +15 ps.
+     - medium
+     - None in this run. The proposed fix, not made here, is 0.70, which takes 56.4 ps from
+       that arc as the comment intends.
+     - flat timing hold at FF in both modes and port timing at FF (``ret_out_data`` of banks
+       0 and 1) of run top-route-6; sign-off hold at FF
+   * - DR-47
+     - The derate reaches every arc of the bank, not only the return data. In run
+       top-route-5's flat timing at FF the next closest bank outputs were ``ret_out_valid``
+       (44.9 ps) and ``ret_out_tag`` (46.1 ps) into the east registers that are not led,
+       ``md_rsp_succ`` (54.5 ps), ``ret_out_data`` of banks 2 and 3 into banks 0 and 1
+       (55.5 ps), ``cmd_out_write`` (61.0 ps) and ``scan_out`` (96.9 ps in shift), so the
+       comment's 50 ps does not hold for every output. At SS the derate takes about 76 ps
+       of a 380 ps arc. Outside the flow, the hand-off Liberty session and the own placement
+       timing runs read the SDC without a mode.
+     - low
+     - None; after about 45 ps at FF each of these keeps 10 ps or more in the flow even
+       without the views' 27 ps of optimism, and the two east ports keep about 50 ps with it.
+       At SS every bank output but the led return data had 131 ps or more. Sign-off, flat
+       timing, the bank budgets and the hand-off constraints set the mode and read no derate,
+       and write_timing_model writes one late table per arc, as the bank's views show, so the
+       hand-off Liberty does not change.
+     - port timing (hold at every bank port) and flat timing hold at SS and FF of run
+       top-route-6; the hold repair's endpoints in its global route log
+   * - DR-48
+     - Making a hold cell smaller could break a path that runs through a second hold cell, a
+       path that binds at the other corner, or a slew or capacitance limit.
+     - low
+     - None; each candidate is judged by the worst hold slack through the cell's output over
+       both corners, after the swap, so a second cell on the same path is judged with the
+       first already smaller. HB1 to HB4 share the 23.04 fF capacitance limit, and HB1 has
+       the faster output slew (16.5 ps against 22.4 ps at FF with 1.5 fF). Its input is
+       0.34 fF against 0.80 fF, which speeds the driver's other loads by far less than the
+       5 ps kept.
+     - FLW-0082 and sign-off electrical (slew, capacitance) of run top-route-6; sign-off hold
+       at SS and FF
+   * - DR-49
+     - The cells are cut to 15 ps of hold on the global route's estimate, and nothing repairs
+       hold after that. Design repair at the new 35% slew margin, incremental routing and
+       detailed placement follow in the same step, and the new ``report_worst_slack -min``
+       only reports. The surplus that goes had covered the estimate's error, which was 24 ps
+       on the east merge in run top-route-5 (+10 ps in the flow, -13.6 ps at sign-off). The
+       design repair may also buffer the 134 um bank outputs into the east merge, the paths
+       with the least hold, after their hold cells are set.
+     - medium
+     - None in this run; the return data is covered by the derate (DR-46). The proposed fix,
+       not made here, is a hold repair (``repair_timing -hold``) after the design repair at
+       the end of the step, which leaves every cell above the margin alone.
+     - ``report_worst_slack -min`` at the end of global route, sign-off hold at SS and FF,
+       and flat timing hold, of run top-route-6
+   * - DR-50
+     - The hold-buffer share was 8.18% (283.0 of 3,460.4 um2), so at least 6.2 um2 must go.
+       HB1 to HB4 give 19.4, 27.1, 35.2 and 43.9 ps at FF (RVT, 1.5 fF) for 0.058, 0.073,
+       0.087 and 0.102 um2. The west write data inputs had +33.2 ps of hold at FF on the
+       routed database (the comment's 33 ps over the margin would be 43 ps). At 15 ps the
+       first HB4 of each input becomes an HB2, which saves 15.0 um2 over 512 inputs. With the
+       reference register 3.9 ps earlier (DR-43) only an HB3 is allowed, which saves 7.5 um2
+       and leaves the share near 7.96% before any new cell on the return data.
+     - medium
+     - None; the saving is measured in this run.
+     - FLW-0082 in the global route log and the physical targets (hold-buffer share) of run
+       top-route-6
+   * - DR-51
+     - In run top-route-5 the slew at the east merge gate 134 um from a bank 1 output was
+       345 ps at sign-off where the estimate had at most 224 ps, a ratio of 1.54. A 35%
+       margin aims at 208 ps, and 208 ps times 1.54 is 320 ps, the limit itself, so a net
+       just under the new aim with the same ratio ends at the limit. The driver is the bank's
+       output, which the top cannot size.
+     - low
+     - None in this run; nets estimated above 208 ps are now buffered. The proposed fix, not
+       made here, is a buffer at each return pin of banks 0 and 1 in the top, as run
+       top-route-5's record suggests.
+     - sign-off electrical (slew at SS) of run top-route-6

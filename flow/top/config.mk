@@ -81,10 +81,16 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # banks' 20 ps.
 export HOLD_SLACK_MARGIN = 10
 
-# Design repair aims 30% below the slew limit, not 20%. At run top-route-4's worst nets
+# Setup repair aims 20 ps past the period, not 10. In run top-route-5 global route's repair
+# left every endpoint at +10 ps on its estimate, and detailed routing took 14 ps from the
+# lookahead queue's path to the scheduler (-4.1 ps at sign-off).
+export SETUP_SLACK_MARGIN = 20
+
+# Design repair aims 35% below the slew limit, not 20%. At run top-route-4's worst nets
 # the extracted slew was up to 1.4 times the global route's estimate, even with the
-# fitted wire values.
-export SLEW_MARGIN = 30
+# fitted wire values, and in run top-route-5 a bank 1 output to the east merge (134 um)
+# read 345 ps at sign-off after repair at a 30% margin (at most 224 ps on the estimate).
+export SLEW_MARGIN = 35
 
 # Global route, with the wire values fitted to extraction
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_rc.tcl

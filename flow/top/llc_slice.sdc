@@ -36,6 +36,21 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells -quiet */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells -quiet */fakeram*]
 
+# Bank return paths in the flow
+# The flow repairs hold on the bank's views, whose clock-to-output arcs at FF run about 27 ps
+# later than the flat path (the bank's late derate stays in them, and the output pin carries
+# the bank's own output net), and its global-route estimate read the east merge's hold 24 ps
+# better than sign-off's extraction (run top-route-5: +10 ps in the flow, -13.6 ps at sign-off,
+# -40.6 ps in flat timing). In the flow only, the banks' arcs take an early derate of 0.70 in
+# place of the 0.95 of every other cell, about 56 ps earlier on a 225 ps arc, so that hold
+# repair covers both. Apart from the return ports of banks 0 and 1, which feed the east merge,
+# every bank output had 50 ps or more of flat hold slack at FF, so only the east merge takes
+# buffers from it. Sign-off, flat timing and the hand-off constraints read the views as they
+# are.
+if {$scan_free} {
+  set_timing_derate -early -cell_delay 0.70 [get_lib_cells -quiet */llc_bank]
+}
+
 # Scan ports in func
 if {$mode eq "func" && !$scan_free} {
   # Scan shift is off in functional operation, so the scan enable is tied low.

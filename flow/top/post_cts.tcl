@@ -106,6 +106,38 @@ proc branch_arrivals {kind net clock} {
   return $arrivals
 }
 
+# Lead of the east merge's gated registers
+# They hold the return data of banks 0 and 1. In run top-route-5, balanced to the common target
+# with four pads, they were clocked 30 to 47 ps after those banks' return registers at FF in flat
+# timing (hold -40.6 ps on 179 paths, -13.6 ps at sign-off): the routed east trunk came out about
+# 25 ps later than its placement estimate, and the banks' return registers sit about 6 ps ahead
+# of their bank's mean flop. Setup on those paths had 560 ps to spare, but the same registers
+# drive the east port and count in the port-register window (17.8 to 35.3 ps after the mean at
+# SS, limit 30). The gated east taps now aim 20 ps ahead of the target at SS and 12 ps at FF,
+# one pad fewer: the window centres (about -25 to +21 ps at SS by the top-route-5 arrivals),
+# and the flow's hold margin on the bank arcs (llc_slice.sdc) buffers what remains at FF.
+# Two pads fewer would leave the east merge's free registers 29 ps after the new mean.
+set ::east_lead {slow 20.0 fast 12.0}
+# The gated east taps by net name; a padded tap's new net joins the list.
+set ::east_gated_nets {}
+dict for {clock taps} $::register_taps {
+  foreach net $taps {
+    if {[string match *_tap_east_gates* [$net getName]]} {
+      lappend ::east_gated_nets [$net getName]
+    }
+  }
+}
+proc tap_target {net target} {
+  if {[$net getName] ni $::east_gated_nets} {
+    return $target
+  }
+  set led {}
+  foreach corner {slow fast} {
+    dict set led $corner [expr {[dict get $target $corner] - [dict get $::east_lead $corner]}]
+  }
+  return $led
+}
+
 # Balance across the levels
 # For each clock, the top's flops under each tap, and on clk each column's bank
 # flops, should meet at the latest of them at each corner. A branch that is early
@@ -145,10 +177,12 @@ for {set round 0} {$round < 8} {incr round} {
   dict for {clock taps} $::register_taps {
     set padded {}
     foreach net $taps {
-      set count [pads_for [branch_arrivals tap $net $clock] $target($clock)]
+      set count [pads_for [branch_arrivals tap $net $clock] [tap_target $net $target($clock)]]
       if {$count} {
         lassign [clock_tree::center [[[$net getFirstOutput] getInst] getBBox]] x y
+        set east [expr {[$net getName] in $::east_gated_nets}]
         set net [pad $net $x $y $count ${clock}_pad]
+        if {$east} { lappend ::east_gated_nets [$net getName] }
         incr added
       }
       lappend padded $net

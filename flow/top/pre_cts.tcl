@@ -62,15 +62,35 @@ proc upsize_wide_groups {pattern master_name} {
 }
 upsize_wide_groups clk_group_buffer_* BUFx6f_ASAP7_75t_SL
 
-# Points every STEP um on the path from the port north to Y, then east or west
-# to X
+# Points every STEP um at most on the path from the port north to Y, then east or west to X
+# Lanes
+# Every chain of clk leaves its port north along the 12 um channel between banks 4 and 2,
+# and in run top-route-5 the first buffers of its eleven chains stood in adjacent rows at the
+# port's x, 78 to 99 um north of it: the top's worst VDD drop, 2.0031% against its 2% share,
+# was on their rail. Each chain from a port now takes the next of six lanes: its first buffer
+# comes 6 um nearer the port per lane, so that the first buffers spread over about 30 um of
+# the channel instead of 20 um of one column of rows. The first segment only shrinks, and never
+# so far that the rest would need another buffer, so no chain gets a buffer more.
+array set ::trunk_lane {}
 proc trunk_points {port_x port_y x y step} {
+  set port_key [format %.3f_%.3f $port_x $port_y]
+  if {![info exists ::trunk_lane($port_key)]} { set ::trunk_lane($port_key) 0 }
+  set lane [expr {$::trunk_lane($port_key) % 6}]
+  incr ::trunk_lane($port_key)
   set rise [expr {$y - $port_y}]
   set length [expr {abs($rise) + abs($x - $port_x)}]
   set count [expr {max(1, int(ceil($length / $step)))}]
+  set first [expr {$length / $count}]
+  if {$count > 1 && $lane > 0} {
+    set first [expr {max($first - 6.0 * $lane, $length - $step * ($count - 1), 20.0)}]
+  }
   set points {}
   for {set index 1} {$index <= $count} {incr index} {
-    set reach [expr {$length * $index / $count}]
+    if {$count > 1} {
+      set reach [expr {$first + ($length - $first) * ($index - 1) / ($count - 1)}]
+    } else {
+      set reach $length
+    }
     if {$reach <= abs($rise)} {
       lappend points [list $port_x [expr {$port_y + ($rise >= 0 ? $reach : -$reach)}]]
     } else {
