@@ -422,7 +422,8 @@ trunks spread over six lanes, a flow-only early derate on the bank partitions' c
 arcs, hold cells made smaller after global route, and larger setup and slew margins. The
 figures are the reviewer's estimates from the reports, logs and databases of run top-route-5.
 The reviewer also confirmed in a small timer session on one ASAP7 buffer that a derate set on a
-library cell replaces the global derate rather than multiplying it.
+library cell replaces the global derate rather than multiplying it. The change was reviewed
+before the run; the fixes taken after the review are named in each row, and the run used them.
 
 .. list-table::
    :header-rows: 1
@@ -444,10 +445,10 @@ library cell replaces the global derate rather than multiplying it.
        specification's 30 ps, with the free east registers now at the late end. A move of 24
        to 28 ps would give 23 to 25 ps.
      - medium
-     - None in this run. The insertion limit is not touched, since only early branches move.
-       The proposed fix, not made here, is one pad fewer instead of two (24 ps at SS), which
-       centres the window at 24.6 ps on the same arrivals and leaves about 15 ps more of the
-       FF hold to the derated repair (DR-46).
+     - One pad fewer instead of two: the gated taps now aim 20 ps ahead at SS and 12 ps at
+       FF, which centres the window at about 24.6 ps on the same arrivals and leaves about
+       15 ps more of the FF hold to the derated repair (DR-46). The insertion limit is not
+       touched, since only early branches move.
      - clock table of run top-route-6 (port registers against their mean at SS and FF);
        sign-off clocks (port_skew); the tree's lines FLW-0072 and FLW-0073
    * - DR-43
@@ -487,10 +488,9 @@ library cell replaces the global derate rather than multiplying it.
        chains. The latest branches get no later, since the column at x 141 keeps lane 0 and
        the column at x 747, which holds the latest sink, is 9 um shorter.
      - medium
-     - None in this run; the moves (up to 9 um) are within the legalizer's 27 um, and the
-       first buffers now spread over 64 to 99 um of height (78 to 99 um before), which may
-       still lower the drop. The proposed fix, not made here, is lanes of about 2 um inside
-       the channel's rows, counted per clock.
+     - Lanes are counted per port, and no lane moves a chain sideways: each lane only brings
+       the chain's first buffer 6 um nearer the port along the channel's rows, so ring_clk's
+       two chains stay in the west strip and no first buffer is placed inside a bank.
      - sign-off ir (VDD at the first trunk buffers) and the own IR shares of run top-route-6;
        the trunk buffers' places in its database
    * - DR-46
@@ -502,8 +502,8 @@ library cell replaces the global derate rather than multiplying it.
        top-route-5. Hold repair to the flow's 10 ps margin then leaves the return paths at
        about +5 ps in flat timing at FF rather than the intended +15 ps.
      - medium
-     - None in this run. The proposed fix, not made here, is 0.70, which takes 56.4 ps from
-       that arc as the comment intends.
+     - The derate is now 0.70, which takes 56.4 ps from that arc, and the comment says that
+       it stands in place of the 0.95.
      - flat timing hold at FF in both modes and port timing at FF (``ret_out_data`` of banks
        0 and 1) of run top-route-6; sign-off hold at FF
    * - DR-47
@@ -516,7 +516,8 @@ library cell replaces the global derate rather than multiplying it.
        of a 380 ps arc. Outside the flow, the hand-off Liberty session and the own placement
        timing runs read the SDC without a mode.
      - low
-     - None; after about 45 ps at FF each of these keeps 10 ps or more in the flow even
+     - The comment now leaves out the return ports of banks 0 and 1 from its 50 ps. With the
+       0.70 derate, about 56 ps at FF, each of the others keeps 10 ps or more in the flow even
        without the views' 27 ps of optimism, and the two east ports keep about 50 ps with it.
        At SS every bank output but the led return data had 131 ps or more. Sign-off, flat
        timing, the bank budgets and the hand-off constraints set the mode and read no derate,
@@ -528,38 +529,42 @@ library cell replaces the global derate rather than multiplying it.
      - Making a hold cell smaller could break a path that runs through a second hold cell, a
        path that binds at the other corner, or a slew or capacitance limit.
      - low
-     - None; each candidate is judged by the worst hold slack through the cell's output over
-       both corners, after the swap, so a second cell on the same path is judged with the
-       first already smaller. HB1 to HB4 share the 23.04 fF capacitance limit, and HB1 has
-       the faster output slew (16.5 ps against 22.4 ps at FF with 1.5 fF). Its input is
-       0.34 fF against 0.80 fF, which speeds the driver's other loads by far less than the
-       5 ps kept.
+     - The pass reviewed swapped and timed one cell at a time, which took over eight minutes
+       on run top-route-5's database; it now works in one batch. Hold cells joined by a net
+       form a group with one budget, the group's least slack over both corners less the
+       margin plus 10 ps, and the cut of each smaller cell at FF is taken from that budget, so
+       two cells on one path share it. After all swaps the design is timed once, and every
+       group under the margin plus 5 ps at either corner (where SS binds, whose cut is about
+       twice FF's) gets its cells back. HB1 to HB4 share the 23.04 fF capacitance limit, and
+       HB1 has the faster output slew (16.5 ps against 22.4 ps at FF with 1.5 fF).
      - FLW-0082 and sign-off electrical (slew, capacitance) of run top-route-6; sign-off hold
        at SS and FF
    * - DR-49
-     - The cells are cut to 15 ps of hold on the global route's estimate, and nothing repairs
-       hold after that. Design repair at the new 35% slew margin, incremental routing and
+     - The cells are cut to between 15 and 20 ps of hold on the global route's estimate, and
+       nothing repairs hold after that. Design repair at the new 35% slew margin, incremental routing and
        detailed placement follow in the same step, and the new ``report_worst_slack -min``
        only reports. The surplus that goes had covered the estimate's error, which was 24 ps
        on the east merge in run top-route-5 (+10 ps in the flow, -13.6 ps at sign-off). The
        design repair may also buffer the 134 um bank outputs into the east merge, the paths
        with the least hold, after their hold cells are set.
      - medium
-     - None in this run; the return data is covered by the derate (DR-46). The proposed fix,
-       not made here, is a hold repair (``repair_timing -hold``) after the design repair at
-       the end of the step, which leaves every cell above the margin alone.
+     - The pass keeps 10 ps over the margin as budget and puts back a group under 5 ps over
+       it, so 15 to 20 ps stay for the estimate's error; the return data is covered by the
+       derate (DR-46). A hold repair (``repair_timing -hold``) after the design repair at the
+       end of the step, which would leave every cell above the margin alone, is not made.
      - ``report_worst_slack -min`` at the end of global route, sign-off hold at SS and FF,
        and flat timing hold, of run top-route-6
    * - DR-50
      - The hold-buffer share was 8.18% (283.0 of 3,460.4 um2), so at least 6.2 um2 must go.
        HB1 to HB4 give 19.4, 27.1, 35.2 and 43.9 ps at FF (RVT, 1.5 fF) for 0.058, 0.073,
        0.087 and 0.102 um2. The west write data inputs had +33.2 ps of hold at FF on the
-       routed database (the comment's 33 ps over the margin would be 43 ps). At 15 ps the
-       first HB4 of each input becomes an HB2, which saves 15.0 um2 over 512 inputs. With the
-       reference register 3.9 ps earlier (DR-43) only an HB3 is allowed, which saves 7.5 um2
-       and leaves the share near 7.96% before any new cell on the return data.
+       routed database (the comment's 33 ps over the margin would be 43 ps). With a budget of
+       the margin plus 10 ps, only an HB3 fits there, which saves 7.5 um2 over 512 inputs and
+       leaves the share near 7.96% before any new cell on the return data.
      - medium
-     - None; the saving is measured in this run.
+     - The comment now gives the slack as 33 ps at FF, 23 ps over the margin. The saving is
+       measured in this run; a trial on run top-route-5's global-route database with
+       placement estimates made 917 of 2,772 cells smaller and saved 31.3 um2.
      - FLW-0082 in the global route log and the physical targets (hold-buffer share) of run
        top-route-6
    * - DR-51
