@@ -424,6 +424,9 @@ figures are the reviewer's estimates from the reports, logs and databases of run
 The reviewer also confirmed in a small timer session on one ASAP7 buffer that a derate set on a
 library cell replaces the global derate rather than multiplying it. The change was reviewed
 before the run; the fixes taken after the review are named in each row, and the run used them.
+The hold-cell pass of DR-48 to DR-50 stopped the run's first try at global route: its cell
+swaps left the parasitics estimator inconsistent, and the design repair after it ended with
+EST-0104. The pass was taken out and the run went on from global route without it.
 
 .. list-table::
    :header-rows: 1
@@ -578,3 +581,159 @@ before the run; the fixes taken after the review are named in each row, and the 
        made here, is a buffer at each return pin of banks 0 and 1 in the top, as run
        top-route-5's record suggests.
      - sign-off electrical (slew at SS) of run top-route-6
+
+Eighth round
+------------
+
+These cases came from a reading of the requirements, the plan and one change to the order of
+the top's scan chains. Once the clock leaves stand, in the clock tree preparation after the
+free flops' group buffers of clk and ring_clk are made and before the trunks and the tree,
+``scan_order::restitch`` walks chains 8 and 9 from their heads, takes the leaves (the clock
+gate or group buffer that drives each flop) in the order of the location sweep, and stitches
+the flops of each leaf in a row. The change was tried in a variant of its own on run
+top-route-6's placement, through the clock tree step and global route, and the main run does
+not have it. Chain 8 has 3,866 flops in 246 leaves and changed leaf 1,802 times before and
+245 after. Chain 9 has 217 flops in 22 leaves, with 71 changes before and 21 after. The
+tree's hold repair left 2,081 hold cells (212.4 um2, 6.3% of the cell area) instead of 3,100
+(316.4 um2, 9.2%). At global route there were 2,300 hold cells (234.0 um2, 6.78% against the
+specification's 8%), and the flow's estimate gave +9.8 ps of hold and -2.8 ps of setup, the
+latter at ``u_csr.event_pulse[1]``, an endpoint that the flow's constraints time and
+sign-off's do not. The scan shift simulation passed all ten chains on that database, with
+3,866 flops and parity 0 on chain 8 and 217 flops and parity 1 on chain 9, the same lengths
+and inversion counts as before. The other figures below are read from the trial's logs beside
+the main run's. Note that the trial called the restitch at the end of the preparation step,
+after the trunks and detailed placement, and ran on 4 threads where the main run used 12. The
+reviewer also checked in a small OpenROAD session how database objects print in Tcl and which
+slot a new object takes (DR-52). No other check was run for this review. The fixes taken
+after the review are named in the rows; the restitch is called at the end of the preparation
+step, after the trunks, as in the trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-52
+     - The restitch removes the buffers left without a load in the order that ``lsort
+       -unique`` gives their nets' Tcl handles. A handle spells the object's address from its
+       lowest byte up, and the address changes with every process, so the order of removal
+       changes from run to run. The database gives a new object the slot of the last one
+       destroyed, so the trunk buffers made next in the step, and the builder's and the
+       repairs' cells after them, take those slots in a different order each time. Tools that
+       walk instances or nets in slot order, such as detailed placement, repair and global
+       route, can then build a different database from the same inputs on the same thread
+       count. The trial
+       removed 89 cells (21,765 against 21,854 after the same tree), so the case is real.
+     - medium
+     - The old nets are now kept by name in stitching order, with a dict to skip repeats, and
+       each is looked up again before its buffers are removed.
+     - two builds of the clock tree step from one placement on the flow's thread count,
+       compared by the database checksum in the step's log (not yet a check of the project)
+   * - DR-53
+     - The flow keeps a stage's results while the hash of its inputs is unchanged, and the
+       inputs of the top's clock tree step are ``clock_tree.tcl``, ``stage_report.tcl``,
+       ``pre_cts.tcl`` and ``post_cts.tcl``. A new script that ``pre_cts.tcl`` sources is not
+       among them, so a later edit of the restitch alone leaves the old clock tree database
+       and every stage after it in place, and a full run would sign off chains stitched by
+       the earlier script.
+     - medium
+     - ``flow/top/scan_order.tcl`` is listed with the top's stage 4 inputs in
+       ``scripts/flow_stamps.py``.
+     - the stage lists in ``scripts/flow_stamps.py``; the FLW-0095 lines in the clock tree
+       log of the next full run
+   * - DR-54
+     - The walk follows a chain through BUF and HB cells only and ends at the first net on
+       which it finds no SI. If any other cell stood on a link, the walk would stop there, the
+       restitch would stitch only the flops before it and join ``scan_out_N_buffer`` to them,
+       and the rest would hang from the old net. FLW-0094 compares a second walk from the same
+       head with the first, so it agrees, and the step goes on. Likewise a flop whose clock
+       net has no driving cell gets an empty leaf name, and all such flops would be put in one
+       group wherever they stand. Only placement's design repair, which adds buffers, runs
+       between the stitching and this step, so the walk is right on the present flow.
+     - medium
+     - The walk now must end at ``scan_out_N_buffer`` (FLW-0090, seen to stop the step on
+       run top-route-6's tree database with one SI taken off its net), a flop without a leaf
+       stops the step (FLW-0096), and the walk after stitching must find the same number of
+       flops (FLW-0094).
+     - the scan shift simulation of the next full run (every flop on one chain, each chain
+       ending at its own ``scan_out``), which the trial passed on its global-route database
+   * - DR-55
+     - A new order could move a chain's ends away from its ports. A new head flop would no
+       longer sit behind the head delay buffer that cured the 9.6 ps shift hold miss at
+       ``scan_in[9]`` in run top-route-4, and a new tail could lengthen the link to
+       ``scan_out``.
+     - low
+     - None; the first flop of the sweep leads the first leaf, so the head flop and both
+       buffers at ``scan_in`` stay as they were. The tail is the last flop of the leaf that the
+       sweep reaches last, in the upper half of the west strip like the old tail, and the
+       output buffer stays at its port. A buffer that placement's repair had put between the
+       head delay buffer and the first flop would be removed, since the first SI is joined to
+       ``scan_chain_N_in`` itself, and the tree's hold repair then sees the head link as it is.
+     - the scan shift simulation; sign-off hold in shift mode at FF at ``scan_in[8]`` and
+       ``scan_in[9]``, of the next full run
+   * - DR-56
+     - Each SI now hangs on the root net of its new predecessor's QN, a functional net, and the
+       buffers that placement's repair had put on the old links are gone. A leaf spans at most
+       60 um each way, so a link inside one is at most about 120 um (about 19 fF at the fitted
+       0.16 fF/um, against 46 fF allowed at an SDFHx1 output). The long links are the jumps
+       between leaves and each chain's two crossings between the strips, as before. In the
+       trial the placement wire length after the tree grew from 386,186 to 390,520 um and
+       global route's from 483,758 to 487,987 um. The tree's design repair found 178 slew and
+       8 capacitance violations (164 and 2 in the main run) and inserted 146 buffers (30).
+       Setup was -0.9 ps after the tree against +2.2 ps, and -2.8 ps at global route against
+       +4.5 ps, both at ``u_csr.event_pulse[1]``.
+     - low
+     - None; the design repairs after the tree and after global route buffer the new links
+       before any timing is judged, global route had no overflow, and the worst setup
+       endpoint is one that sign-off does not time. The flow times chain 8's links at the core
+       period of 909 ps, a tenth of the shift period, and chain 9's at the ring's 4 ns, so the
+       100 MHz shift keeps a wide margin.
+     - sign-off electrical (slew and capacitance at SS) and sign-off setup at SS in ``func``;
+       global route overflow, of the next full run
+   * - DR-57
+     - Within a leaf, launch and capture share the clock path down to the leaf's driver and
+       differ only along the leaf net, so a link holds on the clock-to-output of about 30 ps
+       at FF against the SI hold time and the 10 ps uncertainty, and many links still need a
+       hold cell (the trial's tree repair found 1,370 hold endpoints against 2,441 in the main
+       run). The 266 links that still change leaf keep the old exposure. The largest is chain
+       9's crossing into the east ring leaves, which the trial's tree clocked up to 402.2 ps at
+       FF against 343.8 ps for the earliest ring flop, as in the main run, so the link's 800 um
+       or so of wire and buffers must cover as much as 58 ps.
+     - low
+     - None; the flow leaves the scan ports free, so its hold repair at both corners sees
+       every link in the new order, and the hold cells came to 6.78% at global route against
+       the specification's 8%.
+     - sign-off hold in shift mode at SS and FF and flat timing hold (shift, FF) of the next
+       full run; the physical targets (hold-buffer share)
+   * - DR-58
+     - The restitch could change function or join the two clocks: an SI joined to a flop of
+       the other clock, a removed buffer that also fed a functional load, or a synchronizer
+       first stage left at a chain's end, whose output would then reach a port.
+     - low
+     - None; each chain keeps its own flops, which the stitching after placement took by
+       their clock port, and the leaf is the cell that drives a flop's clock pin, so no link
+       joins clk and ring_clk. A buffer is removed only when its output has no load at all,
+       and the removal goes back only while the net behind it is left empty. The ``*stage1*``
+       rule is applied again after the leaf order and matches all five first stages in the
+       netlist (``sync_stage1`` and ``reset_stage1``). With ``scan_en`` and ``scan_in`` held
+       at 0 the function is unchanged. The reason given for the inserted scan ports in the
+       top's sign-off configuration now names the clock tree step too.
+     - sign-off equivalence and crossings of the next full run
+   * - DR-59
+     - The integration notes (Scan) give ten chains with their lengths and ports, and say that
+       every chain inverts its data an odd number of times. The change keeps the count, the
+       lengths (2,389 in each bank, 3,866 and 217), the ports and the parities, but chain 8
+       has 3,866 flops with QN only, so it inverts an even number of times and a pattern
+       leaves it as it entered (parity 0 in the trial's simulation, as before the change). The
+       order of the flops in chains 8 and 9 changes, and the hand-off carries it only in the
+       routed netlist.
+     - low
+     - The integration notes now say that chain 8 delivers a pattern as it was loaded, and
+       that the order of chains 8 and 9 follows the clock leaves. Test patterns must take the
+       chain order from the netlist of the run that is handed off.
+     - the scan shift simulation of the next full run (length and parity of every chain),
+       from which the notes' chain table is taken

@@ -296,9 +296,13 @@ every scan port 4 ns of the 10 ns period outside the slice.
      - ``ring_clk``
      - 217
 
-Every chain inverts its data an odd number of times, so a pattern leaves inverted. The
-simulation shifted a pattern through every chain with both resets held low and every other
-input at 0. The longest chain takes 38.6 us to load at 100 MHz.
+A scan flop has only an inverting output, so each chain inverts its data once per flop.
+Chains 0 to 7 and 9 have an odd length and deliver a pattern inverted, while chain 8 has an
+even length and delivers it as it was loaded. Within chains 8 and 9 the flops that share a
+clock gate or clock buffer follow one another, which keeps hold cells off most shift paths,
+so the order of their flops must be taken from the routed netlist. The simulation shifted a
+pattern through every chain with both resets held low and every other input at 0. The
+longest chain takes 38.6 us to load at 100 MHz.
 
 Register ring
 -------------

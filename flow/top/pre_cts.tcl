@@ -211,6 +211,11 @@ dict for {key banks} $columns {
 }
 detailed_placement
 
+# Scan chains by clock leaf
+source [file join [file dirname [info script]] scan_order.tcl]
+scan_order::restitch 8
+scan_order::restitch 9
+
 # The builder makes trees below the strips' taps only. Without the list it
 # would buffer the trunks again.
 set clock_nets {}
