@@ -202,12 +202,25 @@ placement parasitics, so they are estimates.
      - 0 router violations; lvs and routing pass; drc passes
      - 3,460
 
+   * - `top-route-6 <top-route-6.rst>`_
+     - ``llc_slice``
+     - 083d535, global route again at e8715b0
+     - GDS, full sign-off on bank-route-5's views (SIGNOFF FAIL); the first try stopped at
+       global route (EST-0104 after a hold-cell pass)
+     - -14.6 (sign-off)
+     - -68.2 (flat)
+     - +7.9 (flat, func); sign-off passes in both modes
+     - 0
+     - 0 router violations; lvs, routing and drc pass
+     - 3,557
+
 Run time
 --------
 
 Wall minutes on this machine (15 cores), from the runs' own logs. The bank ran alone on 12
 threads; top-route-4 ran on 12 beside the bank's sign-off on three jobs, and top-route-5's
-flow had the machine to itself.
+flow had the machine to itself. top-route-6's tree step ran beside the bank's sign-off on three
+jobs, and its detailed route beside trials on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -216,41 +229,51 @@ flow had the machine to itself.
      - bank-route-5
      - top-route-4
      - top-route-5
+     - top-route-6
    * - Synthesis
      - 1.6
      - 1.6
      - 1.3
+     - 1.8
    * - Floorplan
      - 1.4
      - 2.5
      - 3.5
+     - 3.8
    * - Placement
      - 6.2
      - 8.8
      - 10.8
+     - 11.0
    * - Clock tree
      - 5.0
      - 12.2
      - 14.3
+     - 13.5
    * - Global route
      - 5.8
      - 7.4 (the first attempt was stopped after 33)
      - 12.7, with its repair
+     - 12.4, with its repair
    * - Detailed route
      - 72.0
      - 59.5
      - 60.9
+     - 60.0
    * - Fill, final report, GDS
      - about 7 with views and reports
      - 13.1
      - 10.4
+     - 11.2
    * - Sign-off (``signoff run``, full)
      - 44 to 53 on three jobs
      - about 30 to the last check but drc, on twelve jobs; drc alone would take about two hours at
        its rate of five windows a minute
      - 73 on eleven jobs with the own checks beside it (drc 72.6, about 12 windows a minute once
        the other checks had finished)
+     - 73 on eleven jobs with the own checks beside it (drc 73.2)
    * - Own checks
      - under 10
      - flat timing about 26, clock table and port timing about 8, scan shift about 8
      - beside the sign-off, done 32 minutes after it started; IR shares after it
+     - beside the sign-off; IR shares after it

@@ -55,7 +55,7 @@ lib = { slow = "$bank_views/llc_bank_slow.lib", typical = "$bank_views/llc_bank_
 hold = { scan_en = 0, scan_in = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and the top's clk and ring_clk chains are stitched after global placement"
+reason = "scan flops replace the plain ones after the floorplan, and the top's clk and ring_clk chains are stitched after global placement and again, in clock-leaf order, before the clock tree"
 
 [[crossing]]
 scheme = "reset"

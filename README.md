@@ -8,18 +8,18 @@ of the banks can be lent to a temporal correlation prefetcher, which keeps miss-
 pairs in their ways and sends prefetch candidates back west. The top level adds the training
 unit, two samplers, the lookahead queue, a byte-wide register ring stop and four SRAMs.
 
-![llc_slice routed, run top-route-5](runs/img/top-route-5.png)
+![llc_slice routed, run top-route-6](runs/img/top-route-6.png)
 
 **Status: the bank is signed off, the top is not.** `llc_bank` passes sign-off (SIGNOFF
-PASS, run bank-route-5) and every own check of its level. The top (run top-route-5, at
-commit 5c63a6e, on that bank's views and layout) routes clean and passes lvs, routing,
-equivalence, gate-level simulation, crossings, the clock checks and hold in shift mode at
-SS and TT. It misses setup by 4.1 ps at SS on two paths, hold at FF by 13.6 ps on 70 bank
-return data paths into the east merge (flat timing reads -40.6 ps there), slew at one pin
-(345 ps against 320 ps), the static drop on VDD by a hair (2.0031% against 2%), the
-hold-buffer share (8.18% against under 8%) and the port-register window at SS (35.3 ps
-against 30 ps). drc passes (0 markers). Every failing item is in `signoff/pending`. The outline is fixed at
-866.214 x 345.06 um.
+PASS, run bank-route-5, again at 083d535) and every own check of its level. The top (run
+top-route-6, at commit 083d535 with global route again at e8715b0, on that bank's views and
+layout) routes clean and passes lvs, drc, routing, equivalence, gate-level simulation,
+crossings, hold in both modes, slew, the static drop (VDD 1.72%) and the clock checks. It misses
+setup by 14.6 ps at SS on nine update queue paths. Its own checks miss the insertion limit
+(608.6 ps against 595 ps), the port-register window at SS (32.3 ps against 30 ps), the return
+ports' outside budget of banks 0 and 1 (up to 17.5 ps over) and the hold-buffer share (9.70%
+against under 8%). Every failing item is in `signoff/pending`. The outline is fixed at 866.214 x
+345.06 um.
 
 ## Targets and results
 
@@ -28,8 +28,8 @@ against 30 ps). drc passes (0 markers). Every failing item is in `signoff/pendin
 | Read bandwidth, bench workload | at least 70.4 GB/s | 70.41 GB/s | bench `workload`, sign-off of bank-route-5 |
 | Read latency, west input to east output register | at most 8 cycles | 8 cycles, every read | bench `random` |
 | Lookup latency, west command to candidate | at most 10 cycles | 9 cycles | bench `meta` |
-| Coverage, lines and branches | at least 90% | 99.07% and 98.60% (top), 100% and 100% (bank) | top-route-5, bank-route-5 |
-| Mutants caught, all and control | 85% and 70% | top 90% and 95% (top-route-5), bank 100% and 90% (bank-route-5) | top-route-5, bank-route-5 |
+| Coverage, lines and branches | at least 90% | 99.07% and 98.60% (top), 100% and 100% (bank) | top-route-6, bank-route-5 |
+| Mutants caught, all and control | 85% and 70% | top 90% and 95% (top-route-6), bank 100% and 90% (bank-route-5) | top-route-6, bank-route-5 |
 | Bank setup WNS at SS, sign-off | at least 0 | +1.5 ps | bank-route-5, ff9e077 |
 | Bank hold WNS at FF, sign-off | at least 0 | +6.9 ps | bank-route-5 |
 | Bank slew | at most 320 ps | pass (sign-off electrical) | bank-route-5 |
@@ -41,19 +41,19 @@ against 30 ps). drc passes (0 markers). Every failing item is in `signoff/pendin
 | Bank static IR drop | at most 1% | 0.76% | bank-route-5 |
 | Bank drc, lvs, equiv, gatesim | pass | pass (gatesim on the bench's own SRAM models) | bank-route-5 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) | bank-route-5, sign-off at 51437be |
-| Top setup WNS at SS, sign-off | at least 0 | -4.1 ps, 2 endpoints (lookahead queue to the scheduler's `md_req_valid`) | top-route-5, 5c63a6e |
-| Top hold WNS at FF, sign-off | at least 0 | -13.6 ps, 70 endpoints (banks 0 and 1 into the east merge), both modes; shift mode passes at SS and TT | top-route-5 |
-| Flat timing across both levels | at least 0 | setup -4.1 ps at SS (the top's own path), hold -40.6 ps at FF on 179 return data ports of banks 0 and 1 | top-route-5 |
-| Top port registers against their mean | within 45.5 ps (sign-off), 30 ps (specification) | within 35.3 ps at SS (east merge late, west registers early) and 27.9 ps at FF (clock table) | top-route-5 |
-| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 581.5 ps at SS at `u_bank[0]/raw_data[58]` (clock table) | top-route-5 |
-| Skew across levels | at most 100 ps | at most 59.7 ps at SS and 65.9 ps at FF (clock table) | top-route-5 |
-| Bank budget in every instance | within 20 ps | internal insertion 250.1 to 256.9 ps at SS against 244.9 ps, 144.0 to 146.3 ps at FF against 141.3 ps (clock table) | top-route-5 |
-| Top hold buffers | under 8% of cell area | 8.18% routed (7.7% after the tree) | top-route-5 |
-| Top SLVT share | at most 28% | 11.8% of the cells, 9.8% of the area, routed | top-route-5 |
-| Top static IR drop | at most 2% | 2.0031% on VDD, 1.34% (9.4 mV) on VSS | top-route-5 |
-| Top routing, lvs, drc | no violation | routing and lvs pass; drc passes (0 markers, all 609 windows) | top-route-5 |
-| Top power on the bench workload | none set | 565.2 mW, 557.1 mW of it in the banks and SRAMs | top-route-5 |
-| Top sign-off | SIGNOFF PASS | not signed off: slack, electrical and ir fail (every item in `signoff/pending`); levels failed only because the bank's sign-off report predated the top's RTL change, and passes on the bank's sign-off run again at 9660ea6 | top-route-5 |
+| Top setup WNS at SS, sign-off | at least 0 | -14.6 ps, 9 endpoints (the borrow controller's `clear_bank[0]` to the update queue's `head_data`) | top-route-6, 083d535 |
+| Top hold WNS at FF, sign-off | at least 0 | pass in both modes | top-route-6 |
+| Flat timing across both levels | at least 0 | setup -14.6 ps at SS (the sign-off path); hold +7.9 ps at FF in func, +2.8 ps in shift | top-route-6 |
+| Top port registers against their mean | within 45.5 ps (sign-off), 30 ps (specification) | within 32.3 ps at SS and 29.4 ps at FF (clock table) | top-route-6 |
+| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 608.6 ps at SS at `u_bank[0]/raw_data[58]` (clock table; the trunk to banks 0 and 1 routed on M4) | top-route-6 |
+| Skew across levels | at most 100 ps | at most 95.0 ps at SS and 67.6 ps at FF (clock table) | top-route-6 |
+| Bank budget in every instance | within 20 ps | internal insertion 250.5 to 256.9 ps at SS against 244.9 ps, 144.3 to 146.3 ps at FF against 141.3 ps (clock table) | top-route-6 |
+| Top hold buffers | under 8% of cell area | 9.70% routed (9.2% after the tree); 6.78% at global route on a trial of the scan order by clock leaf | top-route-6 |
+| Top SLVT share | at most 28% | 11.76% of the cells, 9.90% of the area, routed | top-route-6 |
+| Top static IR drop | at most 2% | 1.72% (12.1 mV) on VDD, 1.29% on VSS | top-route-6 |
+| Top routing, lvs, drc | no violation | routing, lvs and drc pass (609 windows) | top-route-6 |
+| Top power on the bench workload | none set | 565.7 mW, 557.1 mW of it in the banks and SRAMs | top-route-6 |
+| Top sign-off | SIGNOFF PASS | not signed off: setup at SS fails (in `signoff/pending`); every other check passes | top-route-6 |
 
 Figures at placement or clock tree use estimated parasitics. The SRAMs have typical timing
 views only, which sign-off derates by 10%.
@@ -136,40 +136,38 @@ Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `mak
 
 ## Open items
 
-- Hold at FF misses by 13.6 ps on 70 return data paths from banks 0 and 1 into the east
-  merge's `e_rd_data` registers (sign-off, on the bank's views), and by 40.6 ps on 179 of
-  them in flat timing. Two causes add up. The routed tree clocks those registers 30 to 47 ps
-  after the banks' flops at FF, while the flow, on its estimates, balanced the tree and
-  left every endpoint at +10 ps of hold, and the bank's fast view gives those
-  ports about 25 ps more clock-to-output than the flat path (about 210 ps against 187
-  ps), so the top's repair cannot see the rest. Both need fixing at the tree: the east
-  merge's clock taps should be judged on routed arrivals, or aimed earlier at FF.
-- Setup at SS misses by 4.1 ps on two paths from the lookahead queue into the scheduler's
-  `md_req_valid` (global route's repair had them at +10 ps on its estimate).
-- Slew at SS is 345 ps against 320 ps at one pin, the east merge gate that one of bank 1's
-  return data outputs (net `chain_ret_data[939]`) reaches over 134 um of wire from the
-  bank's output driver, which design repair cannot resize. top-route-4 had 41 such pins;
-  global route now estimates wires with values fitted to extraction and repairs slew after
-  its hold repair.
-- Static drop on VDD is 2.0031% against the top's 2% share, at the first trunk buffer of the
-  clock in the channel between the middle columns.
-- Top port registers lie up to 35.3 ps from their mean at SS (east merge late, west
-  registers early) against the specification's 30 ps (sign-off allows 45.5 ps).
-- Hold buffers are 8.18% of the top's cell area against under 8% (7.7% after the tree,
-  already with the HB delay cells). Most stand in the west strip, where every input needs
-  hold delay from a minimum input delay of 0 at the port registers' mean arrival, and takes
-  two HB4 cells that leave about 33 ps more hold slack at FF than needed (run top-route-5).
+- Setup at SS misses by 14.6 ps on nine paths from the borrow controller's `clear_bank[0]` to
+  the update queue's `head_data` (run top-route-6). The capture clock gate sits about 35 ps
+  ahead of the launch flop's group buffer, global route's repair left the path above its own
+  worst endpoint (+4.5 ps on its estimate), and detailed routing took the rest. An ECO round
+  fixed it by resizing 50 cells on the flow's parasitics, but it was stopped in its router's
+  first pass over the die (see below).
+- The insertion delay is 608.6 ps at SS against 595 ps: the trunk to banks 0 and 1 ran its
+  four 96 um horizontal segments on M4 and reached their clock pin 26 ps later than in run
+  top-route-5 (581.5 ps), at the same buffer count. A global-route capacity cut on M4 in the
+  middle channel still left two of the segments on M4 and was not taken.
+- The east merge's data registers now clock one pad early and hold the return data of banks 0
+  and 1 (flat hold +7.9 ps at FF), but the hold cells that the flow adds there cost about twice
+  as much at SS: those return ports spend up to 17.5 ps more outside the bank than their
+  budget at SS, and the top's hold cells are 9.70% of its cell area against under 8% (run
+  top-route-6). The scan chains are now stitched by clock leaf (commit c4ae74b), which on a
+  trial from that run's placement took the share to 6.78% at global route; no full run has
+  that order yet.
+- Top port registers lie up to 32.3 ps from their mean at SS against the specification's 30 ps
+  (sign-off allows 45.5 ps), and `cmd_in_valid` of banks 4 and 5 spends 6.4 ps over its
+  outside budget at SS.
 - The bank's port registers lie within 36.8 ps of their mean at SS, inside sign-off's 45.5
   ps but over the specification's 30 ps (`ret_out_data[272]` early).
 - `make signoff` has not yet run from an empty `build/` in one go. Measured on this
   machine, the bank takes 99.5 minutes alone (run bank-route-5), the top's flow 114 minutes
-  beside the bank's sign-off (run top-route-5), and the top's sign-off 73
+  beside the bank's sign-off (runs top-route-5 and top-route-6), and the top's sign-off 73
   minutes with its own timing, physical and scan checks beside it. That adds up to about
   4.8 hours.
 - The ECO stage (`flow/eco`) is not part of `make signoff`, since the bank passes without
   it. An idle round leaves the database unchanged (run bank-eco-2), but every router pass
   over the die reroutes every net, so a round with changes still takes a full detailed
-  route; a round that routes only the changed nets is not yet written.
+  route; a round that routes only the changed nets is not yet written. On the top, a round's
+  first pass reached 10% in 14.6 minutes on 4 threads with 11,786 violations (run top-route-6).
 - Six-bank behaviour is checked only in the reference model. The RTL accepts `NUM_BANKS` of
   6 or 8 and is frozen at 8, and sign-off lets no bench override a parameter, so every RTL and
   gate-level run, the coverage and the mutant scores are for eight banks. The model's
@@ -190,7 +188,7 @@ Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `mak
   models): single errors at all 72 bit positions in every word, and double errors covering
   every syndrome of weight 2, 4 and 6. The check-bit columns that it flips come from the
   bench's own copy of the ECC columns. Gate-level simulation on these models passed in the
-  sign-off of both levels (runs bank-route-5 and top-route-5).
+  sign-off of both levels (runs bank-route-5 and top-route-6).
 - No `--record` row for the top in `runs/signoff.csv`.
 
 Run records are in `runs/`.
