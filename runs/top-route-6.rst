@@ -133,6 +133,13 @@ Trials beside the run
   run's placement, in a variant of its own, cut the hold cells after the tree from 3,100 (9.2%)
   to 2,081 (6.3%), and global route read 2,300 (6.78%). The scan shift simulation passed all
   ten chains on that global-route database.
+- Global route on the tree of the scan-order trial, three ways, 6 threads each. With
+  setup margin 40 ps instead of 20 the stage ended at the same -2.8 ps at
+  ``u_csr.event_pulse[1]``. With resistance-aware layer assignment (``ENABLE_RESISTANCE_AWARE``)
+  every 96 um segment of the clk trunks took M6 or M7, the stage ended at +6.2 ps of setup and
+  +10.0 ps of hold with 11 hold cells added (221 at margin 40), the hold cells were 6.22% of the
+  cell area, and there was no overflow. That setting is taken for the next run (commit after
+  6701242); its detailed route was started on 12 threads at the end of this session.
 - An ECO round on the routed database (``make -f flow/eco/eco.mk top-eco``, 4 threads, setup
   margin 10 ps) fixed setup on the flow's parasitics by resizing 50 cells, but its hold repair
   added 296 cells at bank inputs, and its router's first pass over the die reached 10% after

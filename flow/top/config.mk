@@ -93,6 +93,10 @@ export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 35
 
 # Global route, with the wire values fitted to extraction
+# Layers are assigned by resistance. In run top-route-6 the clock trunk to banks 0 and 1 ran
+# its 96 um segments on M4 and the insertion came to 608.6 ps against 595; with this setting
+# every trunk segment took M6 or M7 on a trial from that run's tree.
+export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_rc.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 

@@ -145,7 +145,9 @@ Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `mak
 - The insertion delay is 608.6 ps at SS against 595 ps: the trunk to banks 0 and 1 ran its
   four 96 um horizontal segments on M4 and reached their clock pin 26 ps later than in run
   top-route-5 (581.5 ps), at the same buffer count. A global-route capacity cut on M4 in the
-  middle channel still left two of the segments on M4 and was not taken.
+  middle channel still left two of the segments on M4 and was not taken. Global route now
+  assigns layers by resistance, which on a trial from that run's tree put every trunk
+  segment on M6 or M7; no routed run has it yet.
 - The east merge's data registers now clock one pad early and hold the return data of banks 0
   and 1 (flat hold +7.9 ps at FF), but the hold cells that the flow adds there cost about twice
   as much at SS: those return ports spend up to 17.5 ps more outside the bank than their
