@@ -138,8 +138,10 @@ Trials beside the run
   ``u_csr.event_pulse[1]``. With resistance-aware layer assignment (``ENABLE_RESISTANCE_AWARE``)
   every 96 um segment of the clk trunks took M6 or M7, the stage ended at +6.2 ps of setup and
   +10.0 ps of hold with 11 hold cells added (221 at margin 40), the hold cells were 6.22% of the
-  cell area, and there was no overflow. That setting is taken for the next run (commit after
-  6701242); its detailed route was started on 12 threads at the end of this session.
+  cell area, and there was no overflow. That setting is taken for the next run (commit
+  64ff471). Its detailed route on 12 threads ran its first three passes in 50 minutes, with
+  9,464, 1,776 and 1,435 violations (top-route-6: 9,302, 1,648 and 1,386), and was stopped at
+  the end of the session, so nothing of it was extracted or timed.
 - An ECO round on the routed database (``make -f flow/eco/eco.mk top-eco``, 4 threads, setup
   margin 10 ps) fixed setup on the flow's parasitics by resizing 50 cells, but its hold repair
   added 296 cells at bank inputs, and its router's first pass over the die reached 10% after
