@@ -1,0 +1,164 @@
+# Threshold-voltage swap on the routed database, the last step of a level's flow
+#
+# The kit's LVT, RVT and SLVT libraries give each cell the same outline, the same pins and
+# the same obstructions on every metal; only the implant layers differ. A cell on a path
+# that misses setup can therefore take the SLVT twin of its master on the routed and
+# filled database without any new placement or routing, and the final report then extracts
+# the same wires again.
+#
+# The step extracts the routed database, times it at every corner, and on every path whose
+# setup slack at the slow corner is below VT_SWAP_SETUP_TARGET swaps each LVT or RVT cell of
+# the data path to SLVT: the combinational cells and the launching register, never the
+# capturing register, a clock gate, a macro or a cell of the clock network. A swap is kept
+# only while every pin of the cell keeps at least VT_SWAP_HOLD_FLOOR of hold slack at every
+# corner; a cell whose pins start below VT_SWAP_HOLD_FLOOR is left alone. Rounds repeat
+# until no path is below the target, a round swaps nothing, or VT_SWAP_ROUNDS have run.
+#
+# Sourced by the final report's PRE hook, with the design loaded. Variables (ps):
+#   VT_SWAP_SETUP_TARGET  setup slack to reach at the slow corner
+#   VT_SWAP_HOLD_FLOOR    hold slack that every pin of a swapped cell keeps
+#   VT_SWAP_ROUNDS        rounds at most
+#   VT_SWAP_REPORT        report file, by default 6_vt_swap.rpt in the flow's reports
+
+namespace eval vt_swap {
+  variable swapped {}
+}
+
+# SLVT twin of an LVT or RVT master, or the empty string
+proc vt_swap::twin {master_name} {
+  if {![regexp {^(.+_ASAP7_75t_)(L|R)$} $master_name -> stem]} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster ${stem}SL]
+  if {$master eq "NULL"} {
+    return ""
+  }
+  return $master
+}
+
+# Cells that the step never swaps: registers that capture, clock gates, clock cells and
+# macros. Launching registers are taken separately.
+proc vt_swap::is_register {master_name} {
+  return [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} $master_name]
+}
+
+# Worst hold slack over the pins of a cell (a timing instance), at every corner, in ps
+proc vt_swap::hold_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Worst setup slack at the slow corner, in ps
+proc vt_swap::setup_slack {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [lindex [sta::scenes] 0] max]]
+}
+
+proc vt_swap::worst_hold {} {
+  set worst 1e9
+  foreach scene [sta::scenes] {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Data path cells of the paths below the target, launching register included, in path
+# order from the endpoint, each as a timing instance. The walk stops at the launching
+# register or macro, before the clock network. Names are not used, since the timer escapes
+# the brackets of register names.
+proc vt_swap::candidates {target} {
+  set cells {}
+  set seen {}
+  set paths [find_timing_paths -path_delay max -scenes [lindex [sta::scenes] 0] \
+    -group_path_count 2000 -endpoint_path_count 1 -slack_max $target -sort_by_slack]
+  foreach path_end $paths {
+    set first 1
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        # A port: the path ends or starts here.
+        if {!$first} break
+        set first 0
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set master_name [[$inst getMaster] getName]
+      if {$first} {
+        # The capturing end is never swapped.
+        set first 0
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} break
+      set register [vt_swap::is_register $master_name]
+      if {!($register && [string match ICG* $master_name]) && ![dict exists $seen $inst]} {
+        dict set seen $inst 1
+        lappend cells $cell
+      }
+      if {$register} break
+    }
+  }
+  return $cells
+}
+
+proc vt_swap::run {} {
+  variable swapped
+  set target $::env(VT_SWAP_SETUP_TARGET)
+  set floor $::env(VT_SWAP_HOLD_FLOOR)
+  set setup_before [vt_swap::setup_slack]
+  set hold_before [vt_swap::worst_hold]
+  set kept_back 0
+  set rounds 0
+  while {$rounds < $::env(VT_SWAP_ROUNDS) && [vt_swap::setup_slack] < $target} {
+    incr rounds
+    set count 0
+    foreach cell [vt_swap::candidates $target] {
+      set inst [sta::sta_to_db_inst $cell]
+      set old [$inst getMaster]
+      set new [vt_swap::twin [$old getName]]
+      if {$new eq ""} continue
+      if {[vt_swap::hold_slack $cell] < $floor} {
+        incr kept_back
+        continue
+      }
+      $inst swapMaster $new
+      if {[vt_swap::hold_slack $cell] < $floor} {
+        $inst swapMaster $old
+        incr kept_back
+        continue
+      }
+      lappend swapped [list [$inst getName] [$old getName] [$new getName]]
+      incr count
+    }
+    utl::info FLW 110 "threshold-voltage swap round $rounds: $count cells to SLVT,\
+      setup [format %.1f [vt_swap::setup_slack]] ps at the slow corner"
+    if {!$count} break
+  }
+  set lines {}
+  lappend lines [format "setup at the slow corner %8.1f ps before, %8.1f ps after (target %s ps)" \
+    $setup_before [vt_swap::setup_slack] $target]
+  lappend lines [format "hold at any corner       %8.1f ps before, %8.1f ps after (floor %s ps a swapped cell)" \
+    $hold_before [vt_swap::worst_hold] $floor]
+  lappend lines "rounds $rounds, cells swapped [llength $swapped], cells left for hold $kept_back"
+  foreach swap $swapped {
+    lappend lines "swap [join $swap { }]"
+  }
+  set report_file $::env(REPORTS_DIR)/6_vt_swap.rpt
+  if {[env_var_exists_and_non_empty VT_SWAP_REPORT]} {
+    set report_file $::env(VT_SWAP_REPORT)
+  }
+  set report [open $report_file w]
+  puts $report [join $lines \n]
+  close $report
+  foreach line [lrange $lines 0 2] {
+    utl::info FLW 111 $line
+  }
+}
