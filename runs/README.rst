@@ -213,6 +213,16 @@ placement parasitics, so they are estimates.
      - 0
      - 0 router violations; lvs, routing and drc pass
      - 3,557
+   * - `top-vtswap-1 <top-vtswap-1.rst>`_
+     - ``llc_slice``
+     - 36614d3, planning session at the commit after it
+     - threshold-voltage swap in the final report, on top-route-6's routed database
+     - +6.5 (sign-off's slack check)
+     - 0
+     - +7.9 (sign-off, func); +2.8 (shift)
+     - 0
+     - no route; 73 cells swapped, wires unchanged
+     - not recorded
 
 Run time
 --------

@@ -45,7 +45,7 @@ STAGES = {
         ("4", ["flow/common/clock_tree.tcl", "flow/common/stage_report.tcl", "flow/top/pre_cts.tcl",
                "flow/top/scan_order.tcl", "flow/top/post_cts.tcl"]),
         ("5", ["flow/top/grt_rc.tcl", "flow/top/rc.tcl", "flow/top/post_grt.tcl", "flow/top/top.mk"]),
-        ("6", ["flow/top/final_rc.tcl", "flow/common/vt_swap.tcl"]),
+        ("6", ["flow/top/final_rc.tcl", "flow/common/vt_swap.tcl", "flow/common/vt_swap_plan.tcl"]),
     ],
 }
 

@@ -3,18 +3,22 @@
 # The kit's LVT, RVT and SLVT libraries give each cell the same outline, the same pins and
 # the same obstructions on every metal; only the implant layers differ. A cell on a path
 # that misses setup can therefore take the SLVT twin of its master on the routed and
-# filled database without any new placement or routing, and the final report then extracts
-# the same wires again.
+# filled database without any new placement or routing.
 #
-# The step extracts the routed database, times it at every corner, and on every path whose
-# setup slack at the slow corner is below VT_SWAP_SETUP_TARGET swaps each LVT or RVT cell of
-# the data path to SLVT: the combinational cells and the launching register, never the
-# capturing register, a clock gate, a macro or a cell of the clock network. A swap is kept
-# only while every pin of the cell keeps at least VT_SWAP_HOLD_FLOOR of hold slack at every
-# corner; a cell whose pins start below VT_SWAP_HOLD_FLOOR is left alone. Rounds repeat
-# until no path is below the target, a round swaps nothing, or VT_SWAP_ROUNDS have run.
+# The swaps are planned in a session of their own (vt_swap_plan.tcl), which extracts the
+# routed database, times it at every corner, and on every path whose setup slack at the
+# slow corner is below VT_SWAP_SETUP_TARGET swaps each LVT or RVT cell of the data path to
+# SLVT: the combinational cells and the launching register, never the capturing register,
+# a clock gate, a macro or a cell of the clock network. A swap is kept only while every pin
+# of the cell keeps at least VT_SWAP_HOLD_FLOOR of hold slack at every corner; a cell whose
+# pins start below VT_SWAP_HOLD_FLOOR is left alone. Rounds repeat until no path is below
+# the target, a round swaps nothing, or VT_SWAP_ROUNDS have run. The plan is a list of cell
+# names and masters, which the final report's session then applies to its own database.
+# Extraction puts each net's wire entries in path order, so the session that extracts
+# never writes the database: the final database differs from the routed one by the
+# swapped masters alone.
 #
-# Sourced by the final report's PRE hook, with the design loaded. Variables (ps):
+# Variables (ps):
 #   VT_SWAP_SETUP_TARGET  setup slack to reach at the slow corner
 #   VT_SWAP_HOLD_FLOOR    hold slack that every pin of a swapped cell keeps
 #   VT_SWAP_ROUNDS        rounds at most
@@ -22,6 +26,7 @@
 
 namespace eval vt_swap {
   variable swapped {}
+  variable dir [file dirname [file normalize [info script]]]
 }
 
 # SLVT twin of an LVT or RVT master, or the empty string
@@ -161,4 +166,48 @@ proc vt_swap::run {} {
   foreach line [lrange $lines 0 2] {
     utl::info FLW 111 $line
   }
+}
+
+# The plan: one line a swapped cell, with its name and its new master
+proc vt_swap::write_plan {file} {
+  variable swapped
+  set plan [open $file w]
+  foreach swap $swapped {
+    puts $plan [list vt_swap::apply [lindex $swap 0] [lindex $swap 2]]
+  }
+  close $plan
+}
+
+proc vt_swap::apply {inst_name master_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "threshold-voltage swap: no cell $inst_name or master $master_name"
+  }
+  $inst swapMaster $master
+}
+
+# Plans the swaps in a session of its own and applies them here
+proc vt_swap::plan_and_apply {} {
+  variable dir
+  set plan $::env(OBJECTS_DIR)/6_vt_swap_plan.tcl
+  file delete $plan
+  set script [file join $dir vt_swap_plan.tcl]
+  set openroad [info nameofexecutable]
+  if {[info exists ::env(OPENROAD_EXE)]} {
+    set openroad $::env(OPENROAD_EXE)
+  }
+  exec $openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $script \
+    >@ stdout 2>@ stderr
+  if {![file exists $plan]} {
+    error "threshold-voltage swap: the planning session wrote no plan"
+  }
+  set count 0
+  set file [open $plan]
+  while {[gets $file line] >= 0} {
+    eval $line
+    incr count
+  }
+  close $file
+  utl::info FLW 112 "threshold-voltage swap: $count cells take their SLVT twin"
 }

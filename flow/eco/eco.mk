@@ -40,7 +40,8 @@ ECO_STAGE = \
 
 ECO_TOP_BANK = BANK_VIEWS=$(ECO_BANK_VIEWS) BANK_GDS=$(ECO_BANK_GDS)
 
-.PHONY: bank-eco top-eco bank-eco-idle-check bank-eco-compare bank-eco-compare-fails
+.PHONY: bank-eco top-eco bank-eco-idle-check bank-eco-compare bank-eco-compare-fails top-vt-idle-check \
+  top-vt-idle-check-fails
 
 bank-eco:
 	$(call ECO_STAGE,bank,$(ECO_BANK_WORK),,llc_bank)
@@ -89,3 +90,31 @@ bank-eco-compare-fails:
 	  ECO_COMPARE_DIR=$(ECO_FAILS_DIR) > $(ECO_FAILS_DIR)/compare.log 2>&1 ; \
 	grep "ECO idle check FAILED" $(ECO_FAILS_DIR)/compare.log || \
 	  { echo "bank-eco-compare-fails: FAIL, a round that changed cells passed"; cat $(ECO_FAILS_DIR)/compare.log; exit 1; }
+
+# Idle threshold-voltage swap
+# The top's final report swaps cells of paths under its setup target to SLVT
+# (flow/common/vt_swap.tcl). With no path under the target it must write the database that
+# it read: the idle run gives it a target below every slack and compares its output with
+# the routed and filled database. The bad case compares that database with a final
+# database whose swap changed cells, and passes only when the comparison fails.
+VT_IDLE_SOURCE := $(ECO_TOP_WORK)/results/asap7/llc_slice/base
+VT_IDLE_DIR ?= $(ECO_TOP_WORK)/vt_idle_check
+VT_SWAPPED_OUTPUT ?= $(VT_IDLE_SOURCE)/6_final.odb
+VT_SWAPPED_REPORT ?= $(ECO_TOP_WORK)/reports/asap7/llc_slice/base/6_vt_swap.rpt
+
+top-vt-idle-check:
+	mkdir -p $(VT_IDLE_DIR)
+	$(call ECO_ORFS,top,$(ECO_TOP_WORK),base,$(ECO_TOP_BANK)) run RUN_SCRIPT=$(ECO_DIR)/vt_idle.tcl \
+	  RUN_LOG_NAME_STEM=vt_idle VT_IDLE_OUTPUT=$(VT_IDLE_DIR)/idle.odb \
+	  VT_SWAP_SETUP_TARGET=-1000000 VT_SWAP_REPORT=$(VT_IDLE_DIR)/vt_swap.rpt
+	$(MAKE) --no-print-directory -f $(ECO_DIR)/eco.mk bank-eco-compare ECO_COMPARE_INPUT=$(VT_IDLE_SOURCE)/6_1_fill.odb \
+	  ECO_COMPARE_OUTPUT=$(VT_IDLE_DIR)/idle.odb ECO_COMPARE_DIR=$(VT_IDLE_DIR)
+
+top-vt-idle-check-fails:
+	mkdir -p $(VT_IDLE_DIR)/fails
+	grep -q "^swap " $(VT_SWAPPED_REPORT) || \
+	  { echo "top-vt-idle-check-fails: the swap of $(VT_SWAPPED_OUTPUT) changed no cell, so it is no bad case"; exit 1; }
+	$(MAKE) --no-print-directory -f $(ECO_DIR)/eco.mk bank-eco-compare ECO_COMPARE_INPUT=$(VT_IDLE_SOURCE)/6_1_fill.odb \
+	  ECO_COMPARE_OUTPUT=$(VT_SWAPPED_OUTPUT) ECO_COMPARE_DIR=$(VT_IDLE_DIR)/fails > $(VT_IDLE_DIR)/fails/compare.log 2>&1 ; \
+	grep "ECO idle check FAILED" $(VT_IDLE_DIR)/fails/compare.log || \
+	  { echo "top-vt-idle-check-fails: FAIL, a swap that changed cells passed"; cat $(VT_IDLE_DIR)/fails/compare.log; exit 1; }

@@ -125,12 +125,23 @@ levels, the clock table, the bank port budgets and a manifest with checksums.
 `doc/integration.rst` describes them for the slice integrator. Each flow stage is built again only when
 the content of its inputs has changed.
 
-The ECO stage runs on a routed level by itself (`make -f flow/eco/eco.mk bank-eco` or
-`top-eco`) and writes the ORFS variant `eco`; `make -f flow/bank/bank.mk bank-signoff
-SIGNOFF_ARGS="-D variant=eco"` signs that variant off. `make -f flow/eco/eco.mk
-bank-eco-idle-check` checks that a round with nothing to repair writes the database it read,
-and `bank-eco-compare-fails` that the comparison fails on a changed one. No round with
-changes has yet been routed to the end (see Open items), so `make signoff` does not call it.
+The top's last flow step is a threshold-voltage swap on the routed and filled database
+(`flow/common/vt_swap.tcl`, from the final report's PRE hook): a session of its own extracts
+the layout and swaps the LVT and RVT cells of every path under 5 ps of setup slack at SS to
+their SLVT twins, which have the same outline, pins and metal, so that nothing is routed
+again; a cell that would keep under 10 ps of hold slack at either corner is left alone. The
+final report's session applies the list before it writes the final database. `make -f
+flow/eco/eco.mk top-vt-idle-check` checks that with nothing to swap the final database equals
+the routed one, and `top-vt-idle-check-fails` that the comparison fails on a database whose
+swap changed cells (run top-vtswap-1).
+
+The ECO stage that repairs by new cells runs on a routed level by itself (`make -f
+flow/eco/eco.mk bank-eco` or `top-eco`) and writes the ORFS variant `eco`; `make -f
+flow/bank/bank.mk bank-signoff SIGNOFF_ARGS="-D variant=eco"` signs that variant off. `make -f
+flow/eco/eco.mk bank-eco-idle-check` checks that a round with nothing to repair writes the
+database it read, and `bank-eco-compare-fails` that the comparison fails on a changed one. No
+round with new cells has yet been routed to the end (see Open items), so `make signoff` does
+not call it.
 
 Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `make top-place`.
 
