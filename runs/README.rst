@@ -223,6 +223,17 @@ placement parasitics, so they are estimates.
      - 0
      - no route; 73 cells swapped, wires unchanged
      - not recorded
+   * - `clean-1 <clean-1.rst>`_
+     - both
+     - 880c4dd (started at ad2a504)
+     - make signoff from an empty build, 291 minutes; bank SIGNOFF PASS, top SIGNOFF FAIL
+       (port-register skew)
+     - +2.1 (sign-off)
+     - 0
+     - +5.9 (sign-off, both modes)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 3,429
 
 Run time
 --------

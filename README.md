@@ -8,18 +8,16 @@ of the banks can be lent to a temporal correlation prefetcher, which keeps miss-
 pairs in their ways and sends prefetch candidates back west. The top level adds the training
 unit, two samplers, the lookahead queue, a byte-wide register ring stop and four SRAMs.
 
-![llc_slice routed, run top-route-6](runs/img/top-route-6.png)
+![llc_slice routed, run clean-1](runs/img/clean-1.png)
 
-**Status: the bank is signed off, the top is not.** `llc_bank` passes sign-off (SIGNOFF
-PASS, run bank-route-5, again at 083d535) and every own check of its level. The top (run
-top-route-6, at commit 083d535 with global route again at e8715b0, on that bank's views and
-layout) routes clean and passes lvs, drc, routing, equivalence, gate-level simulation,
-crossings, hold in both modes, slew, the static drop (VDD 1.72%) and the clock checks. It misses
-setup by 14.6 ps at SS on nine update queue paths. Its own checks miss the insertion limit
-(608.6 ps against 595 ps), the port-register window at SS (32.3 ps against 30 ps), the return
-ports' outside budget of banks 0 and 1 (up to 17.5 ps over) and the hold-buffer share (9.70%
-against under 8%). Every failing item is in `signoff/pending`. The outline is fixed at 866.214 x
-345.06 um.
+**Status: the bank is signed off, the top is not.** Run clean-1 (`make signoff` from an
+empty `build/`, 291 minutes, at commit 880c4dd) gave SIGNOFF PASS on `llc_bank` and every bank
+own check. The top passes setup (+2.1 ps at SS, after the threshold-voltage swap), hold
+(+5.9 ps at FF), drc, lvs, the drop (1.71%) and every other check but the port-register skew at
+SS (47.6 ps against sign-off's 45.45 ps, 47 east merge registers); the record is open. Of the
+own checks, flat timing, port timing, the physical targets (hold cells 6.22%), IR shares and
+scan shift pass; the clock table fails. Open items are in `signoff/pending` and below; the
+targets table below is still from top-route-6 where clean-1 is not named.
 
 ## Targets and results
 
