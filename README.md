@@ -145,12 +145,11 @@ Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `mak
 
 ## Open items
 
-- Setup at SS misses by 14.6 ps on nine paths from the borrow controller's `clear_bank[0]` to
-  the update queue's `head_data` (run top-route-6). The capture clock gate sits about 35 ps
-  ahead of the launch flop's group buffer, global route's repair left the path above its own
-  worst endpoint (+4.5 ps on its estimate), and detailed routing took the rest. An ECO round
-  fixed it by resizing 50 cells on the flow's parasitics, but it was stopped in its router's
-  first pass over the die (see below).
+- Setup at SS missed by 14.6 ps in run top-route-6; in run clean-1 the routed top read -20.5 ps
+  and the threshold-voltage swap took it to +2.1 ps at sign-off. The port-register skew at SS
+  (47.6 ps against 45.45 ps, east merge `e_rd_data` registers early) and the clock table fail
+  in clean-1; neither was read further. The bullets below describe top-route-6 unless they
+  name clean-1.
 - The insertion delay is 608.6 ps at SS against 595 ps: the trunk to banks 0 and 1 ran its
   four 96 um horizontal segments on M4 and reached their clock pin 26 ps later than in run
   top-route-5 (581.5 ps), at the same buffer count. A global-route capacity cut on M4 in the
