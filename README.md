@@ -17,7 +17,8 @@ own check. The top passes setup (+2.1 ps at SS, after the threshold-voltage swap
 SS (47.6 ps against sign-off's 45.45 ps, 47 east merge registers); the record is open. Of the
 own checks, flat timing, port timing, the physical targets (hold cells 6.22%), IR shares and
 scan shift pass; the clock table fails. Open items are in `signoff/pending` and below; the
-targets table below is still from top-route-6 where clean-1 is not named.
+targets table names the run of each figure; the rows that name top-route-6 or bank-route-5
+have no figure from clean-1 on record.
 
 ## Targets and results
 
@@ -39,19 +40,19 @@ targets table below is still from top-route-6 where clean-1 is not named.
 | Bank static IR drop | at most 1% | 0.76% | bank-route-5 |
 | Bank drc, lvs, equiv, gatesim | pass | pass (gatesim on the bench's own SRAM models) | bank-route-5 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) | bank-route-5, sign-off at 51437be |
-| Top setup WNS at SS, sign-off | at least 0 | -14.6 ps, 9 endpoints (the borrow controller's `clear_bank[0]` to the update queue's `head_data`) | top-route-6, 083d535 |
-| Top hold WNS at FF, sign-off | at least 0 | pass in both modes | top-route-6 |
-| Flat timing across both levels | at least 0 | setup -14.6 ps at SS (the sign-off path); hold +7.9 ps at FF in func, +2.8 ps in shift | top-route-6 |
-| Top port registers against their mean | within 45.5 ps (sign-off), 30 ps (specification) | within 32.3 ps at SS and 29.4 ps at FF (clock table) | top-route-6 |
+| Top setup WNS at SS, sign-off | at least 0 | +2.1 ps after the threshold-voltage swap (-20.5 ps routed, 67 cells swapped) | clean-1, 880c4dd |
+| Top hold WNS at FF, sign-off | at least 0 | +5.9 ps, both modes | clean-1 |
+| Flat timing across both levels | at least 0 | setup +2.1 ps at SS, hold +5.9 ps at FF, both modes | clean-1 |
+| Top port registers against their mean | within 45.5 ps (sign-off), 30 ps (specification) | 47.6 ps at SS in sign-off (`u_east_merge.e_rd_data[27]` early), a miss of both; the clock table failed and was not read | clean-1 |
 | Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 608.6 ps at SS at `u_bank[0]/raw_data[58]` (clock table; the trunk to banks 0 and 1 routed on M4) | top-route-6 |
 | Skew across levels | at most 100 ps | at most 95.0 ps at SS and 67.6 ps at FF (clock table) | top-route-6 |
 | Bank budget in every instance | within 20 ps | internal insertion 250.5 to 256.9 ps at SS against 244.9 ps, 144.3 to 146.3 ps at FF against 141.3 ps (clock table) | top-route-6 |
-| Top hold buffers | under 8% of cell area | 9.70% routed (9.2% after the tree); 6.78% at global route on a trial of the scan order by clock leaf | top-route-6 |
+| Top hold buffers | under 8% of cell area | 6.22% routed (2,092 cells; 6.3% after the tree) | clean-1 (`make physical-top`) |
 | Top SLVT share | at most 28% | 11.76% of the cells, 9.90% of the area, routed | top-route-6 |
-| Top static IR drop | at most 2% | 1.72% (12.1 mV) on VDD, 1.29% on VSS | top-route-6 |
-| Top routing, lvs, drc | no violation | routing, lvs and drc pass (609 windows) | top-route-6 |
-| Top power on the bench workload | none set | 565.7 mW, 557.1 mW of it in the banks and SRAMs | top-route-6 |
-| Top sign-off | SIGNOFF PASS | not signed off: setup at SS fails (in `signoff/pending`); every other check passes | top-route-6 |
+| Top static IR drop | at most 2% | 1.71% on VDD; 2.465% with the bank's share (IR shares check) | clean-1 |
+| Top routing, lvs, drc | no violation | routing, lvs and drc pass | clean-1 |
+| Top power on the bench workload | none set | 565.6 mW | clean-1 |
+| Top sign-off | SIGNOFF PASS | not signed off: port-register skew at SS fails and the record is open (in `signoff/pending`); every other check passes | clean-1 |
 
 Figures at placement or clock tree use estimated parasitics. The SRAMs have typical timing
 views only, which sign-off derates by 10%.
