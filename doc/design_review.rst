@@ -737,3 +737,102 @@ step, after the trunks, as in the trial.
        chain order from the netlist of the run that is handed off.
      - the scan shift simulation of the next full run (length and parity of every chain),
        from which the notes' chain table is taken
+
+Ninth round
+-----------
+
+These cases came from a reading of the requirements, the plan and one change to the top's
+clock tree step. The east merge's gated taps no longer aim 20 ps (SS) and 12 ps (FF) ahead of
+the common balancing target, so they are expected to take one clock pad more than in run
+clean-1. The figures are estimates from the records of runs clean-1, top-route-5 and
+top-route-6, the messages of commits 083d535 and 64ff471, the tap arrivals of run top-route-5
+given in DR-42, and ``post_cts.tcl``, ``pre_cts.tcl``, ``llc_slice.sdc`` and
+``scripts/flat_timing/clock_table.py``. The tree log, clock table report and database of run
+clean-1 are not kept, so the tap that holds its worst port register and the spread of its port
+registers were not read. No run was made for this review, and no flow or timer session was
+started. The change is judged by the next full run. The fixes taken after the review are named
+in the rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-60
+     - The 512 ``e_rd_data`` registers are 512 of the 1,458 port registers that sign-off
+       judges, so one more pad on their taps (24 ps at SS) also moves the port-register mean
+       about 8.4 ps later (5.1 ps at FF). On run clean-1's figures ``e_rd_data[27]`` then sits
+       about 32 ps before the mean, not the 23 ps that the comment gives. That is inside
+       sign-off's 45.45 ps but over the plan's 30 ps, which the clock table holds. The
+       comment's other estimate takes 25 ps of east trunk delay out of run top-route-5 because
+       that trunk was on M4, and the records do not show this. Run top-route-5's routing was
+       not kept, and the M4 segments of run top-route-6 were on the trunk to the column at
+       x 747 (banks 0 and 1), which ``pre_cts.tcl`` builds apart from the east register trunk.
+       If that delay is still there, the zero lead gives back run top-route-5's window, with
+       the data registers up to 35.3 ps after the mean at SS.
+     - medium
+     - The comment no longer gives an estimate or the M4 cause; it states run clean-1's
+       figure and the reason for the change. Not made: the gated taps aimed at the flow's own
+       mean arrival at the port registers instead of the latest branch less a lead.
+     - sign-off clocks (port skew at SS and FF) and the clock table (port registers against
+       their mean) of the next full run
+   * - DR-61
+     - A zero lead does not give every gated tap one pad more. ``pads_for`` picks the count
+       with the least miss over SS and FF and stops 2 ps past the SS target, and a pad adds
+       24 ps at SS but 14.6 ps at FF. On run top-route-5's arrivals before pads (421 to 430 ps
+       at SS and 317 to 325 ps at FF, targets 520.7 and 361.8 ps), a tap at the early end of
+       both ranges goes from three pads to four (517.0 ps), but a tap at the late end keeps
+       three (502.0 ps). A fourth would end 5.3 ps past the target at SS and 21.6 ps late at
+       FF. If the tap of ``e_rd_data[27]`` keeps its pads in the next run while the other two
+       gated taps (about 340 registers) take one, its registers stay where they were and the
+       mean moves about 5.6 ps later, which leaves them about 53 ps before it, over sign-off's
+       45.45 ps.
+     - medium
+     - The tree log now gives each tap's arrival after its pads (FLW-0079), since FLW-0073
+       gives the arrivals only before them. Not made: a step finer than one BUFx4 pad, which
+       would be needed to place the gated taps within a few ps at both corners.
+     - sign-off clocks (port skew at SS) of the next full run, and the FLW-0079 lines of its
+       clock tree log
+   * - DR-62
+     - At FF the padded taps clock the ``e_rd_data`` registers about 14.6 ps later against
+       the return registers of banks 0 and 1. The 0.70 derate was sized on run top-route-5,
+       which had no lead, so the flow's repair should keep flat hold met, but at a cost in
+       area. In run top-route-6, with the lead, the repair put 171 hold cells at these
+       registers and most of another 187 in front of the merge gates. Each such path now needs
+       about 14.6 ps more, at least one HB1 (19.4 ps at FF). One more cell of HB1 to HB4
+       (0.058 to 0.102 um2) on each of the 512 data bits takes the top's hold-buffer share
+       from run clean-1's 6.22% to 7.1 to 7.7% of about 3,460 um2 of cells. One on each of
+       the 1,024 merge gate inputs takes it to 7.9 to 9.2%, against the specification's 8%.
+     - medium
+     - None. The change leaves the return data to the flow's repair, and run clean-1 left
+       about 61.6 um2 of room under the 8%. If the share fails, a lead at FF alone cannot be
+       set with the present pads, since each pad moves both corners.
+     - the physical targets check (hold-buffer share), flat timing hold at FF in both modes
+       and sign-off hold at FF, of the next full run
+   * - DR-63
+     - Hold cells on the return data cost about twice as much at SS as they give at FF
+       (run top-route-6). A return path of bank 0 or 1 that takes one more HB1 to HB4 for the
+       14.6 ps at FF spends about 39 to 88 ps more outside the bank at SS, against the 24 ps
+       that the later capture gives back. In run top-route-6 ``u_bank[1]/ret_out_data[383]``
+       spent 562.9 ps outside the bank against its 545.4 ps budget at SS. Run clean-1 passed
+       port timing, but its margin on these ports is not in its record.
+     - medium
+     - None. Setup into the ``e_rd_data`` registers had about 560 ps to spare in run
+       top-route-5, so only the port budget is at stake, and it is measured in the next run.
+     - port timing at SS (``ret_out_data`` of banks 0 and 1) of the next full run
+   * - DR-64
+     - With the gated registers back at the common target, they could become the latest
+       sinks, widen the top's skew, or widen the skew across the east boundary.
+     - low
+     - None. ``pads_for`` ends every tap at most 2 ps after the SS target, and the latest sink
+       is a bank flop (581.5 ps in run top-route-5, which had no lead, against 595 ps). In that
+       run the data registers were clocked 6 to 24 ps after the flops of banks 0 and 1 at SS
+       and 30 to 47 ps after them at FF, and the largest difference across levels was 65.9 ps
+       against 100 ps. In run clean-1 these registers held the early end of the port
+       registers, so moving them later toward the mean is not expected to widen the top's skew.
+     - the clock table (latest sink, skew within the top and across levels) of the next full
+       run

@@ -107,17 +107,15 @@ proc branch_arrivals {kind net clock} {
 }
 
 # Lead of the east merge's gated registers
-# They hold the return data of banks 0 and 1. In run top-route-5, balanced to the common target
-# with four pads, they were clocked 30 to 47 ps after those banks' return registers at FF in flat
-# timing (hold -40.6 ps on 179 paths, -13.6 ps at sign-off): the routed east trunk came out about
-# 25 ps later than its placement estimate, and the banks' return registers sit about 6 ps ahead
-# of their bank's mean flop. Setup on those paths had 560 ps to spare, but the same registers
-# drive the east port and count in the port-register window (17.8 to 35.3 ps after the mean at
-# SS, limit 30). The gated east taps now aim 20 ps ahead of the target at SS and 12 ps at FF,
-# one pad fewer: the window centres (about -25 to +21 ps at SS by the top-route-5 arrivals),
-# and the flow's hold margin on the bank arcs (llc_slice.sdc) buffers what remains at FF.
-# Two pads fewer would leave the east merge's free registers 29 ps after the new mean.
-set ::east_lead {slow 20.0 fast 12.0}
+# They hold the return data of banks 0 and 1 and drive the east port, so they count in the
+# port-register window (30 ps from the mean in the plan, 45.45 ps in sign-off). From commit
+# 083d535 they aimed 20 ps ahead of the target at SS and 12 ps at FF (one pad fewer), set
+# from run top-route-5, where they ended late. In run clean-1 they ended up to 47.6 ps before
+# the mean at SS (u_east_merge.e_rd_data[27]) and failed sign-off's port skew, so they aim at
+# the common target again. Hold on the return data at FF is left to the flow's repair, which
+# sees it through the early derate on the banks' clock-to-output arcs (llc_slice.sdc). Design
+# review, ninth round, lists what this may cost.
+set ::east_lead {slow 0.0 fast 0.0}
 # The gated east taps by net name; a padded tap's new net joins the list.
 set ::east_gated_nets {}
 dict for {clock taps} $::register_taps {
@@ -192,6 +190,14 @@ for {set round 0} {$round < 8} {incr round} {
   if {!$added} break
   detailed_placement
   estimate_parasitics -placement
+}
+# Each register tap after its pads, so that a run's log shows where every tap ended
+dict for {clock taps} $::register_taps {
+  foreach net $taps {
+    set arrivals [branch_arrivals tap $net $clock]
+    utl::info FLW 79 [format "flops below [$net getName] at %.1f ps at SS, %.1f ps at FF after pads" \
+      [dict get $arrivals slow] [dict get $arrivals fast]]
+  }
 }
 foreach corner {slow fast} {
   set line [format "top flops %.1f ps, ring %.1f ps" [mean_clock_arrival clk $corner] \
