@@ -836,3 +836,93 @@ in the rows.
        registers, so moving them later toward the mean is not expected to widen the top's skew.
      - the clock table (latest sink, skew within the top and across levels) of the next full
        run
+
+Tenth round
+-----------
+
+These cases came from a reading of the requirements, the plan, the ninth round and one more
+change to the top's clock tree step. The east merge's free-flop tap
+(``clk_tap_east_flops``, which clocks ``e_rd_valid``, ``e_rd_err`` and ``e_rd_tag``) now aims
+one pad after the common target through a negative lead, and the leads are kept by net name.
+The figures come from run clean-2's clock tree log (FLW-0073, FLW-0079 and FLW-0072), its
+sign-off and clock table figures, ``post_cts.tcl``, ``pre_cts.tcl``, ``clock_tree.tcl`` and
+``llc_east_merge.sv``. ``pads_for`` and the new lead code were run in ``tclsh`` with stub nets
+and run clean-2's tap arrivals. No flow run was made for this review. A trial of the clock
+tree step on run clean-2's placement was started beside it and is reported in the run record,
+not here. The fixes taken after the review are named in the rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-65
+     - The lead gives this tap one pad more, but not the 24 ps that the comment counts. On
+       run clean-2's arrivals before pads (440.8 ps at SS, 330.5 ps at FF) and the led target
+       (544.4 and 374.5 ps), ``pads_for`` picks four pads instead of three in the first
+       round and none after. In run clean-2 its three pads gave 62.6 ps at SS and 40.2 ps at
+       FF, so a pad is worth about 20.9 and 13.4 ps on this tap. The four registers that
+       failed then sit about 27 ps before the port-register mean at SS and 19 ps at FF, not
+       24 and 17 ps, which leaves about 3 ps under the plan's 30 ps. The count drops back to
+       three if the tap arrives after about 448 ps at SS before its pads, because the FF miss
+       of the fourth pad then decides.
+     - medium
+     - The comment now gives the expected position from the trial's pad gain (20.8 ps at SS,
+       13.3 ps at FF): about 27 ps before the mean at SS and 19 ps at FF.
+     - FLW-0073 and FLW-0079 lines of the trial and of the next full run, sign-off port skew
+       at SS and FF, and the clock table
+   * - DR-66
+     - The new lead code is correct Tcl. With stub nets, the padded net
+       (``clk_pad_net_11`` in place of ``clk_pad_net_10``) takes the lead of the tap that it
+       replaces, keeps it in later rounds, and stale names do no harm because
+       ``clock_tree::chain`` numbers its nets from the instance count. The pattern
+       ``clk_tap_east_flops*`` however matches every free-flop tap of ``clk`` in the east
+       strip. ``pre_cts.tcl`` splits the east loads by height into three groups with a flops
+       tap each, and in run clean-2 only one group held free flops (three loads). A new
+       placement that puts free flops in a second group gives that tap the same lead without
+       any figure behind it.
+     - low
+     - The led free tap is now the ``clk_tap_east_flops`` tap with ``u_east_merge.e_rd_valid``
+       among the flops below it (``clock_tree::flops_below``). FLW-0089 lists every led tap,
+       so a wrong match shows in the log.
+     - FLW-0089 line of the trial and of the next full run
+   * - DR-67
+     - The late rule in ``pads_for`` is judged against the led target, so this tap may end
+       up to 26 ps after the latest branch at SS (546.4 ps by the estimate), and the comment
+       above ``pads_for`` no longer holds for it. By the estimate it ends at about 524 ps at
+       SS, and after routing at about 475 ps. The latest sink in run clean-2 is a bank flop
+       (586.6 ps against 595 ps), which the column pads set and this change does not touch.
+     - low
+     - None needed for the limit. The comment above ``pads_for`` now says that a tap with a
+       negative lead may end that much after the target.
+     - the clock table (latest sink, skew within the top and across levels) of the next full
+       run
+   * - DR-68
+     - At FF the ten registers capture about 13.4 ps later from the north and south
+       valid, tag and error outputs of banks 0 and 1, so hold on those paths loses the same.
+       Even two HB cells on each path cost about 2 um2, under 0.1% of the top's cell area,
+       against run clean-2's 7.1% and the 8% limit. ``e_rd_valid`` also launches the enable of
+       the data registers' clock gates (``data_enable``), which now starts about 21 ps later
+       at SS against gates at the common target, so the clock gating setup check on the
+       east strip loses as much. Its margin in run clean-2 is not in hand.
+     - low
+     - None. The flow's repair covers hold, and the gating setup check runs in sign-off.
+     - sign-off hold at FF and setup at SS (clock gating checks), and the physical targets
+       check (hold-buffer share), of the next full run
+   * - DR-69
+     - The lead corrects one tap from one run's figures. For this tap the tree step's
+       estimate and the routed arrival differ by about 45 ps at SS and 26 ps at FF, while the
+       top's flops as a whole differ by about 5 ps (506.6 ps against a port-register mean of
+       501.5 ps at SS). The cause was not isolated, so it may not repeat in a new placement,
+       or may appear on another tap. If it does not repeat, the tap ends about 18 ps after
+       the mean at SS and 7 ps at FF, within the plan's 30 ps. A larger error on any port
+       register tap would not be seen until sign-off.
+     - medium
+     - None in this change. Compare the arrival of ``u_east_merge.e_rd_valid`` and
+       ``e_rd_tag[2]`` in the tree step's database (``TRUNK_DEBUG``) with the routed one, and
+       check under which of the tap's three loads the four failing registers sit.
+     - the trial's run record, and the clock table of the next full run

@@ -72,7 +72,8 @@ set ::pad_delay(slow) 24.0
 set ::pad_delay(fast) 14.6
 #
 # A branch may not end more than 2 ps after the target at SS, since the target is the
-# latest branch and the die's insertion limit is judged there. In run top-route-5 the middle
+# latest branch and the die's insertion limit is judged there. A tap with a negative lead
+# (below) has its target moved later by the lead, and may end that much after the latest branch. In run top-route-5 the middle
 # columns took four pads and ended 10 ps after it, which put their banks' latest flops
 # over the limit.
 proc pads_for {arrivals targets} {
@@ -106,32 +107,50 @@ proc branch_arrivals {kind net clock} {
   return $arrivals
 }
 
-# Lead of the east merge's gated registers
-# They hold the return data of banks 0 and 1 and drive the east port, so they count in the
-# port-register window (30 ps from the mean in the plan, 45.45 ps in sign-off). From commit
-# 083d535 they aimed 20 ps ahead of the target at SS and 12 ps at FF (one pad fewer), set
-# from run top-route-5, where they ended late. In run clean-1 they ended up to 47.6 ps before
-# the mean at SS (u_east_merge.e_rd_data[27]) and failed sign-off's port skew, so they aim at
-# the common target again. Hold on the return data at FF is left to the flow's repair, which
-# sees it through the early derate on the banks' clock-to-output arcs (llc_slice.sdc). Design
-# review, ninth round, lists what this may cost.
+# Leads of the east merge's taps
+# Its registers drive the east port and hold the return data of banks 0 and 1, so they count
+# in the port-register window (30 ps from the mean in the plan, 45.45 ps in sign-off). A lead
+# makes a tap aim that many ps ahead of the common target, and a negative one after it.
+# Gated taps (the data registers): from commit 083d535 they aimed 20 ps ahead at SS and 12 ps
+# at FF, set from run top-route-5, where they ended late. In run clean-1 they ended up to 47.6
+# ps before the mean at SS and failed sign-off's port skew; without the lead, in run clean-2,
+# they lay 11.6 to 22.9 ps before it (clock table). Hold on the return data at FF is left to
+# the flow's repair, which sees it through the early derate on the banks' clock-to-output arcs
+# (llc_slice.sdc).
+# Free tap (clk_tap_east_flops: e_rd_valid, e_rd_err, e_rd_tag): in run clean-2 this step's
+# estimate put it at 503.4 ps at SS, 3 ps before the top flops' mean, but after routing
+# e_rd_valid, e_rd_err and e_rd_tag[2] and [4] were clocked 47.7 ps before the port-register
+# mean at SS (sign-off's port skew, limit 45.45 ps) and up to 32.1 ps before it at FF. The
+# estimate of this tap is about 45 ps late at SS and 26 ps at FF; the cause was not isolated.
+# The tap that clocks e_rd_valid aims one pad after the target. On run clean-2's placement that
+# gave it a fourth pad, which moved the estimate 20.8 ps at SS and 13.3 ps at FF, so by those
+# figures it should end about 27 ps before the mean at SS and 19 ps at FF. Design review, ninth
+# and tenth rounds.
 set ::east_lead {slow 0.0 fast 0.0}
-# The gated east taps by net name; a padded tap's new net joins the list.
-set ::east_gated_nets {}
+set ::east_free_lead {slow -24.0 fast -14.6}
+# Each led tap by net name; a padded tap's new net takes its lead.
+set ::tap_leads {}
 dict for {clock taps} $::register_taps {
   foreach net $taps {
-    if {[string match *_tap_east_gates* [$net getName]]} {
-      lappend ::east_gated_nets [$net getName]
+    set name [$net getName]
+    if {[string match *_tap_east_gates* $name]} {
+      dict set ::tap_leads $name $::east_lead
+    } elseif {[string match clk_tap_east_flops* $name] &&
+              [lsearch -glob [clock_tree::flops_below $net] {u_east_merge.e_rd_valid*}] >= 0} {
+      dict set ::tap_leads $name $::east_free_lead
     }
   }
 }
+utl::info FLW 89 "taps with a lead: [dict keys $::tap_leads]"
 proc tap_target {net target} {
-  if {[$net getName] ni $::east_gated_nets} {
+  set name [$net getName]
+  if {![dict exists $::tap_leads $name]} {
     return $target
   }
+  set lead [dict get $::tap_leads $name]
   set led {}
   foreach corner {slow fast} {
-    dict set led $corner [expr {[dict get $target $corner] - [dict get $::east_lead $corner]}]
+    dict set led $corner [expr {[dict get $target $corner] - [dict get $lead $corner]}]
   }
   return $led
 }
@@ -178,9 +197,12 @@ for {set round 0} {$round < 8} {incr round} {
       set count [pads_for [branch_arrivals tap $net $clock] [tap_target $net $target($clock)]]
       if {$count} {
         lassign [clock_tree::center [[[$net getFirstOutput] getInst] getBBox]] x y
-        set east [expr {[$net getName] in $::east_gated_nets}]
+        set lead {}
+        if {[dict exists $::tap_leads [$net getName]]} {
+          set lead [dict get $::tap_leads [$net getName]]
+        }
         set net [pad $net $x $y $count ${clock}_pad]
-        if {$east} { lappend ::east_gated_nets [$net getName] }
+        if {$lead ne {}} { dict set ::tap_leads [$net getName] $lead }
         incr added
       }
       lappend padded $net

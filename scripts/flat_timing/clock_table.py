@@ -96,10 +96,14 @@ def table(session, limits):
         misses.append(f"insertion {latest['late']:.1f} ps at {latest['pin']}")
 
     # Top port registers against their mean
+    # The list gives a register's D pin where it captures from a port and its clock pin where
+    # it launches to one; a register that does both is counted once.
     port_registers = []
+    counted = set()
     for pin in Path(session, "port_registers.tsv").read_text().split():
         cell = sessions.cell_of(pin)
-        if cell in arrival and arrival[cell][0] == "top":
+        if cell in arrival and arrival[cell][0] == "top" and cell not in counted:
+            counted.add(cell)
             port_registers.append(arrival[cell][1])
     if not port_registers:
         raise ValueError(f"{session}: no register at the top's west or east ports")
