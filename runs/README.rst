@@ -234,6 +234,17 @@ placement parasitics, so they are estimates.
      - 0
      - 0 router violations; drc and lvs pass
      - 3,429
+   * - `clean-2 <clean-2.rst>`_
+     - both
+     - 666a2c6 (started at 2eef941)
+     - make signoff from an empty build, 135 minutes; bank SIGNOFF PASS, top SIGNOFF OPEN
+       (port-register skew at four east registers, record)
+     - +6.8 (sign-off)
+     - 0
+     - +7.7 (sign-off, both modes)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 3,460
 
 Run time
 --------
@@ -298,3 +309,43 @@ jobs, and its detailed route beside trials on four threads.
      - flat timing about 26, clock table and port timing about 8, scan shift about 8
      - beside the sign-off, done 32 minutes after it started; IR shares after it
      - beside the sign-off; IR shares after it
+
+Run clean-2, ``make signoff`` from an empty build (135 minutes in all, on a new machine of the
+same kind; the bank's flow alone on 12 threads, then the top's flow on 12 beside the bank's
+sign-off and checks on three, then the top's sign-off on eleven with its own checks beside it),
+wall minutes from its logs' times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - llc_bank
+     - llc_slice
+   * - Synthesis
+     - 0.9
+     - 1.4
+   * - Floorplan
+     - 1.1
+     - 1.7
+   * - Placement
+     - 3.5
+     - 4.1
+   * - Clock tree
+     - 2.5
+     - 5.2
+   * - Global route
+     - 3.0
+     - 6.4
+   * - Detailed route
+     - 28.4
+     - 25.6
+   * - Fill, final report, GDS (top: with the threshold-voltage swap)
+     - 2.6
+     - 10.0
+   * - Views (three corners, a session each)
+     - 1.1
+     - not made by make signoff
+   * - Sign-off (``signoff run``, full)
+     - 27.7 on three jobs, beside the top's flow
+     - 37.8 on eleven jobs (drc 37.7), the own checks beside it
+

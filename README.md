@@ -8,17 +8,17 @@ of the banks can be lent to a temporal correlation prefetcher, which keeps miss-
 pairs in their ways and sends prefetch candidates back west. The top level adds the training
 unit, two samplers, the lookahead queue, a byte-wide register ring stop and four SRAMs.
 
-![llc_slice routed, run clean-1](runs/img/clean-1.png)
+![llc_slice routed, run clean-2](runs/img/clean-2.png)
 
-**Status: the bank is signed off, the top is not.** Run clean-1 (`make signoff` from an
-empty `build/`, 291 minutes, at commit 880c4dd) gave SIGNOFF PASS on `llc_bank` and every bank
-own check. The top passes setup (+2.1 ps at SS, after the threshold-voltage swap), hold
-(+5.9 ps at FF), drc, lvs, the drop (1.71%) and every other check but the port-register skew at
-SS (47.6 ps against sign-off's 45.45 ps, 47 east merge registers); the record is open. Of the
-own checks, flat timing, port timing, the physical targets (hold cells 6.22%), IR shares and
-scan shift pass; the clock table fails. Open items are in `signoff/pending` and below; the
-targets table names the run of each figure; the rows that name top-route-6 or bank-route-5
-have no figure from clean-1 on record.
+**Status: the bank is signed off, the top is not.** Run clean-2 (`make signoff` from an
+empty `build/`, 135 minutes, at commit 666a2c6) gave SIGNOFF PASS on `llc_bank` and every bank
+own check. The top passed every sign-off check but the port-register skew at SS (47.7 ps against
+sign-off's 45.45 ps, on four east merge registers of one clock tap), with the record then open;
+its figures have since been recorded. Of the own checks, flat timing, port timing, the physical
+targets (hold cells 7.00%), IR shares and scan shift pass; the clock table fails on the same
+registers (41.0 ps against the plan's 30 ps). Commit c602ce0 moves that tap one pad later; a
+full run of it (clean-3) had not finished when this was written. Open items are in
+`signoff/pending` and below; the targets table names the run of each figure.
 
 ## Targets and results
 
@@ -39,20 +39,20 @@ have no figure from clean-1 on record.
 | Bank SLVT share | at most 28% | 10.5% of the cells, 9.0% of the area | bank-route-5 (`make physical-bank`) |
 | Bank static IR drop | at most 1% | 0.76% | bank-route-5 |
 | Bank drc, lvs, equiv, gatesim | pass | pass (gatesim on the bench's own SRAM models) | bank-route-5 |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) | bank-route-5, sign-off at 51437be |
-| Top setup WNS at SS, sign-off | at least 0 | +2.1 ps after the threshold-voltage swap (-20.5 ps routed, 67 cells swapped) | clean-1, 880c4dd |
-| Top hold WNS at FF, sign-off | at least 0 | +5.9 ps, both modes | clean-1 |
-| Flat timing across both levels | at least 0 | setup +2.1 ps at SS, hold +5.9 ps at FF, both modes | clean-1 |
-| Top port registers against their mean | within 45.5 ps (sign-off), 30 ps (specification) | 47.6 ps at SS in sign-off (`u_east_merge.e_rd_data[27]` early), a miss of both; the clock table failed and was not read | clean-1 |
-| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 608.6 ps at SS at `u_bank[0]/raw_data[58]` (clock table; the trunk to banks 0 and 1 routed on M4) | top-route-6 |
-| Skew across levels | at most 100 ps | at most 95.0 ps at SS and 67.6 ps at FF (clock table) | top-route-6 |
-| Bank budget in every instance | within 20 ps | internal insertion 250.5 to 256.9 ps at SS against 244.9 ps, 144.3 to 146.3 ps at FF against 141.3 ps (clock table) | top-route-6 |
-| Top hold buffers | under 8% of cell area | 6.22% routed (2,092 cells; 6.3% after the tree) | clean-1 (`make physical-top`) |
-| Top SLVT share | at most 28% | 11.76% of the cells, 9.90% of the area, routed | top-route-6 |
-| Top static IR drop | at most 2% | 1.71% on VDD; 2.465% with the bank's share (IR shares check) | clean-1 |
-| Top routing, lvs, drc | no violation | routing, lvs and drc pass | clean-1 |
-| Top power on the bench workload | none set | 565.6 mW | clean-1 |
-| Top sign-off | SIGNOFF PASS | not signed off: port-register skew at SS fails and the record is open (in `signoff/pending`); every other check passes | clean-1 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) | clean-2 (and bank-route-5) |
+| Top setup WNS at SS, sign-off | at least 0 | +6.8 ps after the threshold-voltage swap (-18.1 ps routed, 58 cells swapped) | clean-2, 666a2c6 |
+| Top hold WNS at FF, sign-off | at least 0 | +7.7 ps, both modes | clean-2 |
+| Flat timing across both levels | at least 0 | setup +6.1 ps at SS, hold +7.7 ps at FF, both modes | clean-2 |
+| Top port registers against their mean | within 45.5 ps (sign-off), 30 ps (specification) | 47.7 ps at SS in sign-off (`u_east_merge.e_rd_valid` and three more early); 40.7 ps at SS and 31.8 ps at FF in the clock table: a miss of both | clean-2 |
+| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 586.6 ps at SS at `u_bank[0]/raw_data[58]` (clock table) | clean-2 |
+| Skew across levels | at most 100 ps | at most 91.6 ps at SS and 65.7 ps at FF (clock table); within a bank 79.0 ps at SS against 80 ps | clean-2 |
+| Bank budget in every instance | within 20 ps | internal insertion 250.5 to 257.2 ps at SS against 244.9 ps, 144.2 to 146.3 ps at FF against 141.3 ps (clock table) | clean-2 |
+| Top hold buffers | under 8% of cell area | 7.00% routed (2,374 cells; 7.1% after the tree) | clean-2 (`make physical-top`) |
+| Top SLVT share | at most 28% | 12.45% of the cells, 10.40% of the area, routed | clean-2 |
+| Top static IR drop | at most 2% | 1.71% (12.0 mV) on VDD, 1.29% on VSS; 2.465% with the bank's share (IR shares check) | clean-2 |
+| Top routing, lvs, drc | no violation | routing, lvs and drc pass | clean-2 |
+| Top power on the bench workload | none set | 565.7 mW, 557.1 mW of it in the banks and SRAMs | clean-2 |
+| Top sign-off | SIGNOFF PASS | not signed off (SIGNOFF OPEN): port-register skew at SS and the record open; every other check passes | clean-2 |
 
 Figures at placement or clock tree use estimated parasitics. The SRAMs have typical timing
 views only, which sign-off derates by 10%.
@@ -146,34 +146,22 @@ Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `mak
 
 ## Open items
 
-- Setup at SS missed by 14.6 ps in run top-route-6; in run clean-1 the routed top read -20.5 ps
-  and the threshold-voltage swap took it to +2.1 ps at sign-off. The port-register skew at SS
-  (47.6 ps against 45.45 ps, east merge `e_rd_data` registers early) and the clock table fail
-  in clean-1; neither was read further. The bullets below describe top-route-6 unless they
-  name clean-1.
-- The insertion delay is 608.6 ps at SS against 595 ps: the trunk to banks 0 and 1 ran its
-  four 96 um horizontal segments on M4 and reached their clock pin 26 ps later than in run
-  top-route-5 (581.5 ps), at the same buffer count. A global-route capacity cut on M4 in the
-  middle channel still left two of the segments on M4 and was not taken. Global route now
-  assigns layers by resistance, which on a trial from that run's tree put every trunk
-  segment on M6 or M7; no routed run has it yet.
-- The east merge's data registers now clock one pad early and hold the return data of banks 0
-  and 1 (flat hold +7.9 ps at FF), but the hold cells that the flow adds there cost about twice
-  as much at SS: those return ports spend up to 17.5 ps more outside the bank than their
-  budget at SS, and the top's hold cells are 9.70% of its cell area against under 8% (run
-  top-route-6). The scan chains are now stitched by clock leaf (commit c4ae74b), which on a
-  trial from that run's placement took the share to 6.78% at global route; no full run has
-  that order yet.
-- Top port registers lie up to 32.3 ps from their mean at SS against the specification's 30 ps
-  (sign-off allows 45.5 ps), and `cmd_in_valid` of banks 4 and 5 spends 6.4 ps over its
-  outside budget at SS.
+- Top port registers (run clean-2): four east merge registers on the east free-flop clock tap
+  (`e_rd_valid`, `e_rd_err`, `e_rd_tag[2]` and `[4]`) were clocked 47.7 ps before the mean at
+  SS, over sign-off's 45.45 ps, and the clock table reads 40.7 ps at SS and 31.8 ps at FF
+  against the plan's 30 ps. The tree step's estimate of that tap was about 45 ps late at SS;
+  the cause was not isolated. Commit c602ce0 aims the tap one pad later (trial: +20.8 ps at SS,
+  +13.3 ps at FF at the tree step); no full run has judged it yet. The earlier lead of the
+  gated east taps (commit 083d535) put their data registers 47.6 ps early in run clean-1 and
+  was removed (commit 666a2c6).
+- The top's skew within a bank is 79.0 ps at SS against 80 ps, and across levels 91.6 ps at
+  banks 0 and 1 against 100 ps (clock table, clean-2): both pass with little margin.
 - The bank's port registers lie within 36.8 ps of their mean at SS, inside sign-off's 45.5
-  ps but over the specification's 30 ps (`ret_out_data[272]` early).
-- `make signoff` has not yet run from an empty `build/` in one go. Measured on this
-  machine, the bank takes 99.5 minutes alone (run bank-route-5), the top's flow 114 minutes
-  beside the bank's sign-off (runs top-route-5 and top-route-6), and the top's sign-off 73
-  minutes with its own timing, physical and scan checks beside it. That adds up to about
-  4.8 hours.
+  ps but over the specification's 30 ps (`ret_out_data[272]` early, run bank-route-5).
+- The threshold-voltage swap printed a worst slack of -5,614 ps in one round of run clean-1
+  (the next round read -11.9 ps again); it was not seen in clean-2 and was not explained.
+- `make signoff` from an empty `build/` took 135 minutes in run clean-2 (291 in clean-1 on an
+  earlier machine); stage times are in `runs/README.rst`.
 - The ECO stage (`flow/eco`) is not part of `make signoff`, since the bank passes without
   it. An idle round leaves the database unchanged (run bank-eco-2), but every router pass
   over the die reroutes every net, so a round with changes still takes a full detailed
@@ -200,6 +188,7 @@ Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `mak
   every syndrome of weight 2, 4 and 6. The check-bit columns that it flips come from the
   bench's own copy of the ECC columns. Gate-level simulation on these models passed in the
   sign-off of both levels (runs bank-route-5 and top-route-6).
-- No `--record` row for the top in `runs/signoff.csv`.
+- The top's row in `runs/signoff.csv` was recorded from run clean-2, whose sign-off was open on
+  the port-register skew, with every check but drc (`signoff run --record --only`).
 
 Run records are in `runs/`.
