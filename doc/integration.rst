@@ -11,9 +11,13 @@ seen at the ports, the register map and the ring frames are in ``interface.rst``
 floorplan, clocking and budgets are derived in ``spec.rst``. This note gives what the chip
 needs to place, power, clock, reset, test and time the slice, with the measured figures.
 
-The bank is signed off (run bank-route-5); the slice is not. The figures below come from
-the routed top of run top-route-5 on the bank of run bank-route-5, unless they name another
-run.
+The slice is not signed off. In run clean-2 (``make signoff`` from an empty build, at commit
+666a2c6) the bank gave SIGNOFF PASS, but the top's sign-off stayed OPEN on the port-register
+skew at SS. The registers of ``e_rd_valid``, ``e_rd_err``, ``e_rd_tag[2]`` and ``e_rd_tag[4]``
+were clocked 47.7 ps before the mean of the top's port registers, against sign-off's limit of
+45.45 ps. Commit c602ce0 aims the clock tap of those four registers one pad later, and no full
+run has judged that change yet. The figures below come from the routed databases of clean-2,
+unless they name another run.
 
 Hand-off set
 ------------
@@ -61,6 +65,10 @@ the mode and measure clock arrival when they are read, and we keep them out of t
 
 On top-route-2 with bank-route-4 the three Liberty sessions of the top took 65 s (SS), 82 s
 (TT, with the abstract) and 74 s (FF) on three threads, and the whole hand-off 6.5 minutes.
+On clean-2's build the three Liberty sessions of the top took 36 s (SS), 50 s (TT) and 39 s
+(FF) on three threads (``make handoff RUN_NAME=clean-2``, first attempt, which stopped at the
+timing tables; the second ran to its end on those views). The hand-off is not part of
+``make signoff``.
 
 Outline and pins
 ----------------
@@ -71,7 +79,7 @@ on M2 to M7 and uses M8 and M9 for its supply mesh only. The abstract obstructs 
 from M1 to M9 over the whole outline, so the chip cannot route across the slice and must
 reach it at its pins.
 
-.. list-table:: Pins of the slice, from the abstract
+.. list-table:: Pins of the slice, from the layout of run clean-2
    :header-rows: 1
 
    * - Edge
@@ -87,7 +95,7 @@ reach it at its pins.
      - M4
      - 531
      - ``e_rd_data`` at the heights of the banks' return pins, 90.6 to 254.5 um.
-       ``e_rd_valid``, ``e_rd_tag``, ``e_rd_err`` and ``ring_out_*`` at 182.4 to 184.1 um
+       ``e_rd_valid``, ``e_rd_tag``, ``e_rd_err`` and ``ring_out_*`` at 178.8 to 180.5 um
    * - South
      - M5
      - 25
@@ -99,10 +107,10 @@ reach it at its pins.
      - 0
      -
 
-The M4 pins are 0.24 x 0.024 um and the M5 pins 0.024 x 0.084 um. Every data bit of the
-write and read buses sits at the height of the bank pin that it meets, even bits facing the
-south row and odd bits the north row, so the bits along these edges follow the banks' pins
-and not the bit index. The abstract gives each position, and the tag pipeline and the mesh
+The data bus pins on M4 are 0.24 x 0.024 um, the other M4 pins 0.084 x 0.024 um and the M5
+pins 0.024 x 0.084 um. Every data bit of the write and read buses sits at the height of the
+bank pin that it meets, even bits facing the south row and odd bits the north row, so the
+bits along these edges follow the banks' pins and not the bit index. The abstract gives each position, and the tag pipeline and the mesh
 stop should place their own pins in the same order, so that the 512 wires on each side run
 straight.
 
@@ -132,7 +140,7 @@ The limit of 3% of the supply per rail is shared between the levels, because the
 add: 1% inside a bank and 2% in the top grid. Macro power counts 3 mW per 256x128 SRAM, 2 mW
 per 256x64 in a bank and 1 mW per top SRAM.
 
-.. list-table:: Static IR drop
+.. list-table:: Static IR drop (run clean-2)
    :header-rows: 1
 
    * - Level
@@ -142,19 +150,19 @@ per 256x64 in a bank and 1 mW per top SRAM.
      - Run
    * - ``llc_bank``
      - 1%
-     - 0.76% (5.3 mV)
-     - 0.75%
-     - bank-route-5
+     - 0.755% (5.3 mV)
+     - 0.754%
+     - clean-2
    * - ``llc_slice`` top grid
      - 2%
-     - 2.0031% (14.0 mV)
-     - 1.34% (9.4 mV)
-     - top-route-5
+     - 1.710% (12.0 mV)
+     - 1.286% (9.0 mV)
+     - clean-2
 
-The sum of the two levels' worst drops is 2.76% on VDD, inside the 3% limit (``make
-physical-ir``), but the top's own drop is just over its 2% share, at the first clock trunk
-buffers beside the ``clk`` port. The slice drew 565.2 mW on the bench's sustained workload in
-top-route-5, 557.1 mW of it in the banks and SRAMs.
+The sum of the two levels' worst drops is 2.465% on VDD and 2.040% on VSS, inside the 3%
+limit (``make physical-ir``), and each level stays inside its own share. The top's worst VDD
+drop is at a clock trunk buffer above the ``clk`` port (``bank_clock_545_0``). The slice drew
+565.7 mW on the bench's sustained workload in clean-2, 557.1 mW of it in the banks and SRAMs.
 
 Clocks
 ------
@@ -179,34 +187,34 @@ Every port budget of the slice counts from the mean clock arrival at the top's r
 not from the ``clk`` port. The chip's tree must therefore deliver ``clk`` at the slice's
 port early by that mean, against the clock at the tag pipeline's and the mesh stop's
 registers. For example, a west input at SS may arrive 360 ps after the clock edge reaches
-the slice's registers, which is 497.0 ps after the edge at the ``clk`` pin (run top-route-5). When the tag
-pipeline's register that drives the input is clocked at that same moment, its path to the
-slice's pin may take 360 ps. The Liberty views time every port from the ``clk`` pin, so this
+the slice's registers, which is 501.5 ps after the edge at the ``clk`` pin (run clean-2).
+When the tag pipeline's register that drives the input is clocked at that same moment, its
+path to the slice's pin may take 360 ps. The Liberty views time every port from the ``clk`` pin, so this
 insertion is already in their arcs.
 
-.. list-table:: Mean clock arrival at the top's registers, from the port (sign-off of top-route-5)
+.. list-table:: Mean clock arrival at the top's registers, from the port (sign-off of clean-2)
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``ring_clk``
    * - SS
-     - 497.0 ps
-     - 527.7 ps
+     - 501.5 ps
+     - 505.2 ps
    * - TT
-     - 413.8 ps
-     - 418.0 ps
+     - 414.0 ps
+     - 396.3 ps
    * - FF
-     - 372.8 ps
-     - 358.2 ps
+     - 369.0 ps
+     - 336.8 ps
 
 Inside, ``clk`` enters at the middle of the south edge, where a BUFx24 drives one chain of
 SLVT BUFx16f for each column of banks and for each strip. Each column's chain ends at a fork
 between the clock pins of its two banks. The bank then adds its own insertion, one budget for
 all instances (244.9 ps at SS and 141.3 ps at FF, the mean flop insertion in the timing
-views of run bank-route-5). The top clocks its own flops at the bank pins' arrival plus that
-budget, so that the registers on both sides of every bank boundary are close. At SS it adds
-up like this (clock table of top-route-5 with bank-route-5):
+views of the bank in run clean-2). The top clocks its own flops at the bank pins' arrival
+plus that budget, so that the registers on both sides of every bank boundary are close. At SS
+it adds up like this (clock table of clean-2):
 
 .. list-table:: How the insertion adds up, SS
    :header-rows: 1
@@ -215,26 +223,26 @@ up like this (clock table of top-route-5 with bank-route-5):
      - Measured
      - Target
    * - Port to the banks' clock pins
-     - 252.3 to 263.7 ps
-     - 265.2 to 275.8 ps (the flow's estimate after the tree)
+     - 254.1 to 270.3 ps
+     - 263.8 to 275.5 ps (the flow's estimate after the tree)
    * - Bank pin to its registers, mean
-     - 250.1 to 256.9 ps
+     - 250.5 to 257.2 ps
      - within 20 ps of 244.9 ps
    * - Port to the top's port registers, mean
-     - 502.7 ps
+     - 494.5 ps (1,458 registers, each counted once)
      -
    * - Port to the latest flop or SRAM clock pin
-     - 581.5 ps (late arrival, ``u_bank[0]/raw_data[58]``)
+     - 586.6 ps (late arrival, ``u_bank[0]/raw_data[58]``)
      - at most 595 ps
    * - Registers across a bank boundary
-     - 59.7 ps (banks 0 and 1)
+     - 91.6 ps (banks 0 and 1)
      - at most 100 ps
 
-At FF the bank pins see 190.9 to 213.5 ps and the banks add 144.0 to 146.3 ps, and the
-largest difference across a boundary is 65.9 ps. The east merge's read data registers are
-clocked 30 to 47 ps after the flops of banks 0 and 1 at FF, which is where hold fails (see
-Known limits). The full table, with each instance's distance from the budget, is
-``timing/clock_table.rst``.
+At FF the bank pins see 187.6 to 212.5 ps and the banks add 144.2 to 146.3 ps, and the
+largest difference across a boundary is 65.7 ps (banks 0 and 1). Hold from the return data of
+banks 0 and 1 into the east merge's read data registers, which failed at FF in earlier runs,
+passes in clean-2 (see Port budgets). The full table, with each instance's distance from the
+budget, is ``timing/clock_table.rst``.
 
 ``ring_clk`` serves only the ring stop and needs no balance with ``clk``, since every path
 between the two passes a two-stage synchronizer or a handshake with held data.
@@ -276,7 +284,7 @@ The slice has ten chains on ``scan_in[9:0]`` and ``scan_out[9:0]``, with one ``s
 Shift runs both clocks at 100 MHz with ``scan_en`` high, and the resolved shift SDC gives
 every scan port 4 ns of the 10 ns period outside the slice.
 
-.. list-table:: Chains, from the scan shift simulation of top-route-5
+.. list-table:: Chains, from the scan shift simulation of clean-2
    :header-rows: 1
 
    * - Chain
@@ -302,7 +310,7 @@ even length and delivers it as it was loaded. Within chains 8 and 9 the flops th
 clock gate or clock buffer follow one another, which keeps hold cells off most shift paths,
 so the order of their flops must be taken from the routed netlist. The simulation shifted a
 pattern through every chain with both resets held low and every other input at 0. The
-longest chain takes 38.6 us to load at 100 MHz.
+longest chain takes 3,866 cycles to load, 38.7 us at 100 MHz.
 
 Register ring
 -------------
@@ -352,7 +360,7 @@ lists every bus with its worst margin and slack over the eight instances, and
 ``timing/port_budgets.csv`` every bit of every instance, with its arrival, outside time,
 margin, setup and hold slack at SS and FF.
 
-.. list-table:: Worst bank ports in flat timing, ``func`` (top-route-5 with bank-route-5)
+.. list-table:: Worst bank ports in flat timing, ``func`` (clean-2)
    :header-rows: 1
 
    * - Port
@@ -361,26 +369,26 @@ margin, setup and hold slack at SS and FF.
      - Worst hold slack at FF
    * - ``cmd_in_valid``
      - 227.2 ps (25%)
-     - +6.7 ps (bank 7)
-     - +70.4 ps
+     - +10.2 ps (bank 7)
+     - +79.5 ps
    * - ``ret_in_valid``
      - 227.2 ps (25%)
-     - +45.2 ps (bank 5)
-     - +75.8 ps
+     - +46.6 ps (bank 3)
+     - +74.2 ps
    * - ``cmd_in_data``
      - 545.4 ps (60%)
-     - +189.0 ps
-     - +62.0 ps
+     - +192.0 ps
+     - +63.0 ps
    * - ``ret_out_data``
      - 545.4 ps (60%)
-     - +162.2 ps
-     - -40.6 ps (bank 0)
+     - +18.2 ps (bank 1)
+     - +42.3 ps (bank 1)
    * - ``ret_out_fix``
      - 545.4 ps (60%)
-     - +124.5 ps (bank 1)
-     - +145.1 ps
+     - +131.4 ps (bank 1)
+     - +143.2 ps
 
-Every port now meets its budget. Column 0's valids leave registers in the west strip, so
+Every port meets its budget and its hold check. Column 0's valids leave registers in the west strip, so
 banks 6 and 7 see a register and a wire at ``cmd_in_valid``.
 
 Corners
@@ -414,24 +422,32 @@ count the fixed SRAM power above and are estimates too.
 Known limits and open items
 ---------------------------
 
-Every failing item of sign-off and of our own checks stands in ``signoff/pending``. Those
-that concern the chip are (run top-route-5):
+The misses of run clean-2 that concern the chip are:
 
-- Hold misses by 13.6 ps at FF on 70 paths from the return data of banks 0 and 1 into the
-  east merge's read data registers in the top's sign-off, and by 40.6 ps on 179 of them in
-  flat timing. The fast bank view gives those ports about 25 ps more clock-to-output than
-  the flat path, so figures from the views are optimistic there.
-- Setup misses by 4.1 ps at SS on two paths inside the top (lookahead queue to the
-  scheduler).
-- One pin exceeds 320 ps of slew at SS (345 ps), and the static drop on VDD is 2.0031%
-  against the top's 2% share.
-- The top's port registers lie up to 35.3 ps from their mean at SS, against the 30 ps of the
-  specification (sign-off's limit is 45.5 ps), so the port budgets above carry that much
-  error at the east and west edges.
+- Sign-off's port-register skew at SS. The registers of ``e_rd_valid``, ``e_rd_err``,
+  ``e_rd_tag[2]`` and ``e_rd_tag[4]`` are clocked 47.7 ps before the mean of the top's 1,458
+  port registers, against 45.45 ps. All four sit on the east free-flop clock tap, which commit
+  c602ce0 aims one pad later, and no full run has judged it yet. The same check passes at TT
+  (41.9 ps) and FF (39.4 ps).
+- The clock table. The top's port registers lie up to 40.7 ps from their mean at SS and
+  31.8 ps at FF, against the 30 ps of the specification, so the port budgets above carry that
+  much error at the east and west edges. These figures count each register once, as sign-off
+  does. The table that clean-2 itself wrote counted 42 registers twice and gave 41.0 and
+  32.1 ps.
+- Sign-off's record check, because the runs had no recorded figures of the top yet. Those of
+  clean-2 have been recorded since.
+
+The misses of our own checks stand in ``signoff/pending``. In clean-2 the top passed setup
+(+6.8 ps at SS), hold (+7.7 ps at FF in both modes), slew, capacitance and static drop in
+sign-off, and flat timing across both levels passed with +6.1 ps of setup at SS and +7.7 ps
+of hold at FF. Note that in run top-route-5 the fast bank view gave the return data ports of
+banks 0 and 1 about 25 ps more clock-to-output than the flat path, so hold figures taken from
+the bank's Liberty views can be optimistic there.
 
 The abstract gives the supply pins only as the ends of the M8 and M9 straps at the die edge,
 and the straps themselves lie under the obstruction. A chip tool that connects the bumps from
 the abstract alone will therefore not see the straps under the pads, and needs the bump grid
 above.
 
-A release hand-off must come from one clean ``make signoff``, which has not yet run.
+A release hand-off must come from one clean ``make signoff`` that signs off both levels.
+Run clean-2 was a clean run, but it signed off only the bank.

@@ -150,7 +150,7 @@ gds-check:
 
 # Clock table and bank port budgets from the flat timing sessions
 timing-tables:
-	python3 $(SCRIPTS)/timing_tables.py --flat $(FLAT) --limits $(CLOCK_LIMITS) --out $(HANDOFF)/timing \
+	python3 $(SCRIPTS)/timing_tables.py --flat $(FLAT) --limits $(CLOCK_LIMITS) --budgets $(BANK_VIEWS) --out $(HANDOFF)/timing \
 	  --inputs $(BANK_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v $(BANK_PARASITICS)/SS.spef $(BANK_PARASITICS)/FF.spef \
 	  $(TOP_PARASITICS)/SS.spef $(TOP_PARASITICS)/FF.spef
 
@@ -176,7 +176,7 @@ handoff-fails:
 	[ $$? -eq 1 ] || { echo "handoff-fails: FAIL, the hollow layout did not fail the layout check"; exit 1; }
 	mkdir -p $(FAILS)/stale && cp -r $(addprefix $(FLAT)/,$(SESSIONS) budgets) $(FAILS)/stale/
 	touch -d '2000-01-01' $(FAILS)/stale/*/figures.tsv
-	python3 $(SCRIPTS)/timing_tables.py --flat $(FAILS)/stale --limits $(CLOCK_LIMITS) --out $(FAILS)/timing \
+	python3 $(SCRIPTS)/timing_tables.py --flat $(FAILS)/stale --limits $(CLOCK_LIMITS) --budgets $(BANK_VIEWS) --out $(FAILS)/timing \
 	  --inputs $(BANK_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v | tee $(FAILS)/stale.log ; \
 	grep -q "is older than" $(FAILS)/stale.log || { echo "handoff-fails: FAIL, stale sessions passed"; exit 1; }
 	@echo "handoff-fails: every bad input stopped the hand-off as it must"

@@ -132,6 +132,18 @@ def rst_table(rows):
     return lines
 
 
+def bank_budgets(views):
+    """The bank's mean flop insertion at each corner, in ps, from its views' clock files."""
+    budgets = {}
+    for corner, view in (("SS", "slow"), ("TT", "typical"), ("FF", "fast")):
+        path = Path(views) / f"llc_bank_clock_{view}.txt"
+        found = re.search(r"mean_flop_insertion_ps ([0-9.]+)", path.read_text()) if path.exists() else None
+        if not found:
+            raise SystemExit(f"clock table: no mean flop insertion in {path}")
+        budgets[corner] = float(found.group(1))
+    return budgets
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--limits", required=True)
@@ -141,13 +153,7 @@ def main():
     arguments = parser.parse_args()
 
     limits = tomllib.loads(Path(arguments.limits).read_text())
-    limits["bank_budget"] = {}
-    for corner, view in (("SS", "slow"), ("TT", "typical"), ("FF", "fast")):
-        path = Path(arguments.budgets) / f"llc_bank_clock_{view}.txt"
-        found = re.search(r"mean_flop_insertion_ps ([0-9.]+)", path.read_text()) if path.exists() else None
-        if not found:
-            raise SystemExit(f"clock table: no mean flop insertion in {path}")
-        limits["bank_budget"][corner] = float(found.group(1))
+    limits["bank_budget"] = bank_budgets(arguments.budgets)
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
 

@@ -153,6 +153,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flat", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--budgets", required=True, help="the bank's views, with llc_bank_clock_<corner>.txt")
     parser.add_argument("--out", required=True)
     parser.add_argument("--inputs", nargs="*", default=[])
     arguments = parser.parse_args()
@@ -164,6 +165,7 @@ def main():
             raise ValueError(f"no {path}")
     found = load_sessions(flat, inputs)
     limits = tomllib.loads(Path(arguments.limits).read_text())
+    limits["bank_budget"] = clock_table.bank_budgets(arguments.budgets)
     budget_files = {mode: flat / "budgets" / f"{mode}.sdc" for mode in ("func", "shift")}
 
     out = Path(arguments.out)
