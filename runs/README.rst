@@ -245,6 +245,17 @@ placement parasitics, so they are estimates.
      - 0
      - 0 router violations; drc and lvs pass
      - 3,460
+   * - `clean-3 <clean-3.rst>`_
+     - both
+     - 4b655f0 (started at c602ce0)
+     - make signoff from an empty build, 140 minutes; SIGNOFF PASS on both levels, every own
+       check passed; the release run
+     - +6.1 (sign-off)
+     - 0
+     - +7.3 (sign-off, both modes)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 3,459
 
 Run time
 --------
@@ -310,42 +321,62 @@ jobs, and its detailed route beside trials on four threads.
      - beside the sign-off, done 32 minutes after it started; IR shares after it
      - beside the sign-off; IR shares after it
 
-Run clean-2, ``make signoff`` from an empty build (135 minutes in all, on a new machine of the
+Runs clean-2 and clean-3, ``make signoff`` from an empty build (135 and 140 minutes in all, on a new machine of the
 same kind; the bank's flow alone on 12 threads, then the top's flow on 12 beside the bank's
 sign-off and checks on three, then the top's sign-off on eleven with its own checks beside it),
-wall minutes from its logs' times:
+wall minutes from their logs' times:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - llc_bank
-     - llc_slice
+     - llc_bank (clean-2)
+     - llc_slice (clean-2)
+     - llc_bank (clean-3)
+     - llc_slice (clean-3)
    * - Synthesis
      - 0.9
      - 1.4
+     - 0.8
+     - 1.1
    * - Floorplan
      - 1.1
      - 1.7
+     - 0.8
+     - 1.4
    * - Placement
      - 3.5
      - 4.1
+     - 3.4
+     - 3.8
    * - Clock tree
      - 2.5
      - 5.2
+     - 2.7
+     - 4.5
    * - Global route
      - 3.0
      - 6.4
+     - 3.0
+     - 5.6
    * - Detailed route
      - 28.4
      - 25.6
+     - 27.7
+     - 29.3
    * - Fill, final report, GDS (top: with the threshold-voltage swap)
      - 2.6
      - 10.0
+     - 2.3
+     - 12.3
    * - Views (three corners, a session each)
      - 1.1
+     - not made by make signoff
+     - 1.0
      - not made by make signoff
    * - Sign-off (``signoff run``, full)
      - 27.7 on three jobs, beside the top's flow
      - 37.8 on eleven jobs (drc 37.7), the own checks beside it
+     - 26.9 on three jobs, beside the top's flow
+     - 40.5 on eleven jobs (drc 40.5), the own checks beside it
 

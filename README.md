@@ -8,51 +8,52 @@ of the banks can be lent to a temporal correlation prefetcher, which keeps miss-
 pairs in their ways and sends prefetch candidates back west. The top level adds the training
 unit, two samplers, the lookahead queue, a byte-wide register ring stop and four SRAMs.
 
-![llc_slice routed, run clean-2](runs/img/clean-2.png)
+![llc_slice routed, run clean-3](runs/img/clean-3.png)
 
-**Status: the bank is signed off, the top is not.** Run clean-2 (`make signoff` from an
-empty `build/`, 135 minutes, at commit 666a2c6) gave SIGNOFF PASS on `llc_bank` and every bank
-own check. The top passed every sign-off check but the port-register skew at SS (47.7 ps against
-sign-off's 45.45 ps, on four east merge registers of one clock tap), with the record then open;
-its figures have since been recorded. Of the own checks, flat timing, port timing, the physical
-targets (hold cells 7.00%), IR shares and scan shift pass; the clock table fails on the same
-registers (41.0 ps against the plan's 30 ps). Commit c602ce0 moves that tap one pad later; a
-full run of it (clean-3) had not finished when this was written. Open items are in
-`signoff/pending` and below; the targets table names the run of each figure.
+**Status: both levels are signed off.** Run clean-3 (`make signoff` from an empty `build/`,
+140 minutes, at commit 4b655f0) gave SIGNOFF PASS on `llc_bank` (29 checks) and on `llc_slice`
+(30 checks), and every own check passed: flat timing across both levels at SS and FF in both
+modes, the clock table, port timing and hold at every bank port, the physical targets, the IR
+shares, the scan shift simulation and the four-state simulation. The release section below
+gives the release runs on that build. One target of the specification that sign-off does not
+bind is missed: the bank's port registers lie 36.8 ps from their mean against 30 ps (see open
+items).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Read bandwidth, bench workload | at least 70.4 GB/s | 70.41 GB/s | bench `workload`, sign-off of bank-route-5 |
-| Read latency, west input to east output register | at most 8 cycles | 8 cycles, every read | bench `random` |
-| Lookup latency, west command to candidate | at most 10 cycles | 9 cycles | bench `meta` |
-| Coverage, lines and branches | at least 90% | 99.07% and 98.60% (top), 100% and 100% (bank) | top-route-6, bank-route-5 |
-| Mutants caught, all and control | 85% and 70% | top 90% and 95% (top-route-6), bank 100% and 90% (bank-route-5) | top-route-6, bank-route-5 |
-| Bank setup WNS at SS, sign-off | at least 0 | +1.5 ps | bank-route-5, ff9e077 |
-| Bank hold WNS at FF, sign-off | at least 0 | +6.9 ps | bank-route-5 |
-| Bank slew | at most 320 ps | pass (sign-off electrical) | bank-route-5 |
-| Bank utilization | 52% | 53.6% | bank-route-5 |
-| Bank insertion and skew (SS, sign-off) | one budget within 20 ps, skew at most 80 ps | 261.7 ps mean (244.9 ps in the views, without the port driver), skew 61.6 ps | bank-route-5 |
-| Bank port registers against their mean | within 30 ps (sign-off's limit 45.5 ps) | 36.8 ps at SS (`ret_out_data[272]` early), a miss of the specification's 30 ps | bank-route-5 |
-| Bank hold buffers | under 10% of cell area | 7.1% | bank-route-5 (`make physical-bank`) |
-| Bank SLVT share | at most 28% | 10.5% of the cells, 9.0% of the area | bank-route-5 (`make physical-bank`) |
-| Bank static IR drop | at most 1% | 0.76% | bank-route-5 |
-| Bank drc, lvs, equiv, gatesim | pass | pass (gatesim on the bench's own SRAM models) | bank-route-5 |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) | clean-2 (and bank-route-5) |
-| Top setup WNS at SS, sign-off | at least 0 | +6.8 ps after the threshold-voltage swap (-18.1 ps routed, 58 cells swapped) | clean-2, 666a2c6 |
-| Top hold WNS at FF, sign-off | at least 0 | +7.7 ps, both modes | clean-2 |
-| Flat timing across both levels | at least 0 | setup +6.1 ps at SS, hold +7.7 ps at FF, both modes | clean-2 |
-| Top port registers against their mean | within 45.5 ps (sign-off), 30 ps (specification) | 47.7 ps at SS in sign-off (`u_east_merge.e_rd_valid` and three more early); 40.7 ps at SS and 31.8 ps at FF in the clock table: a miss of both | clean-2 |
-| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 586.6 ps at SS at `u_bank[0]/raw_data[58]` (clock table) | clean-2 |
-| Skew across levels | at most 100 ps | at most 91.6 ps at SS and 65.7 ps at FF (clock table); within a bank 79.0 ps at SS against 80 ps | clean-2 |
-| Bank budget in every instance | within 20 ps | internal insertion 250.5 to 257.2 ps at SS against 244.9 ps, 144.2 to 146.3 ps at FF against 141.3 ps (clock table) | clean-2 |
-| Top hold buffers | under 8% of cell area | 7.00% routed (2,374 cells; 7.1% after the tree) | clean-2 (`make physical-top`) |
-| Top SLVT share | at most 28% | 12.45% of the cells, 10.40% of the area, routed | clean-2 |
-| Top static IR drop | at most 2% | 1.71% (12.0 mV) on VDD, 1.29% on VSS; 2.465% with the bank's share (IR shares check) | clean-2 |
-| Top routing, lvs, drc | no violation | routing, lvs and drc pass | clean-2 |
-| Top power on the bench workload | none set | 565.7 mW, 557.1 mW of it in the banks and SRAMs | clean-2 |
-| Top sign-off | SIGNOFF PASS | not signed off (SIGNOFF OPEN): port-register skew at SS and the record open; every other check passes | clean-2 |
+| Read bandwidth, bench workload | at least 70.4 GB/s | 70.41 GB/s | bench `workload`, sign-off of clean-3 |
+| Read latency, west input to east output register | at most 8 cycles | 8 cycles, every read | bench `random`, sign-off of clean-3 |
+| Lookup latency, west command to candidate | at most 10 cycles | 9 cycles | bench `meta`, sign-off of clean-3 |
+| Coverage, lines and branches | at least 90% | 99.07% and 98.60% (top), 100% and 100% (bank) | clean-3 |
+| Mutants caught, all and control | 85% and 70% | top 90% and 95%, bank 100% and 90% | clean-3 |
+| Bank setup WNS at SS, sign-off | at least 0 | +1.5 ps | clean-3, 4b655f0 |
+| Bank hold WNS at FF, sign-off | at least 0 | +6.9 ps, both modes | clean-3 |
+| Bank slew | at most 320 ps | pass (sign-off electrical) | clean-3 |
+| Bank utilization | 52% | 53.60% | clean-3 (`make physical-bank`) |
+| Bank insertion and skew (SS, sign-off) | one budget within 20 ps, skew at most 80 ps | 261.7 ps mean (244.9 ps in the views, without the port driver), skew 61.6 ps | clean-3 |
+| Bank port registers against their mean | within 30 ps (sign-off's limit 45.45 ps) | 36.8 ps at SS (sign-off's port skew figure): within sign-off's limit, a miss of the specification's 30 ps | clean-3 |
+| Bank hold buffers | under 10% of cell area | 7.08% | clean-3 (`make physical-bank`) |
+| Bank SLVT share | at most 28% | 10.52% of the cells, 8.96% of the area | clean-3 (`make physical-bank`) |
+| Bank static IR drop | at most 1% | 0.755% | clean-3 |
+| Bank drc, lvs, equiv, gatesim | pass | pass (gatesim on the bench's own SRAM models) | clean-3 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed); `--release` SIGNOFF PASS | clean-3 |
+| Top setup WNS at SS, sign-off | at least 0 | +6.1 ps after the threshold-voltage swap (-13.7 ps routed, 66 cells swapped) | clean-3 |
+| Top hold WNS at FF, sign-off | at least 0 | +7.3 ps, both modes | clean-3 |
+| Flat timing across both levels | at least 0 | setup +6.1 ps at SS, hold +7.3 ps at FF, both modes; nothing unconstrained | clean-3 (`make flat-timing`) |
+| Bank ports against their budgets, flat | every port within its budget | pass; least margin 4.0 ps at SS (`u_bank[7]/cmd_in_valid`) | clean-3 (`make port-timing`) |
+| Top port registers against their mean | within 45.45 ps (sign-off), 30 ps (specification) | 23.6 ps at SS and 22.2 ps at FF (clock table, 1,458 registers); sign-off's port skew passes | clean-3 |
+| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 586.6 ps at SS at `u_bank[0]/raw_data[58]` (clock table) | clean-3 |
+| Skew within a level and across levels | at most 80 ps and 100 ps | within a bank 79.0 ps at SS, within the top 63.2 ps at FF; across levels 67.6 ps at SS and 49.4 ps at FF (clock table) | clean-3 |
+| Bank budget in every instance | within 20 ps | internal insertion 250.5 to 257.2 ps at SS against 244.9 ps, 144.2 to 146.3 ps at FF against 141.3 ps (clock table) | clean-3 |
+| Top hold buffers | under 8% of cell area | 7.03% routed (2,383 cells; 7.1% after the tree) | clean-3 (`make physical-top`) |
+| Top SLVT share | at most 28% | 12.52% of the cells, 10.47% of the area, routed | clean-3 |
+| Top static IR drop | at most 2% | 1.70% (11.9 mV) on VDD, 1.29% on VSS; 2.455% with the bank's share (IR shares check) | clean-3 |
+| Top routing, lvs, drc | no violation | routing, lvs and drc pass | clean-3 |
+| Top power on the bench workload | none set | 565.7 mW | clean-3 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed) | clean-3 |
+| `make signoff` from an empty build | within six hours | 140 minutes | clean-3 |
 
 Figures at placement or clock tree use estimated parasitics. The SRAMs have typical timing
 views only, which sign-off derates by 10%.
@@ -144,24 +145,57 @@ not call it.
 
 Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `make top-place`.
 
+## Release 1.0
+
+Release 1.0 is the build of run clean-3: `make signoff` from an empty `build/` at commit
+4b655f0 (both levels SIGNOFF PASS, every own check passed, 140 minutes), then, on the same
+build at commit 4034fd5, which differs from 4b655f0 only in `signoff/pending` (the clock
+table's row removed) and the run's picture:
+
+- `signoff run signoff/llc_bank.toml --release`: SIGNOFF PASS (29 checks).
+- `signoff run signoff/llc_slice.toml --release`: started on this build, not finished when
+  this section was written.
+- `make handoff RUN_NAME=clean-3`: 26 files in `build/handoff/` with `manifest.txt` (sizes,
+  SHA-256, run clean-3, commit 4034fd5, both levels' sign-off PASS), and every bad input of
+  `handoff-fails` stopped it.
+
+Signed off: both levels against every limit of the specification that `signoff` judges, and
+the project's own checks (flat timing, clock table, port timing, physical targets, IR shares,
+scan shift, four-state simulation). Open: the bank's port registers against the
+specification's 30 ps (36.8 ps, inside sign-off's 45.45 ps), and the items below.
+
+The hand-off set (not committed; `doc/integration.rst` describes it):
+
+- `llc_slice/`: GDS with the bank layout merged, LEF abstract, Liberty at SS, TT and FF (a
+  session each), netlist, SPEF at SS, TT and FF, SDC of the `func` and `shift` modes.
+- `llc_bank/`: the same set for the bank partition.
+- `timing/`: the clock table (each bank instance's clock port arrival and internal insertion
+  at SS and FF, skew within the partition and across levels, the bank budget and each
+  instance's distance from it) and the bank port budgets (every port's budget, its arrival at
+  SS and FF from extracted parasitics, and its setup and hold slack), as `.rst` and `.csv`.
+- `manifest.txt`: each file's size and checksum, with the commit and run that made it.
+
 ## Open items
 
-- Top port registers (run clean-2): four east merge registers on the east free-flop clock tap
-  (`e_rd_valid`, `e_rd_err`, `e_rd_tag[2]` and `[4]`) were clocked 47.7 ps before the mean at
-  SS, over sign-off's 45.45 ps, and the clock table reads 40.7 ps at SS and 31.8 ps at FF
-  against the plan's 30 ps. The tree step's estimate of that tap was about 45 ps late at SS;
-  the cause was not isolated. Commit c602ce0 aims the tap one pad later (trial: +20.8 ps at SS,
-  +13.3 ps at FF at the tree step); no full run has judged it yet. The earlier lead of the
-  gated east taps (commit 083d535) put their data registers 47.6 ps early in run clean-1 and
-  was removed (commit 666a2c6).
-- The top's skew within a bank is 79.0 ps at SS against 80 ps, and across levels 91.6 ps at
-  banks 0 and 1 against 100 ps (clock table, clean-2): both pass with little margin.
-- The bank's port registers lie within 36.8 ps of their mean at SS, inside sign-off's 45.5
-  ps but over the specification's 30 ps (`ret_out_data[272]` early, run bank-route-5).
-- The threshold-voltage swap printed a worst slack of -5,614 ps in one round of run clean-1
-  (the next round read -11.9 ps again); it was not seen in clean-2 and was not explained.
-- `make signoff` from an empty `build/` took 135 minutes in run clean-2 (291 in clean-1 on an
-  earlier machine); stage times are in `runs/README.rst`.
+- The bank's port registers lie within 36.8 ps of their mean at SS, inside sign-off's 45.45
+  ps but over the specification's 30 ps (`ret_out_data[272]` early in run bank-route-5; the
+  same figure in clean-3). No own check holds the bank to 30 ps, and no attempt has been made
+  to close it.
+- The east free-flop clock tap that clocks `e_rd_valid`, `e_rd_err` and `e_rd_tag` aims one
+  pad after the common target (commit c602ce0) because the tree step's estimate of that tap
+  was about 45 ps late at SS against its routed arrival in run clean-2. The correction comes
+  from that run's figures; the cause of the estimate's error was not isolated, so a change to
+  the east strip's placement or trunk could move those registers again.
+- Margins in run clean-3: skew within a bank 79.0 ps at SS against 80 ps;
+  `u_bank[7]/cmd_in_valid` 4.0 ps inside its outside budget at SS; setup +6.1 ps and hold
+  +7.3 ps at sign-off.
+- The threshold-voltage swap's planning session read a worst slack of -5,620 ps after its
+  eighth round in run clean-3 (and -5,614 ps once in clean-1), where sign-off, which times the
+  final database afresh, reads +6.1 ps. The planning session's incremental timer gives that
+  reading after some swaps; the cause was not found, and a swap round that reads it swaps
+  nothing more, so the swap can stop short of its target.
+- The kit gives one set of extraction rules, so the SPEF that sign-off writes at SS, TT and FF is
+  the same file for each level (equal checksums in the hand-off manifest).
 - The ECO stage (`flow/eco`) is not part of `make signoff`, since the bank passes without
   it. An idle round leaves the database unchanged (run bank-eco-2), but every router pass
   over the die reroutes every net, so a round with changes still takes a full detailed
@@ -189,6 +223,7 @@ Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `mak
   bench's own copy of the ECC columns. Gate-level simulation on these models passed in the
   sign-off of both levels (runs bank-route-5 and top-route-6).
 - The top's row in `runs/signoff.csv` was recorded from run clean-2, whose sign-off was open on
-  the port-register skew, with every check but drc (`signoff run --record --only`).
+  the port-register skew, with every check but drc (`signoff run --record --only`); run
+  clean-3's record check passed against it (21 items).
 
 Run records are in `runs/`.
