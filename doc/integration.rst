@@ -11,13 +11,12 @@ seen at the ports, the register map and the ring frames are in ``interface.rst``
 floorplan, clocking and budgets are derived in ``spec.rst``. This note gives what the chip
 needs to place, power, clock, reset, test and time the slice, with the measured figures.
 
-The slice is not signed off. In run clean-2 (``make signoff`` from an empty build, at commit
-666a2c6) the bank gave SIGNOFF PASS, but the top's sign-off stayed OPEN on the port-register
-skew at SS. The registers of ``e_rd_valid``, ``e_rd_err``, ``e_rd_tag[2]`` and ``e_rd_tag[4]``
-were clocked 47.7 ps before the mean of the top's port registers, against sign-off's limit of
-45.45 ps. Commit c602ce0 aims the clock tap of those four registers one pad later, and no full
-run has judged that change yet. The figures below come from the routed databases of clean-2,
-unless they name another run.
+Both levels are signed off. Run clean-3 (``make signoff`` from an empty build, started at
+commit c602ce0 and run as commit 4b655f0, whose changes since c602ce0 touched no flow, RTL,
+bench or sign-off input) gave SIGNOFF PASS on ``llc_bank`` and on ``llc_slice``, and every
+check of our own passed with it. Clean-3 is the release run, and the hand-off set below was
+made from its build. The figures below come from the routed databases of clean-3, unless they
+name another run.
 
 Hand-off set
 ------------
@@ -63,12 +62,12 @@ their reference registers (``-reference_pin``) inside the netlist, so they only 
 the netlist and not to the Liberty views. The flow's own SDC files are Tcl scripts that pick
 the mode and measure clock arrival when they are read, and we keep them out of the set.
 
-On top-route-2 with bank-route-4 the three Liberty sessions of the top took 65 s (SS), 82 s
-(TT, with the abstract) and 74 s (FF) on three threads, and the whole hand-off 6.5 minutes.
-On clean-2's build the three Liberty sessions of the top took 36 s (SS), 50 s (TT) and 39 s
-(FF) on three threads (``make handoff RUN_NAME=clean-2``, first attempt, which stopped at the
-timing tables; the second ran to its end on those views). The hand-off is not part of
-``make signoff``.
+The release hand-off is that of run clean-3 (``make handoff RUN_NAME=clean-3`` at commit
+4034fd5, which differs from 4b655f0 only in ``signoff/pending`` and the run's picture). It
+wrote 26 files, and its manifest gives PASS as the sign-off verdict of both levels. The three
+Liberty sessions of the top took 44 s (SS), 47 s (TT) and 38 s (FF) on three threads. Its log
+gives no time for the whole hand-off, which took 6.5 minutes on top-route-2 with
+bank-route-4. The hand-off is not part of ``make signoff``.
 
 Outline and pins
 ----------------
@@ -79,7 +78,7 @@ on M2 to M7 and uses M8 and M9 for its supply mesh only. The abstract obstructs 
 from M1 to M9 over the whole outline, so the chip cannot route across the slice and must
 reach it at its pins.
 
-.. list-table:: Pins of the slice, from the layout of run clean-2
+.. list-table:: Pins of the slice, from the layout of run clean-3
    :header-rows: 1
 
    * - Edge
@@ -140,7 +139,7 @@ The limit of 3% of the supply per rail is shared between the levels, because the
 add: 1% inside a bank and 2% in the top grid. Macro power counts 3 mW per 256x128 SRAM, 2 mW
 per 256x64 in a bank and 1 mW per top SRAM.
 
-.. list-table:: Static IR drop (run clean-2)
+.. list-table:: Static IR drop (run clean-3)
    :header-rows: 1
 
    * - Level
@@ -152,17 +151,17 @@ per 256x64 in a bank and 1 mW per top SRAM.
      - 1%
      - 0.755% (5.3 mV)
      - 0.754%
-     - clean-2
+     - clean-3
    * - ``llc_slice`` top grid
      - 2%
-     - 1.710% (12.0 mV)
+     - 1.700% (11.9 mV)
      - 1.286% (9.0 mV)
-     - clean-2
+     - clean-3
 
-The sum of the two levels' worst drops is 2.465% on VDD and 2.040% on VSS, inside the 3%
+The sum of the two levels' worst drops is 2.455% on VDD and 2.040% on VSS, inside the 3%
 limit (``make physical-ir``), and each level stays inside its own share. The top's worst VDD
 drop is at a clock trunk buffer above the ``clk`` port (``bank_clock_545_0``). The slice drew
-565.7 mW on the bench's sustained workload in clean-2, 557.1 mW of it in the banks and SRAMs.
+565.7 mW on the bench's sustained workload in clean-3, 557.1 mW of it in the banks and SRAMs.
 
 Clocks
 ------
@@ -187,34 +186,34 @@ Every port budget of the slice counts from the mean clock arrival at the top's r
 not from the ``clk`` port. The chip's tree must therefore deliver ``clk`` at the slice's
 port early by that mean, against the clock at the tag pipeline's and the mesh stop's
 registers. For example, a west input at SS may arrive 360 ps after the clock edge reaches
-the slice's registers, which is 501.5 ps after the edge at the ``clk`` pin (run clean-2).
+the slice's registers, which is 504.3 ps after the edge at the ``clk`` pin (run clean-3).
 When the tag pipeline's register that drives the input is clocked at that same moment, its
 path to the slice's pin may take 360 ps. The Liberty views time every port from the ``clk`` pin, so this
 insertion is already in their arcs.
 
-.. list-table:: Mean clock arrival at the top's registers, from the port (sign-off of clean-2)
+.. list-table:: Mean clock arrival at the top's registers, from the port (sign-off of clean-3)
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``ring_clk``
    * - SS
-     - 501.5 ps
-     - 505.2 ps
+     - 504.3 ps
+     - 503.8 ps
    * - TT
-     - 414.0 ps
-     - 396.3 ps
+     - 416.4 ps
+     - 394.7 ps
    * - FF
-     - 369.0 ps
-     - 336.8 ps
+     - 371.4 ps
+     - 335.1 ps
 
 Inside, ``clk`` enters at the middle of the south edge, where a BUFx24 drives one chain of
 SLVT BUFx16f for each column of banks and for each strip. Each column's chain ends at a fork
 between the clock pins of its two banks. The bank then adds its own insertion, one budget for
 all instances (244.9 ps at SS and 141.3 ps at FF, the mean flop insertion in the timing
-views of the bank in run clean-2). The top clocks its own flops at the bank pins' arrival
+views of the bank in run clean-3). The top clocks its own flops at the bank pins' arrival
 plus that budget, so that the registers on both sides of every bank boundary are close. At SS
-it adds up like this (clock table of clean-2):
+it adds up like this (clock table of clean-3):
 
 .. list-table:: How the insertion adds up, SS
    :header-rows: 1
@@ -223,26 +222,35 @@ it adds up like this (clock table of clean-2):
      - Measured
      - Target
    * - Port to the banks' clock pins
-     - 254.1 to 270.3 ps
+     - 252.4 to 270.3 ps
      - 263.8 to 275.5 ps (the flow's estimate after the tree)
    * - Bank pin to its registers, mean
      - 250.5 to 257.2 ps
      - within 20 ps of 244.9 ps
+   * - Registers within a bank
+     - 79.0 ps (every instance)
+     - at most 80 ps
    * - Port to the top's port registers, mean
-     - 494.5 ps (1,458 registers, each counted once)
+     - 497.2 ps (1,458 registers, each counted once)
      -
+   * - Top's port registers from their mean
+     - 23.6 ps
+     - at most 30 ps
    * - Port to the latest flop or SRAM clock pin
      - 586.6 ps (late arrival, ``u_bank[0]/raw_data[58]``)
      - at most 595 ps
    * - Registers across a bank boundary
-     - 91.6 ps (banks 0 and 1)
+     - 67.6 ps (banks 0 and 1)
      - at most 100 ps
 
-At FF the bank pins see 187.6 to 212.5 ps and the banks add 144.2 to 146.3 ps, and the
-largest difference across a boundary is 65.7 ps (banks 0 and 1). Hold from the return data of
-banks 0 and 1 into the east merge's read data registers, which failed at FF in earlier runs,
-passes in clean-2 (see Port budgets). The full table, with each instance's distance from the
-budget, is ``timing/clock_table.rst``.
+At FF the bank pins see 186.1 to 212.5 ps and the banks add 144.2 to 146.3 ps. The skew
+within a bank is 62.2 ps, the top's port registers lie within 22.2 ps of their mean of
+363.3 ps, and the largest difference across a boundary is 49.4 ps (banks 0 and 1). Hold from
+the return data of banks 0 and 1 into the east merge's read data registers, which failed at
+FF in earlier runs, passes in clean-3 (see Port budgets). Sign-off's port-register skew
+check passes too, with 28.7 ps at SS, 29.2 ps at TT and 30.3 ps at FF against its limit of
+45.45 ps. The full table, with each instance's distance from the budget, is
+``timing/clock_table.rst``.
 
 ``ring_clk`` serves only the ring stop and needs no balance with ``clk``, since every path
 between the two passes a two-stage synchronizer or a handshake with held data.
@@ -284,7 +292,7 @@ The slice has ten chains on ``scan_in[9:0]`` and ``scan_out[9:0]``, with one ``s
 Shift runs both clocks at 100 MHz with ``scan_en`` high, and the resolved shift SDC gives
 every scan port 4 ns of the 10 ns period outside the slice.
 
-.. list-table:: Chains, from the scan shift simulation of clean-2
+.. list-table:: Chains, from the scan shift simulation of clean-3
    :header-rows: 1
 
    * - Chain
@@ -360,7 +368,7 @@ lists every bus with its worst margin and slack over the eight instances, and
 ``timing/port_budgets.csv`` every bit of every instance, with its arrival, outside time,
 margin, setup and hold slack at SS and FF.
 
-.. list-table:: Worst bank ports in flat timing, ``func`` (clean-2)
+.. list-table:: Worst bank ports in flat timing, ``func`` (clean-3)
    :header-rows: 1
 
    * - Port
@@ -369,24 +377,24 @@ margin, setup and hold slack at SS and FF.
      - Worst hold slack at FF
    * - ``cmd_in_valid``
      - 227.2 ps (25%)
-     - +10.2 ps (bank 7)
-     - +79.5 ps
+     - +4.0 ps (bank 7)
+     - +78.1 ps
    * - ``ret_in_valid``
      - 227.2 ps (25%)
-     - +46.6 ps (bank 3)
-     - +74.2 ps
+     - +44.9 ps (bank 3)
+     - +72.8 ps
    * - ``cmd_in_data``
      - 545.4 ps (60%)
-     - +192.0 ps
-     - +63.0 ps
+     - +190.3 ps
+     - +61.5 ps
    * - ``ret_out_data``
      - 545.4 ps (60%)
-     - +18.2 ps (bank 1)
-     - +42.3 ps (bank 1)
+     - +23.5 ps (bank 1)
+     - +42.7 ps (bank 1)
    * - ``ret_out_fix``
      - 545.4 ps (60%)
-     - +131.4 ps (bank 1)
-     - +143.2 ps
+     - +128.9 ps (bank 1)
+     - +141.6 ps
 
 Every port meets its budget and its hold check. Column 0's valids leave registers in the west strip, so
 banks 6 and 7 see a register and a wire at ``cmd_in_valid``.
@@ -419,35 +427,30 @@ estimate. That covers the bank's setup paths, the SRAM clock pins in the inserti
 and the clock table, and every Liberty view of both levels. The power and IR drop figures
 count the fixed SRAM power above and are estimates too.
 
-Known limits and open items
----------------------------
+Known limits
+------------
 
-The misses of run clean-2 that concern the chip are:
+In run clean-3 the top passed setup (+6.1 ps at SS), hold (+7.3 ps at FF in both modes), slew,
+capacitance and static drop in sign-off, and flat timing across both levels passed with the
+same +6.1 ps of setup at SS and +7.3 ps of hold at FF. ``signoff/pending`` is empty. The
+margins that clean-3 left are small in places, and the chip should not count on more:
 
-- Sign-off's port-register skew at SS. The registers of ``e_rd_valid``, ``e_rd_err``,
-  ``e_rd_tag[2]`` and ``e_rd_tag[4]`` are clocked 47.7 ps before the mean of the top's 1,458
-  port registers, against 45.45 ps. All four sit on the east free-flop clock tap, which commit
-  c602ce0 aims one pad later, and no full run has judged it yet. The same check passes at TT
-  (41.9 ps) and FF (39.4 ps).
-- The clock table. The top's port registers lie up to 40.7 ps from their mean at SS and
-  31.8 ps at FF, against the 30 ps of the specification, so the port budgets above carry that
-  much error at the east and west edges. These figures count each register once, as sign-off
-  does. The table that clean-2 itself wrote counted 42 registers twice and gave 41.0 and
-  32.1 ps.
-- Sign-off's record check, because the runs had no recorded figures of the top yet. Those of
-  clean-2 have been recorded since.
+- The skew within a bank is 79.0 ps at SS against the 80 ps of the specification, in every
+  instance.
+- ``u_bank[7]/cmd_in_valid`` spends 223.2 ps outside the bank at SS against its budget of
+  227.2 ps, a margin of 4.0 ps.
+- The latest clock pin is reached 586.6 ps after the ``clk`` port at SS, 8.4 ps inside the
+  595 ps limit.
+- The bank's own port registers lie within 36.8 ps of their mean at SS (sign-off of the bank
+  in clean-3). That is inside sign-off's 45.45 ps but over the 30 ps of the specification.
+  It stays inside the slice, and the flat port timing above measures the bank ports with it.
 
-The misses of our own checks stand in ``signoff/pending``. In clean-2 the top passed setup
-(+6.8 ps at SS), hold (+7.7 ps at FF in both modes), slew, capacitance and static drop in
-sign-off, and flat timing across both levels passed with +6.1 ps of setup at SS and +7.7 ps
-of hold at FF. Note that in run top-route-5 the fast bank view gave the return data ports of
-banks 0 and 1 about 25 ps more clock-to-output than the flat path, so hold figures taken from
-the bank's Liberty views can be optimistic there.
+Those figures rest on the typical-only SRAM models wherever an SRAM is on the path or is the
+clock pin, so they are estimates (see Corners). Note that in run top-route-5 the fast bank
+view gave the return data ports of banks 0 and 1 about 25 ps more clock-to-output than the
+flat path, so hold figures taken from the bank's Liberty views can be optimistic there.
 
 The abstract gives the supply pins only as the ends of the M8 and M9 straps at the die edge,
 and the straps themselves lie under the obstruction. A chip tool that connects the bumps from
 the abstract alone will therefore not see the straps under the pads, and needs the bump grid
 above.
-
-A release hand-off must come from one clean ``make signoff`` that signs off both levels.
-Run clean-2 was a clean run, but it signed off only the bank.
