@@ -97,5 +97,5 @@ Release runs
 On this build, at commit 4034fd5 (4b655f0 with the clock table's pending row removed and this
 run's picture): ``signoff run signoff/llc_bank.toml --release`` gave SIGNOFF PASS (29
 checks), and ``make handoff RUN_NAME=clean-3`` wrote 26 files with their manifest, every bad
-input of ``handoff-fails`` stopping it. The top's ``--release`` run is in the README's release
-section.
+input of ``handoff-fails`` stopping it. ``signoff run signoff/llc_slice.toml --release`` gave
+SIGNOFF PASS (30 checks).

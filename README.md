@@ -153,8 +153,7 @@ build at commit 4034fd5, which differs from 4b655f0 only in `signoff/pending` (t
 table's row removed) and the run's picture:
 
 - `signoff run signoff/llc_bank.toml --release`: SIGNOFF PASS (29 checks).
-- `signoff run signoff/llc_slice.toml --release`: started on this build, not finished when
-  this section was written.
+- `signoff run signoff/llc_slice.toml --release`: SIGNOFF PASS (30 checks).
 - `make handoff RUN_NAME=clean-3`: 26 files in `build/handoff/` with `manifest.txt` (sizes,
   SHA-256, run clean-3, commit 4034fd5, both levels' sign-off PASS), and every bad input of
   `handoff-fails` stopped it.
