@@ -158,6 +158,26 @@ module llc_bank (
   assign sram_address   = command_execute ? command_set : metadata_address;
   assign sram_read      = |sram_enable && !sram_write;
 
+  // Way clock gates
+  // Each way's five SRAMs take their clock through one gate. Its enable comes from
+  // registers alone and leaves out the reset, since the path from rst_n has no room for
+  // the gate's setup against its earlier clock. The chip enables still decide, so an edge
+  // that the reset or a line command takes from the metadata engine does nothing.
+  logic [1:0] way_clock_enable;
+  logic [1:0] way_clk;
+
+  assign way_clock_enable[0] = (command_execute && !command_way) || (metadata_request && !metadata_way);
+  assign way_clock_enable[1] = (command_execute && command_way) || (metadata_request && metadata_way);
+
+  for (genvar w = 0; w < 2; w++) begin : g_way_gate
+    llc_clock_gate u_way_gate (
+      .clk       (clk),
+      .enable    (way_clock_enable[w]),
+      .scan_en   (scan_en),
+      .gated_clk (way_clk[w])
+    );
+  end
+
   // Encode, with the line and the metadata sources selected after their own encoders to
   // keep the wide select tree off the path to the check SRAMs.
   logic [63:0]  command_check;
@@ -188,7 +208,7 @@ module llc_bank (
   logic [63:0]  way0_check;
 
   llc_sram_256x128 u_way0_data0 (
-    .clk        (clk),
+    .clk        (way_clk[0]),
     .enable     (sram_enable[0]),
     .write      (sram_write),
     .address    (sram_address),
@@ -197,7 +217,7 @@ module llc_bank (
   );
 
   llc_sram_256x128 u_way0_data1 (
-    .clk        (clk),
+    .clk        (way_clk[0]),
     .enable     (sram_enable[0]),
     .write      (sram_write),
     .address    (sram_address),
@@ -206,7 +226,7 @@ module llc_bank (
   );
 
   llc_sram_256x128 u_way0_data2 (
-    .clk        (clk),
+    .clk        (way_clk[0]),
     .enable     (sram_enable[0]),
     .write      (sram_write),
     .address    (sram_address),
@@ -215,7 +235,7 @@ module llc_bank (
   );
 
   llc_sram_256x128 u_way0_data3 (
-    .clk        (clk),
+    .clk        (way_clk[0]),
     .enable     (sram_enable[0]),
     .write      (sram_write),
     .address    (sram_address),
@@ -224,7 +244,7 @@ module llc_bank (
   );
 
   llc_sram_256x64 u_way0_check (
-    .clk        (clk),
+    .clk        (way_clk[0]),
     .enable     (sram_enable[0]),
     .write      (sram_write),
     .address    (sram_address),
@@ -237,7 +257,7 @@ module llc_bank (
   logic [63:0]  way1_check;
 
   llc_sram_256x128 u_way1_data0 (
-    .clk        (clk),
+    .clk        (way_clk[1]),
     .enable     (sram_enable[1]),
     .write      (sram_write),
     .address    (sram_address),
@@ -246,7 +266,7 @@ module llc_bank (
   );
 
   llc_sram_256x128 u_way1_data1 (
-    .clk        (clk),
+    .clk        (way_clk[1]),
     .enable     (sram_enable[1]),
     .write      (sram_write),
     .address    (sram_address),
@@ -255,7 +275,7 @@ module llc_bank (
   );
 
   llc_sram_256x128 u_way1_data2 (
-    .clk        (clk),
+    .clk        (way_clk[1]),
     .enable     (sram_enable[1]),
     .write      (sram_write),
     .address    (sram_address),
@@ -264,7 +284,7 @@ module llc_bank (
   );
 
   llc_sram_256x128 u_way1_data3 (
-    .clk        (clk),
+    .clk        (way_clk[1]),
     .enable     (sram_enable[1]),
     .write      (sram_write),
     .address    (sram_address),
@@ -273,7 +293,7 @@ module llc_bank (
   );
 
   llc_sram_256x64 u_way1_check (
-    .clk        (clk),
+    .clk        (way_clk[1]),
     .enable     (sram_enable[1]),
     .write      (sram_write),
     .address    (sram_address),

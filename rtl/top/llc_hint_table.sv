@@ -20,6 +20,7 @@ module llc_hint_table (
   output logic [63:0] hint_ring_rdata,
   output logic        conflict,
 
+  output logic        op_pending,
   output logic        lookup_valid,
   output logic        train_valid,
   output logic [39:0] op_addr,
@@ -36,8 +37,18 @@ module llc_hint_table (
   assign sram_enable  = hint_ring_valid || metadata_op;
   assign sram_address = hint_ring_valid ? hint_ring_index : train_pc[10:4];
 
+  // SRAM clock gate, with the chip enable's own terms, which are all registers
+  logic sram_clk;
+
+  llc_clock_gate u_sram_gate (
+    .clk       (clk),
+    .enable    (sram_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sram_clk)
+  );
+
   llc_sram_128x64 u_hint_sram (
-    .clk        (clk),
+    .clk        (sram_clk),
     .enable     (sram_enable),
     .write      (hint_ring_valid && hint_ring_write),
     .address    (sram_address),
@@ -83,6 +94,7 @@ module llc_hint_table (
   assign insert  = hint_enable ? hint_word[{op_pc[3:0], 2'd3}] : 1'b1;
   assign op_prio = hint_enable ? hint_word[{op_pc[3:0], 2'd0} +: 2] : 2'd1;
 
+  assign op_pending   = op_valid;
   assign lookup_valid = op_valid && insert;
   assign train_valid  = op_valid && op_train && insert;
 

@@ -68,6 +68,7 @@ module llc_prefetch #(
 );
 
   // Hint read, edge 1
+  logic        op_pending;
   logic        op_lookup;
   logic        op_train;
   logic [39:0] op_addr;
@@ -89,6 +90,7 @@ module llc_prefetch #(
     .hint_ring_wdata (hint_ring_wdata),
     .hint_ring_rdata (hint_ring_rdata),
     .conflict        (ev_hint_conflict),
+    .op_pending      (op_pending),
     .lookup_valid    (op_lookup),
     .train_valid     (op_train),
     .op_addr         (op_addr),
@@ -345,6 +347,7 @@ module llc_prefetch #(
   logic        data_sample;
   logic        data_reuse;
   logic        metadata_sample;
+  logic        metadata_sample_possible;
   logic [5:0]  metadata_index;
   logic [26:0] metadata_addr;
   logic        metadata_is_pair;
@@ -359,6 +362,7 @@ module llc_prefetch #(
     .sweep_active   (sweep_active),
     .sweep_index    (sweep_index[5:0]),
     .access_valid   (data_sample),
+    .access_possible (data_sample),
     .access_index   (train_addr[7:2]),
     .access_addr    (train_addr[34:8]),
     .access_compare (1'b1),
@@ -383,6 +387,10 @@ module llc_prefetch #(
     end
   end
 
+  // The hint that qualifies op_lookup is SRAM read data, so the sampler's clock gate
+  // takes the op register alone.
+  assign metadata_sample_possible = pair_valid || lookup_miss || (op_pending && !table_mapped);
+
   llc_sampler u_metadata_sampler (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -390,6 +398,7 @@ module llc_prefetch #(
     .sweep_active   (sweep_active),
     .sweep_index    (sweep_index[5:0]),
     .access_valid   (metadata_sample),
+    .access_possible (metadata_sample_possible),
     .access_index   (metadata_index),
     .access_addr    (metadata_addr),
     .access_compare (metadata_is_pair),

@@ -12,6 +12,7 @@ module llc_sampler (
   input  logic [5:0]  sweep_index,
 
   input  logic        access_valid,
+  input  logic        access_possible,
   input  logic [5:0]  access_index,
   input  logic [26:0] access_addr,
   input  logic        access_compare,
@@ -74,8 +75,25 @@ module llc_sampler (
   assign sram_address = sweep_active ? sweep_index : (busy ? held_index : access_index);
   assign sram_wdata   = (sweep_active || !held_store) ? 28'd0 : {1'b1, held_addr};
 
+  // SRAM clock gate
+  // The enable may open the gate on cycles that the chip enable then refuses. Its access
+  // term is a superset of access_valid that the caller decodes from registers, and a
+  // clear opens it whether or not the entry matched, because the match comes from the
+  // SRAM's own read data.
+  logic sram_clock_enable;
+  logic sram_clk;
+
+  assign sram_clock_enable = sweep_active || (access_possible && !busy) || (busy && (held_store || held_clear));
+
+  llc_clock_gate u_sram_gate (
+    .clk       (clk),
+    .enable    (sram_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sram_clk)
+  );
+
   llc_sram_64x28 u_sampler_sram (
-    .clk        (clk),
+    .clk        (sram_clk),
     .enable     (sram_enable),
     .write      (sram_write),
     .address    (sram_address),

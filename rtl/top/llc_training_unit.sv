@@ -78,8 +78,17 @@ module llc_training_unit (
   assign window_address = sweep_active ? sweep_index : head_pc[7:0];
   assign window_wdata   = sweep_active ? 64'd0 : {15'd0, 1'b1, head_pc[15:8], head_addr};
 
+  logic window_clk;
+
+  llc_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (window_enable),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
   llc_sram_256x64 u_window_sram (
-    .clk        (clk),
+    .clk        (window_clk),
     .enable     (window_enable),
     .write      (window_write),
     .address    (window_address),
