@@ -11,6 +11,15 @@ runs index). ``make signoff`` listed no miss.
 
 .. image:: img/clean-3.png
 
+The two pictures below were drawn later from the same routed databases, with the supply nets
+and signal routing hidden (``top-route-image`` and ``bank-route-image`` on this build). The first
+is the top and the second one bank. Cells are grey, and the clock tree is magenta, without the
+nets that reach only registers.
+
+.. image:: img/clean-3-top-cells.png
+
+.. image:: img/clean-3-bank-cells.png
+
 Bank
 ----
 

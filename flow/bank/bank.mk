@@ -97,6 +97,7 @@ bank-handoff: bank-views
 	cp $(BANK_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.v $(BANK_RESULTS)/6_final.spef $(BANK_HANDOFF)/
 	cp $(BANK_VIEWS)/llc_bank.lef $(BANK_VIEWS)/llc_bank_*.lib $(BANK_FLOW_DIR)/llc_bank.sdc $(BANK_HANDOFF)/
 
+# Pictures of the placed or the routed bank, the full one and one of the macros, cells and clock tree
 bank-image:
 	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_ROOT)/flow/common/image.tcl RUN_LOG_NAME_STEM=image
 

@@ -8,7 +8,7 @@ of the banks can be lent to a temporal correlation prefetcher, which keeps miss-
 pairs in their ways and sends prefetch candidates back west. The top level adds the training
 unit, two samplers, the lookahead queue, a byte-wide register ring stop and four SRAMs.
 
-![llc_slice routed, run clean-3](runs/img/clean-3.png)
+![llc_slice routed in run clean-3, with the supply nets hidden and the clock tree in magenta](runs/img/clean-3-top-cells.png)
 
 **Status: both levels are signed off.** Run clean-3 (`make signoff` from an empty `build/`,
 140 minutes, at commit 4b655f0) gave SIGNOFF PASS on `llc_bank` (29 checks) and on `llc_slice`
@@ -53,6 +53,9 @@ items).
 | Top routing, lvs, drc | no violation | routing, lvs and drc pass | clean-3 |
 | Top power on the bench workload | none set | 565.7 mW | clean-3 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed) | clean-3 |
+| Bank size | 22,000 cells planned | 19,060 synthesized, 25,800 placed | clean-3 |
+| Top size | 16,000 cells planned | 17,862 synthesized, 24,612 placed | clean-3 |
+| Slice size, top and eight banks | 192,000 cells planned | 170,342 synthesized, 231,012 placed (placed counts include buffers and tie cells but not taps or fill) | clean-3 |
 | `make signoff` from an empty build | within six hours | 140 minutes | clean-3 |
 
 Figures at placement or clock tree use estimated parasitics. The SRAMs have typical timing
