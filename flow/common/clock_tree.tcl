@@ -84,6 +84,11 @@ proc clock_tree::split_gates {limit {span inf}} {
       }
       lappend pins [list $iterm $x $y]
     }
+
+    # A gate whose only loads were SRAM clock pins has none left here, and
+    # post_cts.tcl places it with the SRAM buffers.
+    if {![llength $pins]} continue
+
     set index 0
     foreach group [split_by_halves $pins $limit $span] {
       set x [expr {round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / [llength $group])}]
@@ -172,8 +177,13 @@ proc clock_tree::tap_distance {tap x y} {
   return $nearest
 }
 
+# Clock input of a buffer or a clock gate
+proc clock_tree::clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
 proc clock_tree::connect_tap {buffer net} {
-  set input [$buffer findITerm A]
+  set input [clock_input $buffer]
   if {[$input getNet] ne "NULL"} { $input disconnect }
   $input connect $net
 }
@@ -187,13 +197,20 @@ proc clock_tree::group_arrival {members clock corner} {
 }
 
 # SRAM buffers and their taps
-# BUFFERS lists {buffer members x y} with each buffer placed and driving its
-# SRAMs. Wire delay hardly changes between the corners, so the SRAMs cannot
-# match the flops at both. Each buffer tries the six nearest tree nets that
-# arrive at least 20 ps ahead of the flops' mean at the slow corner, and keeps
-# the one whose larger miss of that mean, at the slow or the fast corner, is
-# least. All buffers try their next candidate together, to save timing updates.
-proc clock_tree::choose_taps {buffers taps clock} {
+# BUFFERS lists {buffer members x y} with each buffer, or clock gate, placed and
+# driving its SRAMs. Wire delay hardly changes between the corners, so the SRAMs
+# cannot match the flops at both. Each buffer tries the six nearest tree nets
+# that arrive at least 20 ps ahead of the flops' mean at the slow corner, and
+# keeps the one whose larger miss of that mean, at the slow or the fast corner,
+# is least. All buffers try their next candidate together, to save timing
+# updates.
+#
+# With PREDICT set, the nearest nets may not serve a slower branch (a clock
+# gate in place of the buffer). Each buffer is then first tapped from its
+# nearest net to measure its own delay at both corners, and the six nets whose
+# arrival plus that delay lands nearest the mean are tried after the six
+# nearest.
+proc clock_tree::choose_taps {buffers taps clock {predict 0}} {
   foreach corner {slow fast} {
     set target($corner) [mean_clock_arrival $clock $corner]
   }
@@ -202,15 +219,44 @@ proc clock_tree::choose_taps {buffers taps clock} {
     set candidates {}
     foreach tap $taps {
       if {[arrival [lindex $tap 1] $clock slow] > $target(slow) - 20} continue
-      lappend candidates [list [tap_distance $tap $x $y] [lindex $tap 0]]
+      lappend candidates [list [tap_distance $tap $x $y] [lindex $tap 0] [lindex $tap 1]]
     }
     if {![llength $candidates]} {
       utl::error FLW 61 "no clock tree net arrives early enough for [$buffer getName]"
     }
     set choices($buffer) [lrange [lsort -real -index 0 $candidates] 0 5]
     set tried($buffer) {}
+    if {$predict} {
+      set nearest($buffer) $candidates
+      connect_tap $buffer [lindex $choices($buffer) 0 1]
+    }
   }
-  for {set round 0} {$round < 6} {incr round} {
+
+  # Branch delay on the nearest net
+  if {$predict} {
+    estimate_parasitics -placement
+    foreach entry $buffers {
+      lassign $entry buffer members
+      set driver [lindex $choices($buffer) 0 2]
+      foreach corner {slow fast} {
+        set branch($corner) [expr {[group_arrival $members $clock $corner] - [arrival $driver $clock $corner]}]
+      }
+      set ranked {}
+      foreach candidate $nearest($buffer) {
+        set miss 0
+        foreach corner {slow fast} {
+          set landing [expr {[arrival [lindex $candidate 2] $clock $corner] + $branch($corner)}]
+          set miss [expr {max($miss, abs($landing - $target($corner)))}]
+        }
+        lappend ranked [list $miss {*}[lrange $candidate 1 end]]
+      }
+      set choices($buffer) [concat $choices($buffer) [lrange [lsort -real -index 0 $ranked] 0 5]]
+      utl::info FLW 57 "[$buffer getName]: branch [format %.1f $branch(slow)] and\
+        [format %.1f $branch(fast)] ps, best predicted miss [format %.1f [lindex [lsort -real -index 0 $ranked] 0 0]] ps"
+    }
+  }
+
+  for {set round 0} {$round < ($predict ? 12 : 6)} {incr round} {
     foreach entry $buffers {
       set buffer [lindex $entry 0]
       set candidate [lindex $choices($buffer) [expr {min($round, [llength $choices($buffer)] - 1)}]]
@@ -223,7 +269,7 @@ proc clock_tree::choose_taps {buffers taps clock} {
       foreach corner {slow fast} {
         set miss [expr {max($miss, abs([group_arrival $members $clock $corner] - $target($corner)))}]
       }
-      lappend tried($buffer) [list $miss [[$buffer findITerm A] getNet]]
+      lappend tried($buffer) [list $miss [[clock_input $buffer] getNet]]
     }
   }
   foreach entry $buffers {
@@ -234,7 +280,7 @@ proc clock_tree::choose_taps {buffers taps clock} {
   estimate_parasitics -placement
   foreach entry $buffers {
     lassign $entry buffer members
-    utl::info FLW 62 "[$buffer getName] on [[[$buffer findITerm A] getNet] getName]: SRAM clock at\
+    utl::info FLW 62 "[$buffer getName] on [[[clock_input $buffer] getNet] getName]: SRAM clock at\
       [format %.1f [group_arrival $members $clock slow]] and\
       [format %.1f [group_arrival $members $clock fast]] ps,\
       flop mean [format %.1f $target(slow)] and [format %.1f $target(fast)] ps"
