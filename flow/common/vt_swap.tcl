@@ -60,20 +60,29 @@ proc vt_swap::hold_slack {cell} {
   return $worst
 }
 
-# Worst setup slack at the slow corner, in ps
-proc vt_swap::setup_slack {} {
-  return [sta::time_sta_ui [sta::worst_slack_scene [lindex [sta::scenes] 0] max]]
-}
-
-proc vt_swap::worst_hold {} {
+# Worst slack of the timed paths, in ps
+# The slacks come from path search, not from the timer's running worst slack, which after a
+# swap can hold an endpoint's arrival against a required time of zero. In run clean-3 it read
+# -5,620.3 ps at a scan enable pin whose slack was +769.0 ps (run top-vtswap-2).
+proc vt_swap::worst_slack {min_max scenes} {
   set worst 1e9
-  foreach scene [sta::scenes] {
-    set slack [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+  foreach path_end [find_timing_paths -path_delay $min_max -scenes $scenes -group_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
     if {$slack < $worst} {
       set worst $slack
     }
   }
   return $worst
+}
+
+# Worst setup slack at the slow corner, in ps
+proc vt_swap::setup_slack {} {
+  return [vt_swap::worst_slack max [lindex [sta::scenes] 0]]
+}
+
+# Worst hold slack at any corner, in ps
+proc vt_swap::worst_hold {} {
+  return [vt_swap::worst_slack min [sta::scenes]]
 }
 
 # Data path cells of the paths below the target, launching register included, in path
