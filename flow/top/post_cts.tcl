@@ -235,34 +235,29 @@ if {[info exists ::env(TRUNK_DEBUG)]} {
   write_db $::env(TRUNK_DEBUG)
 }
 
-# SRAM clock buffers
+# SRAM clock gates
 # The four SRAMs stand in the west strip with their pin edge facing east. Each
-# gets a buffer of its own 4 um east of its clock pin.
-# The bank trunk is no tap for them.
+# SRAM's clock gate stands 4 um east of its clock pin and drives it without a
+# buffer, at about 58 ps of slew at SS. The bank trunk is no tap for them.
 set taps {}
 foreach root [dict get $::register_taps clk] {
   lappend taps {*}[clock_tree::taps $root]
 }
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set offset [expr {4 * $dbu}]
-set buffers {}
-set index 0
+set gates {}
 foreach entry $::sram_clock_pins {
-  set inst [$block findInst [lindex $entry 0]]
+  lassign $entry sram_name net_name
+  set inst [$block findInst $sram_name]
+  set net [$block findNet $net_name]
+  set gate [[$net getFirstOutput] getInst]
   set box [[$inst findITerm clk] getBBox]
   set x [expr {[$box xMax] + $offset}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
+  $gate setLocation $x $y
   [$inst findITerm clk] connect $net
-  lappend buffers [list $buffer [list $inst] $x $y]
-  incr index
+  lappend gates [list $gate [list $inst] $x $y]
 }
-clock_tree::choose_taps $buffers $taps clk
+clock_tree::choose_taps $gates $taps clk
 
 # Hold cells
 # Every input of the top has a minimum delay of 0 from the mean clock arrival,

@@ -16,6 +16,20 @@ set_wire_rc -clock -layer M5
 set ::sram_clock_pins [clock_tree::take_clocks fakeram*]
 set ::bank_clock_pins [clock_tree::take_clocks llc_bank]
 
+# SRAM clock gates
+# Each SRAM's clock net comes from a clock gate of its own, which post_cts.tcl
+# places beside the SRAM and taps from the register tree. Its clock pin leaves
+# the clock net too, so that no trunk or tree is built for it where placement
+# left it.
+foreach entry $::sram_clock_pins {
+  set driver [[$block findNet [lindex $entry 1]] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 63 "the clock of [lindex $entry 0] comes from no clock gate"
+  }
+  [[$driver getInst] findITerm CLK] disconnect
+}
+utl::info FLW 64 "took [llength $::sram_clock_pins] SRAM clock gates off the clock net"
+
 # Speed of the top's tree
 # Its strips lie about 600 um of trunk from the port, and the banks' flops sit
 # 245 ps below their pins, so the top's flops have little room under the 595 ps
