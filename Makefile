@@ -43,11 +43,11 @@ top-place:
 # checks run beside the top's flow, on three threads, since the top's detailed route keeps
 # only about seven of its twelve busy. Every check runs even when an earlier one fails; the
 # list of misses comes at the end.
-BANK_CHECKS := signoff-bank physical-bank physical-bank-fails scan-shift-bank scan-shift-bank-fails \
-  xcheck xcheck-fails
+BANK_CHECKS := signoff-bank bank-port-skew bank-port-skew-fails physical-bank physical-bank-fails \
+  scan-shift-bank scan-shift-bank-fails xcheck xcheck-fails
 TOP_BESIDE := flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fails \
   port-timing port-timing-fails physical-top physical-top-fails scan-shift-top scan-shift-top-fails
-TOP_AFTER := physical-ir physical-ir-fails
+TOP_AFTER := physical-ir physical-ir-fails power-breakdown power-breakdown-fails
 OWN_CHECKS := $(filter-out signoff-%,$(BANK_CHECKS)) $(TOP_BESIDE) $(TOP_AFTER)
 MISSES := build/own_checks/misses.txt
 TOP_SIGNOFF_START := build/signoff_top_start.stamp
@@ -98,11 +98,15 @@ signoff-bank:
 signoff-top:
 	$(MAKE) -f flow/top/top.mk top-signoff $(SIGNOFF_BANK)
 
-flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fails port-timing port-timing-fails:
+flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fails port-timing port-timing-fails \
+  bank-port-skew bank-port-skew-fails:
 	$(MAKE) -f scripts/timing.mk $@
 
 physical-bank physical-bank-fails physical-top physical-top-fails physical-ir physical-ir-fails:
 	$(MAKE) -f scripts/physical.mk $@
+
+power-breakdown power-breakdown-fails:
+	$(MAKE) -f scripts/power.mk $@
 
 scan-shift-bank scan-shift-bank-fails:
 	$(MAKE) -f scripts/sim.mk $(subst -bank,,$@) LEVEL=llc_bank STAGE=6_final

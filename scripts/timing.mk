@@ -1,5 +1,5 @@
 # Flat timing, clock table and bank port checks, run from the repository root:
-#   make -k -f scripts/timing.mk flat-timing clock-table port-timing
+#   make -k -f scripts/timing.mk flat-timing clock-table port-timing bank-port-skew
 
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
@@ -7,9 +7,12 @@ PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 OWN := build/own_checks/flat_timing
 SCRIPTS := scripts/flat_timing
 
-# Inputs: both levels' final netlists and the sign-off's extracted parasitics
+# Inputs: both levels' final netlists and the sign-off's extracted parasitics, and the
+# bank's layout as its sign-off exported it
 BANK_NETLIST ?= build/flow/llc_bank/results/asap7/llc_bank/base/6_final.v
-BANK_SPEF_DIR ?= build/signoff/llc_bank_full/parasitics
+BANK_SIGNOFF ?= build/signoff/llc_bank_full
+BANK_SPEF_DIR ?= $(BANK_SIGNOFF)/parasitics
+BANK_LAYOUT ?= $(BANK_SIGNOFF)/layout/final.odb
 TOP_NETLIST ?= build/flow/llc_slice/results/asap7/llc_slice/base/6_final.v
 TOP_SPEF_DIR ?= build/signoff/llc_slice_full/parasitics
 TOP_SDC ?= flow/top/llc_slice.sdc
@@ -30,7 +33,7 @@ CORNER_LIST_FF := FAST_LIB_FILES
 SESSIONS := func_SS func_FF shift_SS shift_FF
 
 .PHONY: flat-inputs flat-sessions flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fails \
-  port-timing port-timing-fails flat-development
+  port-timing port-timing-fails bank-port-inputs bank-port-skew bank-port-skew-fails flat-development
 
 # Given PARASITICS_AFTER (a file that make signoff touches as the top's sign-off starts),
 # the checks first wait up to an hour for that sign-off to extract the top's parasitics.
@@ -134,6 +137,44 @@ port-timing-fails: flat-sessions
 	tail -3 $(PORT_BAD)/port_timing.log ; \
 	if [ $$status -eq 1 ] ; then echo "port-timing-fails: the bad input failed the check as it must" ; \
 	else echo "port-timing-fails: FAIL, the check returned $$status on the bad input" ; exit 1 ; fi
+
+# Bank port registers against their mean
+# One session a corner on the bank alone, with the layout and parasitics of its sign-off
+# and the Liberty lists of its own flow
+BANK_PORTS ?= $(OWN)/bank_ports
+BANK_CORNER_LIBS = $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/bank/config.mk \
+  FLOW_HOME=$(FLOW_HOME) print-$(1) | sed -n 's/^[A-Z_]*: //p'
+
+bank-port-inputs:
+	@missing=0; \
+	for file in $(BANK_LAYOUT) $(BANK_SPEF_DIR)/SS.spef $(BANK_SPEF_DIR)/FF.spef $(BANK_SDC) $(CLOCK_LIMITS); do \
+	  if [ ! -s $$file ]; then echo "bank-port-inputs: FAIL, no $$file"; missing=1; fi; \
+	done; \
+	exit $$missing
+
+$(BANK_PORTS)/%/figures.tsv: $(SCRIPTS)/bank_ports_session.tcl $(BANK_SDC) $(BANK_LAYOUT) $(BANK_SPEF_DIR)/%.spef
+	rm -rf $(BANK_PORTS)/$* && mkdir -p $(BANK_PORTS)/$*
+	cp $(SCRIPTS)/bank_ports_session.tcl $(BANK_PORTS)/$*/
+	libs="$$($(call BANK_CORNER_LIBS,$(CORNER_LIST_$*)))"; \
+	[ -n "$$libs" ] || { echo "bank port skew: FAIL, no Liberty list for $*"; exit 1; }; \
+	BANK_OUT=$(BANK_PORTS)/$* BANK_MODE=func BANK_CORNER=$* BANK_LIBS="$$libs" BANK_ODB=$(BANK_LAYOUT) \
+	BANK_SPEF=$(BANK_SPEF_DIR)/$*.spef BANK_SDC=$(BANK_SDC) \
+	  timeout $(SESSION_TIMEOUT) openroad -no_init -no_splash -exit -threads 2 $(BANK_PORTS)/$*/bank_ports_session.tcl \
+	  > $(BANK_PORTS)/$*/session.log 2>&1; \
+	grep -q '^complete' $@ 2>/dev/null || { grep -i error $(BANK_PORTS)/$*/session.log | tail -5; rm -f $@; exit 1; }
+
+bank-port-skew: bank-port-inputs
+	$(MAKE) -f scripts/timing.mk $(BANK_PORTS)/SS/figures.tsv $(BANK_PORTS)/FF/figures.tsv
+	python3 $(SCRIPTS)/bank_port_skew.py --limits $(CLOCK_LIMITS) --out $(BANK_PORTS)/bank_port_skew.txt \
+	  $(BANK_PORTS)/SS $(BANK_PORTS)/FF
+
+# A window far below any built tree must fail it.
+bank-port-skew-fails: bank-port-inputs
+	$(MAKE) -f scripts/timing.mk $(BANK_PORTS)/SS/figures.tsv $(BANK_PORTS)/FF/figures.tsv
+	python3 $(SCRIPTS)/bank_port_skew.py --limits tests/cases/bank_port_skew_limits.toml \
+	  --out $(BANK_PORTS)/bad/bank_port_skew.txt $(BANK_PORTS)/SS $(BANK_PORTS)/FF ; status=$$? ; \
+	if [ $$status -eq 1 ] ; then echo "bank-port-skew-fails: the bad input failed the check as it must" ; \
+	else echo "bank-port-skew-fails: FAIL, the check returned $$status on the bad input" ; exit 1 ; fi
 
 # Development inputs
 # Until the top is routed, its placed database stands in: a netlist written from it and

@@ -39,6 +39,27 @@ def across_levels(session, arrival, banks):
     return worst
 
 
+def port_registers(session, arrival, level):
+    """Clock arrival of each register of LEVEL in the session's port_registers.tsv, by cell.
+
+    ARRIVAL maps each register's cell to its level and arrival.
+    """
+    # The list gives a register's D pin where it captures from a port and its clock pin where
+    # it launches to one; a register that does both is counted once. Pins of clock gates and
+    # SRAMs are listed too and have no entry in ARRIVAL.
+    found = {}
+    path = Path(session, "port_registers.tsv")
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not re.fullmatch(r"\S+", line):
+            raise ValueError(f"{path}:{number}: not a pin name: {line!r}")
+        cell = sessions.cell_of(line)
+        if cell in arrival and arrival[cell][0] == level:
+            found[cell] = arrival[cell][1]
+    if not found:
+        raise ValueError(f"{session}: no register at the ports of {level}")
+    return found
+
+
 def table(session, limits):
     values = sessions.figures(session)
     sinks = clock_sinks(session)
@@ -96,24 +117,14 @@ def table(session, limits):
         misses.append(f"insertion {latest['late']:.1f} ps at {latest['pin']}")
 
     # Top port registers against their mean
-    # The list gives a register's D pin where it captures from a port and its clock pin where
-    # it launches to one; a register that does both is counted once.
-    port_registers = []
-    counted = set()
-    for pin in Path(session, "port_registers.tsv").read_text().split():
-        cell = sessions.cell_of(pin)
-        if cell in arrival and arrival[cell][0] == "top" and cell not in counted:
-            counted.add(cell)
-            port_registers.append(arrival[cell][1])
-    if not port_registers:
-        raise ValueError(f"{session}: no register at the top's west or east ports")
-    port_mean = mean(port_registers)
-    port_spread = max(abs(time - port_mean) for time in port_registers)
+    ports = port_registers(session, arrival, "top")
+    port_mean = mean(ports.values())
+    port_spread = max(abs(time - port_mean) for time in ports.values())
     if port_spread > limits["port_register_window"]:
         misses.append(f"top port registers up to {port_spread:.1f} ps from their mean {port_mean:.1f} ps")
 
     summary = {"budget": budget, "source": source, "latest": latest,
-               "port_mean": port_mean, "port_spread": port_spread, "port_registers": len(port_registers)}
+               "port_mean": port_mean, "port_spread": port_spread, "port_registers": len(ports)}
     return rows, summary, [f"{values['mode']} {values['corner']}: {miss}" for miss in misses]
 
 

@@ -29,8 +29,13 @@ def figures(session):
 
 
 def rows(session, name):
-    with open(Path(session) / name, newline="") as table:
-        return list(csv.DictReader(table, delimiter="\t"))
+    path = Path(session) / name
+    with open(path, newline="") as table:
+        found = list(csv.DictReader(table, delimiter="\t"))
+    for number, row in enumerate(found, 2):
+        if None in row or None in row.values():
+            raise ValueError(f"{path}:{number}: not one field for each column")
+    return found
 
 
 def bank_ports(session):
