@@ -40,6 +40,12 @@ if {$mode eq "func"} {
   # clock gate follows its enable, and holds scan_in still, so the first scan
   # flop's SI is no endpoint.
   set_case_analysis 0 [get_ports {scan_en scan_in}]
+} elseif {$mode eq "flow"} {
+  # The flow times scan_en for hold alone. Its setup at the functional period is no
+  # path of either mode (func holds it low, shift runs at 10 ns), and the SRAM clock
+  # gates, about 100 ps up their branches, missed it by 8 ps at global route, where
+  # repair could do nothing about it.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Drivers and loads

@@ -11,6 +11,13 @@ proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Early gate copies
+# The builder left the return chain's gate copies beside the root up to 28 ps
+# ahead of the flops' mean at SS. Their flops drive the east port, whose budget
+# counts from that mean, and sign-off put them 36.8 ps ahead after routing in
+# run clean-3. A BUFx4 pad adds about 24 ps at SS and 14 ps at FF.
+clock_tree::pad_early_gates clk 15 BUFx4_ASAP7_75t_L
+
 set taps [clock_tree::taps [$block findNet [lindex $::way_gates 0 2]]]
 
 # SRAM clock gates
@@ -80,6 +87,7 @@ foreach entry $::way_gates {
 # passes a channel's mouth, and the wire to a tap adds as much as the gate.
 # The gate is slower than the buffer was, so the nearest early nets are ranked
 # by the arrival that they would give.
+set clock_tree::tap_buffer BUFx4_ASAP7_75t_L
 clock_tree::choose_taps $gates $taps clk 1
 
 # Port budgets and repair on the built tree

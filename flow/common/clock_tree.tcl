@@ -182,10 +182,66 @@ proc clock_tree::clock_input {inst} {
   return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
 }
 
+# Tap buffers
+# With tap_buffer set to a master, each SRAM branch hangs on the tree through a
+# buffer of its own, placed at the tap net's pin nearest the branch, so that the
+# balanced tree sees one small input. In the bank, tapped straight, the wires up
+# to the channels' mouths made the flops below the tapped nets up to 26 ps later
+# at SS on run clean-3's placement, and the gate copies up to 37 ps. The top's
+# SRAMs stand beside their taps and are tapped straight.
+namespace eval clock_tree {
+  variable tap_buffer ""
+}
+
 proc clock_tree::connect_tap {buffer net} {
-  set input [clock_input $buffer]
+  variable tap_buffer
+  if {$tap_buffer eq ""} {
+    set input [clock_input $buffer]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $net
+    return
+  }
+  set block [ord::get_db_block]
+  set tap [$block findInst "[$buffer getName]_tap_buffer"]
+  if {$tap eq "NULL"} {
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] "[$buffer getName]_tap_buffer"]
+    set tap_net [odb::dbNet_create $block "[$buffer getName]_tap"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    set input [clock_input $buffer]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $tap_net
+  }
+  set input [$tap findITerm A]
   if {[$input getNet] ne "NULL"} { $input disconnect }
+
+  set box [$buffer getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest inf
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found px py
+    if {!$found} continue
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set place [list $px $py]
+    }
+  }
+  set master [$tap getMaster]
+  lassign $place px py
+  $tap setLocation [expr {$px - [$master getWidth] / 2}] [expr {$py - [$master getHeight] / 2}]
+  $tap setPlacementStatus PLACED
   $input connect $net
+}
+
+# Tree net that a buffer or gate is tapped from
+proc clock_tree::tap_net {buffer} {
+  set tap [[ord::get_db_block] findInst "[$buffer getName]_tap_buffer"]
+  if {$tap eq "NULL"} {
+    return [[clock_input $buffer] getNet]
+  }
+  return [[$tap findITerm A] getNet]
 }
 
 proc clock_tree::group_arrival {members clock corner} {
@@ -269,7 +325,7 @@ proc clock_tree::choose_taps {buffers taps clock {predict 0}} {
       foreach corner {slow fast} {
         set miss [expr {max($miss, abs([group_arrival $members $clock $corner] - $target($corner)))}]
       }
-      lappend tried($buffer) [list $miss [[clock_input $buffer] getNet]]
+      lappend tried($buffer) [list $miss [tap_net $buffer]]
     }
   }
   foreach entry $buffers {
@@ -280,11 +336,53 @@ proc clock_tree::choose_taps {buffers taps clock {predict 0}} {
   estimate_parasitics -placement
   foreach entry $buffers {
     lassign $entry buffer members
-    utl::info FLW 62 "[$buffer getName] on [[[clock_input $buffer] getNet] getName]: SRAM clock at\
+    utl::info FLW 62 "[$buffer getName] on [[tap_net $buffer] getName]: SRAM clock at\
       [format %.1f [group_arrival $members $clock slow]] and\
       [format %.1f [group_arrival $members $clock fast]] ps,\
       flop mean [format %.1f $target(slow)] and [format %.1f $target(fast)] ps"
   }
+}
+
+# Pads ahead of early clock gates
+# The builder balances the gate copies by its own estimate and can leave a few
+# well ahead of the rest. Each gate whose flops arrive on average more than
+# LIMIT ps ahead of the flops' mean at the slow corner gets a buffer of MASTER
+# in front of its clock pin.
+proc clock_tree::pad_early_gates {clock limit master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set target [mean_clock_arrival $clock slow]
+  set early {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} continue
+    set pins [flops_below $gated_net]
+    if {![llength $pins]} continue
+    set total 0
+    foreach pin $pins {
+      set total [expr {$total + [arrival $pin $clock slow]}]
+    }
+    if {$total / [llength $pins] < $target - $limit} {
+      lappend early $gate
+    }
+  }
+
+  foreach gate $early {
+    set clock_pin [$gate findITerm CLK]
+    set pad [odb::dbInst_create $block $master "[$gate getName]_pad"]
+    [$pad findITerm A] connect [$clock_pin getNet]
+    set net [odb::dbNet_create $block "[$gate getName]_padded"]
+    $net setSigType CLOCK
+    [$pad findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $pad setLocation {*}[$gate getLocation]
+    $pad setPlacementStatus PLACED
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  utl::info FLW 58 "[llength $early] clock gates more than $limit ps ahead of the flops' mean padded"
 }
 
 # Repair on the built tree
