@@ -926,3 +926,55 @@ not here. The fixes taken after the review are named in the rows.
        ``e_rd_tag[2]`` in the tree step's database (``TRUNK_DEBUG``) with the routed one, and
        check under which of the tap's three loads the four failing registers sit.
      - the trial's run record, and the clock table of the next full run
+
+Release 1.1 round
+-----------------
+
+These cases came from a reading of the requirements, the plan with its section on power on the
+bench workload, and the release 1.0 RTL, constraints and run records, tracing the SRAM clock
+gates through operation, mode changes and the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11-1
+     - A gate and its buffer added in front of the SRAM clock pins move them later. The SRAM
+       read (240 ps derated clock-to-output, the way select, then ``raw_data``) is the bank's
+       critical path at +1.5 ps of setup at SS, and ``u_bank[0]/raw_data[58]`` is the slice's
+       latest sink at 586.6 ps against 595 ps, so every ps added to the SRAM clock is lost from
+       the read.
+     - high
+     - Each SRAM's clock comes from a copy of its way's gate standing where release 1.0 had
+       the SRAM's clock buffer, tapped from the register tree to meet the flops' mean, so the
+       gate replaces delay already in the branch (``flow/bank/post_cts.tcl``). A single gate
+       for a way's five SRAMs spread them over 68 ps in a trial, since the stacked check SRAMs'
+       pins lie near the strip.
+     - SRAM arrivals at the tree step before and after (run record clean-4); sign-off setup
+       at SS and the clock table of run clean-4
+   * - R11-2
+     - At FF the SRAM pins are the latest sinks (426.3 ps, bank 0). An ICGx1 cannot drive five
+       clock pins (125 fF), so a gate and buffer add more than the 17.8 ps of FF skew headroom
+       inside a bank, and the same comes off the hold of about 587 SRAM input nets at +6.9 ps,
+       with 86 um2 left under the 10% hold-cell share.
+     - high
+     - As R11-1, with an ICGx8DC for each SRAM driving only its own pin, where the x12
+       buffer stood. Skew, hold and the hold-cell share are judged at FF as well as SS after
+       the tree.
+     - clock table at FF, sign-off hold at FF and the physical targets (hold-cell share) of run
+       clean-4
+   * - R11-3
+     - The way enable contained the reset port (``line_access = rst_n && command_execute``).
+       The reset path inside the bank and the gate's 70 ps of setup, against a clock that
+       arrives ahead of the SRAM pins, leave 80 to 100 ps, which the gate and its buffer use up.
+     - high
+     - Gate enables come from registers only (``command_execute`` and ``command_way``, the
+       metadata engine's ``sram_request`` and ``sram_way``), and ``rst_n`` stays on the chip
+       enables.
+     - sign-off setup at SS on the gate enables (clock gating checks) of run clean-4; the
+       bench's twelve runs unchanged

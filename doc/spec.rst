@@ -167,6 +167,35 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz an
 integrated clock gates (ICG cells behind ``llc_clock_gate``) whose test enable is
 ``scan_en``. Each bank has one scan chain, and the top has one chain in each clock domain.
 
+Every SRAM takes its clock through a gate as well, so that a macro sees only the edges of
+the cycles in which it may be enabled. The kit's SRAM views charge the same energy for every
+clock edge whether the macro is enabled or not, and the clock pins were 44% of a bank's power
+before the gates (run record power-1.0). Each way of a bank has one gate in front of its five
+SRAMs, and each top SRAM has one of its own. A gate's enable is decoded from registers only.
+It never takes the reset port, whose path inside the bank leaves no room for the gate's setup
+against its earlier clock. The chip enables are unchanged and still decide every access, so a
+gate may open in a cycle that its SRAM then refuses.
+
+.. list-table:: SRAM clock gate enables
+   :header-rows: 1
+
+   * - SRAMs
+     - Gate enable
+   * - Way ``w`` of a bank
+     - ``command_execute`` with ``command_way == w``, or the metadata engine's
+       ``sram_request`` with ``sram_way == w``
+   * - Hint table
+     - its chip enable: a ring access or an op 2 or 3 in the west command register
+   * - Training window
+     - its chip enable: the reset sweep, the write phase or a miss at the FIFO's head
+   * - Each sampler
+     - the sweep, an access that may be taken (for the metadata sampler the training pair, a
+       lookup miss, or any looked-up op while no bank is mapped, since the hint that
+       qualifies the lookup is SRAM read data), or a write-back of any kind
+
+In reset no SRAM is enabled, so an edge that a gate passes then does nothing. In ``shift``
+mode ``scan_en`` opens every gate, as it does for the register gates.
+
 The only crossings are in the ring stop. Frames are held in the ``ring_clk`` domain and
 reach the core by a four-phase request and acknowledge pair, each through a two-stage
 synchronizer, with the address and data held stable until the acknowledge is seen. The read
@@ -284,7 +313,16 @@ and the east strip's in one. The tree builder makes only the local trees below t
 below the clock gates and for ``ring_clk``. Every top flop sits below one cell: a clock gate
 (ICGx2, SLVT) or, for flops that no gate drives, a BUFx4 that serves at most 24 of them, so
 that gated and free flops arrive together. The four top SRAMs hang on the register tree at
-the flops' mean arrival, as in the bank.
+the flops' mean arrival, as in the bank, each through its own clock gate placed beside it.
+
+Inside the bank each SRAM's clock comes from a copy of its way's gate (ICGx8DC) at the mouth of
+its pin channel, at the top of the logic strip, with a triple-width wire on M5 and M6 up the
+channel to the clock pin. The copy takes the place of the clock buffer that each SRAM had
+before the gates, and is tapped from the register tree where the SRAM's arrival meets the
+flops' mean at SS and FF as nearly as the tree's nets allow. The gates thus replace delay that
+was already in each SRAM's branch, and the SRAM clock pins keep their arrival. A single gate
+for a way's five SRAMs spread them over 68 ps, because the clock pins of the stacked check
+SRAMs lie much nearer the strip than the others.
 
 After the tree is built, a script measures the flops below each tap and each column's bank
 flops (pin arrival plus budget) at SS, and puts a BUFx4 at the head of any branch that is
@@ -368,6 +406,13 @@ Power and IR drop
 The static IR drop limit of 3% of the supply per rail is shared between the levels, because
 their drops add: 1% inside a bank and 2% in the top grid. The macro power counted is 3 mW per
 256x128, 2 mW per 256x64 and 1 mW per top SRAM.
+
+The power goals on the bench workload at 1.1 GHz are at most 45 mW for a bank and 400 mW for
+the slice. Sign-off takes a bank's power from ``u_bank[0]`` and counts each bank of the top at
+that figure. Every SRAM figure rests on the kit's views, which charge every clock edge the same
+whether the macro is enabled or not, so those figures are estimates. The power of each build by
+group comes from ``make -f scripts/power.mk power-breakdown`` (run records power-1.0 and
+power-1.1).
 
 Sizes
 -----
