@@ -978,3 +978,36 @@ gates through operation, mode changes and the budgets.
        enables.
      - sign-off setup at SS on the gate enables (clock gating checks) of run clean-4; the
        bench's twelve runs unchanged
+   * - R11-4
+     - At the tree step the earliest sink of the bank is now an SRAM (238.2 ps against the
+       earliest flop's 252.1 ps at SS), where release 1.0's was a flop. In release 1.0 routing
+       moved the earliest SRAM 24.2 ps earlier against the flops, and the routed skew reached
+       79.0 ps against 80 ps with that SRAM as its early end, so the same shift would give
+       about 86 ps.
+     - high
+     - The SRAM branches hang on the tree through tap buffers, which took the flops' spread at
+       SS from 61 to 30.5 ps at the tree step (run record bank-tree-1). A routed trial of the
+       gate copies kept the SRAMs where the tree step put them against the flops (34.5 ps
+       ahead of the mean before routing, 37.3 ps after) and read 68.6 ps of skew at SS.
+     - clock table of run clean-4 (skew within each bank at SS and FF, SRAMs included)
+   * - R11-5
+     - R11-1 and R11-2 name the SRAM read as the bank's critical path. Release 1.0's five
+       worst setup paths at SS (``ret_in_data[349]`` to ``ret_out_data[349]`` at +1.5 ps, the
+       metadata write-back at +5.9 ps, ``cmd_out_data`` and ``raw_syndrome`` paths) start at
+       no SRAM, and its worst hold (+6.9 ps) is a metadata port input. The worst SRAM-launched
+       path has +142.4 ps at the tree step. The margin that fell is on the port paths (+22.4
+       to +12.4 ps at the tree step, at ``cmd_out_valid``).
+     - low
+     - The tree change for the port registers (tap buffers, pads for early gates) acts on
+       those paths, and the port registers are held to 30 ps by an own check. R11-1 and R11-2
+       stand as written, since a late SRAM clock still costs skew and SRAM input hold.
+     - sign-off setup at SS and hold at FF, and the bank port-register check, of run clean-4
+   * - R11-6
+     - The flow times ``scan_en`` at the functional period with half the period outside. The
+       SRAM gate copies' clock arrives about 100 ps ahead of their SRAMs, so their SE pins
+       held global route at -8.2 ps for more than 80 repair iterations, a path of no sign-off
+       mode (``func`` holds ``scan_en`` low and ``shift`` runs at 10 ns).
+     - low
+     - The flow's own mode no longer times ``scan_en``'s setup (``set_false_path -setup``
+       from the port, flow mode only); its hold is still repaired.
+     - the bank's global route log and routed slack in run clean-4

@@ -256,6 +256,36 @@ placement parasitics, so they are estimates.
      - 0
      - 0 router violations; drc and lvs pass
      - 3,459
+   * - `power-1.0 <power-1.0.rst>`_
+     - both
+     - 0bb53d2, on clean-3's build
+     - power breakdown by group of release 1.0 (no flow run)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - `top-vtswap-2 <top-vtswap-2.rst>`_
+     - ``llc_slice``
+     - f3f5b38, on clean-3's database
+     - planning session of the threshold-voltage swap again (no flow run)
+     - +6.7 (the session's path search)
+     - 0
+     - -7.8 (the session's own reading)
+     - not applicable
+     - not applicable
+     - not applicable
+   * - `bank-tree-1 <bank-tree-1.rst>`_
+     - ``llc_bank``
+     - 16e33d2 and d7b87b0
+     - clock tree trials of the SRAM gates; the gate copies of 16e33d2 routed through the views
+     - +24.6 (tree step, d7b87b0); -17.4 (flow's final report, 16e33d2)
+     - 0 (tree step); -87.5 (routed)
+     - +8.8 (tree step); +3.7 (routed)
+     - 0
+     - 0 router violations
+     - 3,285 (tree step); 3,311 (routed)
 
 Run time
 --------

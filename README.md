@@ -71,6 +71,16 @@ outside time at banks 6 and 7 in top-route-4); both keep every cycle of behaviou
 (`doc/design_review.rst`, fifth and sixth rounds). The outline, derived from the routed bank, the
 strips and the channels, is 866.214 x 345.06 um (`doc/spec.rst`, Floorplan).
 
+Release 1.1 freezes the RTL again at commit 3ff0829, for its power goals (45 mW a bank and
+400 mW for the slice on the bench workload, from 67.6 and 565.7 mW). That commit puts every
+SRAM's clock behind a gate: one for each way of a bank in front of its five SRAMs, and one for
+each top SRAM. Every enable is decoded from registers and never from `rst_n`, and the chip
+enables are unchanged, so no port changes by a cycle. The bench's twelve runs pass unchanged,
+and coverage is that of release 1.0 (top 99.07% of lines and 98.60% of branches, bank 100% and
+100%). The top's mutant scores are those of release 1.0 (90% and 95%), and the bank's control
+score fell from 90% to 85% (see Open items). The release 1.0 breakdown behind the change is in
+run record power-1.0.
+
 ## Layout of the repository
 
 | Path | Contents |
@@ -116,12 +126,15 @@ It builds the bank from the checkout to GDS and its views (each corner in a sess
 own), then the top on those views to GDS, runs `signoff run` on both levels (both modes, both
 corners), and then the project's own checks, each followed by its run on a bad input: flat
 timing across both levels (`scripts/timing.mk`), the clock table and the partition port
-checks, the physical targets (utilization, channel widths, SLVT share, hold-buffer share, IR
-drop shares; `scripts/physical.mk`), the scan shift simulation through every chain of each
-level, and the four-state simulation (`scripts/sim.mk`). The bank's sign-off and checks run
-beside the top's flow, and the top's own checks beside the top's sign-off (the timing ones
-once sign-off has extracted the top's parasitics, the IR share check after it). It lists
-every miss at the end.
+checks, the bank's port registers against the specification's 30 ps from their mean (`make
+bank-port-skew`, from the bank's sign-off parasitics), the physical targets (utilization,
+channel widths, SLVT share, hold-buffer share, IR drop shares; `scripts/physical.mk`), the
+scan shift simulation through every chain of each level, the four-state simulation
+(`scripts/sim.mk`), and the power of both levels by group (`scripts/power.mk`, from sign-off's
+own instance power and activity, failing when its groups miss sign-off's total). The bank's
+sign-off and checks run beside the top's flow, and the top's own checks beside the top's
+sign-off (the timing ones once sign-off has extracted the top's parasitics, the IR share check
+and the power breakdown after it). It lists every miss at the end.
 `make handoff RUN_NAME=<run>`, after `make signoff`, collects the hand-off views in
 `build/handoff/` (`scripts/handoff.mk`): GDS, LEF, Liberty, netlist, SPEF and SDC of both
 levels, the clock table, the bank port budgets and a manifest with checksums.
