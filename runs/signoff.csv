@@ -12,7 +12,7 @@ llc_bank,excepted_endpoints,0
 llc_bank,exceptions,1
 llc_bank,hold_slack_ns,0.006945
 llc_bank,period_ns,0.909
-llc_bank,power_mw,67.5983
+llc_bank,power_mw,39.9758
 llc_bank,setup_slack_ns,0.001536
 llc_bank,synth_cells,19060
 llc_bank,timed_endpoints,16999
