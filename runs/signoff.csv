@@ -31,7 +31,7 @@ llc_slice,exceptions,11
 llc_slice,hold_slack_ns,0.007703
 llc_slice,max_delays_ns,34.7404
 llc_slice,period_ns,0.909
-llc_slice,power_mw,565.68
+llc_slice,power_mw,333.176
 llc_slice,setup_slack_ns,0.006756
 llc_slice,synth_cells,17862
 llc_slice,timed_endpoints,37739
