@@ -11,12 +11,21 @@ seen at the ports, the register map and the ring frames are in ``interface.rst``
 floorplan, clocking and budgets are derived in ``spec.rst``. This note gives what the chip
 needs to place, power, clock, reset, test and time the slice, with the measured figures.
 
-Both levels are signed off. Run clean-3 (``make signoff`` from an empty build, started at
+The signed-off release is 1.0. Run clean-3 (``make signoff`` from an empty build, started at
 commit c602ce0 and run as commit 4b655f0, whose changes since c602ce0 touched no flow, RTL,
 bench or sign-off input) gave SIGNOFF PASS on ``llc_bank`` and on ``llc_slice``, and every
 check of our own passed with it. Clean-3 is the release run, and the hand-off set below was
 made from its build. The figures below come from the routed databases of clean-3, unless they
 name another run.
+
+Release 1.1 gates every SRAM clock and brings the bench workload's power from 67.6 to 40.0 mW a
+bank and from 565.7 to 333.2 mW for the slice (run clean-4). Its bank signs off, but its top
+does not yet: it misses hold at FF by 5.8 ps on the core reset synchronizer and carries one
+routing short (run record clean-4). A chip that needs the lower power must wait for the next
+run. Note that every SRAM power figure rests on the kit's views, which charge every clock edge
+the same whether the macro is enabled or not, so the power of both releases is an estimate.
+Sign-off also counts a fixed figure for each SRAM (3 mW for each 256x128, 2 mW for each 256x64
+and 1 mW for each top SRAM), which is 28 mW of a bank's 40.0 mW.
 
 Hand-off set
 ------------

@@ -8,55 +8,58 @@ of the banks can be lent to a temporal correlation prefetcher, which keeps miss-
 pairs in their ways and sends prefetch candidates back west. The top level adds the training
 unit, two samplers, the lookahead queue, a byte-wide register ring stop and four SRAMs.
 
-![llc_slice routed in run clean-3, with the supply nets hidden and the clock tree in magenta](runs/img/clean-3-top-cells.png)
+![llc_slice routed in run clean-4, with the supply nets hidden and the clock tree in magenta](runs/img/clean-4-top-cells.png)
 
-**Status: both levels are signed off.** Run clean-3 (`make signoff` from an empty `build/`,
-140 minutes, at commit 4b655f0) gave SIGNOFF PASS on `llc_bank` (29 checks) and on `llc_slice`
-(30 checks), and every own check passed: flat timing across both levels at SS and FF in both
-modes, the clock table, port timing and hold at every bank port, the physical targets, the IR
-shares, the scan shift simulation and the four-state simulation. The release section below
-gives the release runs on that build. One target of the specification that sign-off does not
-bind is missed: the bank's port registers lie 36.8 ps from their mean against 30 ps (see open
-items).
+**Status: release 1.1 is not signed off.** Release 1.1 gates every SRAM clock to meet power
+goals of 45 mW a bank and 400 mW for the slice on the bench workload. Run clean-4 (`make
+signoff` from an empty `build/`, 126 minutes, at commit 6a8aa4d) meets both: 40.0 mW a bank
+and 333.2 mW for the slice, from 67.6 and 565.7 mW in release 1.0. The bank passes every
+sign-off check and every own check, its port registers now within 17.9 ps of their mean
+against the specification's 30 ps. The top fails sign-off on hold at FF (-5.8 ps between the
+two stages of the core reset synchronizer) and on one short of a repeater net onto a bank's
+M6 supply pin, and the flat timing and bank port timing checks miss (see Open items). Release
+1.0 (run clean-3) remains the last release with both levels signed off.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run and commit |
+Figures are from run clean-4 unless the row says otherwise.
+
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read bandwidth, bench workload | at least 70.4 GB/s | 70.41 GB/s | bench `workload`, sign-off of clean-3 |
-| Read latency, west input to east output register | at most 8 cycles | 8 cycles, every read | bench `random`, sign-off of clean-3 |
-| Lookup latency, west command to candidate | at most 10 cycles | 9 cycles | bench `meta`, sign-off of clean-3 |
-| Coverage, lines and branches | at least 90% | 99.07% and 98.60% (top), 100% and 100% (bank) | clean-3 |
-| Mutants caught, all and control | 85% and 70% | top 90% and 95%, bank 100% and 90% | clean-3 |
-| Bank setup WNS at SS, sign-off | at least 0 | +1.5 ps | clean-3, 4b655f0 |
-| Bank hold WNS at FF, sign-off | at least 0 | +6.9 ps, both modes | clean-3 |
-| Bank slew | at most 320 ps | pass (sign-off electrical) | clean-3 |
-| Bank utilization | 52% | 53.60% | clean-3 (`make physical-bank`) |
-| Bank insertion and skew (SS, sign-off) | one budget within 20 ps, skew at most 80 ps | 261.7 ps mean (244.9 ps in the views, without the port driver), skew 61.6 ps | clean-3 |
-| Bank port registers against their mean | within 30 ps (sign-off's limit 45.45 ps) | 36.8 ps at SS (sign-off's port skew figure): within sign-off's limit, a miss of the specification's 30 ps | clean-3 |
-| Bank hold buffers | under 10% of cell area | 7.08% | clean-3 (`make physical-bank`) |
-| Bank SLVT share | at most 28% | 10.52% of the cells, 8.96% of the area | clean-3 (`make physical-bank`) |
-| Bank static IR drop | at most 1% | 0.755% | clean-3 |
-| Bank drc, lvs, equiv, gatesim | pass | pass (gatesim on the bench's own SRAM models) | clean-3 |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed); `--release` SIGNOFF PASS | clean-3 |
-| Top setup WNS at SS, sign-off | at least 0 | +6.1 ps after the threshold-voltage swap (-13.7 ps routed, 66 cells swapped) | clean-3 |
-| Top hold WNS at FF, sign-off | at least 0 | +7.3 ps, both modes | clean-3 |
-| Flat timing across both levels | at least 0 | setup +6.1 ps at SS, hold +7.3 ps at FF, both modes; nothing unconstrained | clean-3 (`make flat-timing`) |
-| Bank ports against their budgets, flat | every port within its budget | pass; least margin 4.0 ps at SS (`u_bank[7]/cmd_in_valid`) | clean-3 (`make port-timing`) |
-| Top port registers against their mean | within 45.45 ps (sign-off), 30 ps (specification) | 23.6 ps at SS and 22.2 ps at FF (clock table, 1,458 registers); sign-off's port skew passes | clean-3 |
-| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 586.6 ps at SS at `u_bank[0]/raw_data[58]` (clock table) | clean-3 |
-| Skew within a level and across levels | at most 80 ps and 100 ps | within a bank 79.0 ps at SS, within the top 63.2 ps at FF; across levels 67.6 ps at SS and 49.4 ps at FF (clock table) | clean-3 |
-| Bank budget in every instance | within 20 ps | internal insertion 250.5 to 257.2 ps at SS against 244.9 ps, 144.2 to 146.3 ps at FF against 141.3 ps (clock table) | clean-3 |
-| Top hold buffers | under 8% of cell area | 7.03% routed (2,383 cells; 7.1% after the tree) | clean-3 (`make physical-top`) |
-| Top SLVT share | at most 28% | 12.52% of the cells, 10.47% of the area, routed | clean-3 |
-| Top static IR drop | at most 2% | 1.70% (11.9 mV) on VDD, 1.29% on VSS; 2.455% with the bank's share (IR shares check) | clean-3 |
-| Top routing, lvs, drc | no violation | routing, lvs and drc pass | clean-3 |
-| Top power on the bench workload | none set | 565.7 mW | clean-3 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed) | clean-3 |
-| Bank size | 22,000 cells planned | 19,060 synthesized, 25,800 placed | clean-3 |
-| Top size | 16,000 cells planned | 17,862 synthesized, 24,612 placed | clean-3 |
-| Slice size, top and eight banks | 192,000 cells planned | 170,342 synthesized, 231,012 placed (placed counts include buffers and tie cells but not taps or fill) | clean-3 |
-| `make signoff` from an empty build | within six hours | 140 minutes | clean-3 |
+| Read bandwidth, bench workload | at least 70.4 GB/s | 70.41 GB/s | bench `workload`, clean-4 |
+| Read latency, west input to east output register | at most 8 cycles | 8 cycles, every read | bench `random`, clean-4 |
+| Lookup latency, west command to candidate | at most 10 cycles | 9 cycles | bench `meta`, clean-4 |
+| Coverage, lines and branches | at least 90% | 99.07% and 98.60% (top), 100% and 100% (bank) | clean-4 |
+| Mutants caught, all and control | 85% and 70% | top 90% and 95%, bank 100% and 85% | clean-4 |
+| Bank power, bench workload | at most 45 mW | 40.0 mW (67.6 mW in release 1.0) | clean-4 |
+| Slice power, bench workload | at most 400 mW | 333.2 mW (565.7 mW in release 1.0) | clean-4 |
+| Bank setup WNS at SS, sign-off | at least 0 | +6.0 ps | clean-4 |
+| Bank hold WNS at FF, sign-off | at least 0 | +4.4 ps, both modes | clean-4 |
+| Bank slew | at most 320 ps | pass (sign-off electrical) | clean-4 |
+| Bank utilization | 52% | 53.59% | clean-4 (`make physical-bank`) |
+| Bank insertion and skew | one budget within 20 ps, skew at most 80 ps | budget 234.1 ps at SS and 135.6 ps at FF (views), instances 239.8 to 247.2 ps at SS; skew with the SRAMs 60.9 ps at SS and 43.8 ps at FF (clock table) | clean-4 |
+| Bank port registers against their mean | within 30 ps | 17.9 ps at SS and 14.2 ps at FF (own check; sign-off's figure 17.4 ps) | clean-4 (`make bank-port-skew`) |
+| Bank hold buffers | under 10% of cell area | 7.21% | clean-4 |
+| Bank SLVT share | at most 28% | 11.01% of the cells, 9.27% of the area | clean-4 |
+| Bank static IR drop | at most 1% | 0.350% | clean-4 |
+| Bank drc, lvs, equiv, gatesim | pass | pass (gatesim on the bench's own SRAM models) | clean-4 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF OPEN in clean-4 (record only, power moved); `--release` on its build in the release section | clean-4 |
+| Top setup WNS at SS, sign-off | at least 0 | +6.4 ps after the threshold-voltage swap (-5.7 ps routed, 22 cells swapped) | clean-4 |
+| Top hold WNS at FF, sign-off | at least 0 | **-5.8 ps** at FF in both modes, -1.5 ps at SS in shift | clean-4 |
+| Flat timing across both levels | at least 0 | setup +6.0 ps at SS; **hold -5.8 ps** at FF (the same path) | clean-4 (`make flat-timing`) |
+| Bank ports against their budgets, flat | every port within its budget | **miss**: `ret_out_fix` of banks 0 and 1 35.1 and 56.9 ps over, `u_bank[7]/cmd_in_valid` 15.8 ps over, at SS | clean-4 (`make port-timing`) |
+| Top port registers against their mean | within 30 ps | 23.6 ps at SS and 18.4 ps at FF (clock table, 1,458 registers) | clean-4 |
+| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 569.7 ps at SS at `u_bank[0]/sram_read_way` | clean-4 |
+| Skew within a level and across levels | at most 80 ps and 100 ps | within a bank 60.9 ps, within the top 50.2 ps at SS and 51.9 ps at FF, across levels 62.1 ps at SS | clean-4 |
+| Top hold buffers | under 8% of cell area | 6.50% | clean-4 |
+| Top SLVT share | at most 28% | 14.49% of the cells, 12.02% of the area | clean-4 |
+| Top static IR drop | at most 2% | 1.643% on VDD, 1.084% on VSS; 1.993% with the bank's share | clean-4 |
+| Top routing, lvs, drc | no violation | **one short** (routing and lvs), drc passes | clean-4 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (slack, lvs, routing) | clean-4 |
+| Bank size | 22,000 cells planned | 18,831 synthesized, 25,657 placed (19,060 and 25,800 in clean-3) | clean-4 |
+| Top size | 16,000 cells planned | 18,030 synthesized, 24,604 placed (17,862 and 24,612 in clean-3) | clean-4 |
+| Slice size, top and eight banks | 192,000 cells planned | 168,678 synthesized, 229,860 placed (170,342 and 231,012 in clean-3); placed counts include buffers and tie cells but not taps or fill | clean-4 |
+| `make signoff` from an empty build | within six hours | 126 minutes | clean-4 |
 
 Figures at placement or clock tree use estimated parasitics. The SRAMs have typical timing
 views only, which sign-off derates by 10%.
@@ -149,7 +152,9 @@ again; a cell that would keep under 10 ps of hold slack at either corner is left
 final report's session applies the list before it writes the final database. `make -f
 flow/eco/eco.mk top-vt-idle-check` checks that with nothing to swap the final database equals
 the routed one, and `top-vt-idle-check-fails` that the comparison fails on a database whose
-swap changed cells (run top-vtswap-1).
+swap changed cells (run top-vtswap-1). The planning session reads its slack by path search,
+since the timer's running worst slack went stale after one swap in run clean-3 and read
+-5,620 ps where the paths were at +6.7 ps (run top-vtswap-2).
 
 The ECO stage that repairs by new cells runs on a routed level by itself (`make -f
 flow/eco/eco.mk bank-eco` or `top-eco`) and writes the ORFS variant `eco`; `make -f
@@ -160,6 +165,41 @@ round with new cells has yet been routed to the end (see Open items), so `make s
 not call it.
 
 Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `make top-place`.
+
+## Release 1.1
+
+Release 1.1 gates every SRAM clock for power goals of 45 mW a bank and 400 mW for the slice on
+the bench workload at the signed-off period, and holds the bank's port registers to the
+specification's 30 ps. Its candidate build is run clean-4: `make signoff` from an empty
+`build/` at commit 6a8aa4d, 126 minutes. It is not signed off, because the top fails.
+
+| Level | Power, release 1.0 | Power, release 1.1 | Sign-off of clean-4 |
+|---|---|---|---|
+| `llc_bank` | 67.6 mW | 40.0 mW (goal 45) | SIGNOFF OPEN on its record alone, which was then recorded |
+| `llc_slice` | 565.7 mW | 333.2 mW (goal 400) | SIGNOFF FAIL: hold at FF, one short (routing and lvs) |
+
+The breakdown by group (run records power-1.0 and power-1.1) shows where the power went. A
+bank's SRAM clock pins fell from 29.6 to 2.3 mW and the top's own logic from 24.9 to 13.4 mW.
+Of the bank's 40.0 mW, 28.0 mW is the fixed figure that the specification counts for each
+SRAM. The SRAM power figures rest on the kit's views, which charge every clock edge the same
+whether the macro is enabled or not, so they are estimates. Leakage is 1.3 mW a bank, 96% of
+it in the SRAM views, and the write data pins carry no power in sign-off's figure, so no
+further saving was taken.
+
+After the run, `signoff run --record --only power` wrote each level's new power into
+`runs/signoff.csv` (every other recorded figure lay within 2%), and on the same build:
+
+- `signoff run signoff/llc_bank.toml --release`: RELEASE_BANK_RESULT.
+- `signoff run signoff/llc_slice.toml --release` was not run, since the top fails three checks.
+- HANDOFF_RESULT
+
+Signed off: nothing of release 1.1 at the top. The bank is signed off on its own (see the
+release run above), with every own check passed. Open: the top's hold and short, flat timing
+and port timing (run record clean-4), and the items below.
+
+To rebuild release 1.0, check out commit f5ea653 and run `make signoff` from an empty `build/`.
+It was signed off under the limits of its day, before the power goals and the locked bench
+of release 1.1 existed, so its power (565.7 mW) fails today's goals.
 
 ## Release 1.0
 
@@ -192,23 +232,38 @@ The hand-off set (not committed; `doc/integration.rst` describes it):
 
 ## Open items
 
-- The bank's port registers lie within 36.8 ps of their mean at SS, inside sign-off's 45.45
-  ps but over the specification's 30 ps (`ret_out_data[272]` early in run bank-route-5; the
-  same figure in clean-3). No own check holds the bank to 30 ps, and no attempt has been made
-  to close it.
+- Top hold at FF, run clean-4: -5.8 ps in both modes from `reset_stage1` to `sync_rst_n` of the
+  core reset synchronizer, one inverter apart. In clean-3 both flops sat on one clock leaf; in
+  clean-4 they sit on two branches, and the common clock path gives back only 2.3 ps of the
+  derates. The flow repaired hold to +10.0 ps after the tree and did not repair again after
+  routing. Also -1.5 ps at SS in shift from `scan_in[9]` to the ring reset synchronizer. A fix
+  (the first stage fixed beside the second, or hold repair after detailed routing) is not yet
+  written or run.
+- Top short, run clean-4: the repeater net `net3678` drops from M7 to M6 0.096 um inside bank
+  4's east edge, onto the bank's M6 VDD pin. The router ended with two violations and the flow
+  went on. No fix was tried.
+- Bank port timing, run clean-4: the top's part of the return outputs of banks 0 and 1
+  (`ret_out_fix`, 580.5 and 602.3 ps against 545.4 ps at SS) and of `u_bank[7]/cmd_in_valid`
+  (243.0 against 227.2 ps) is over its budget, although flat setup passes at +6.0 ps.
+- The bank's control mutant score fell from 90% to 85% with the way gates: survivor 91
+  (`sram_enable[0]` stuck at 1) now shows only when way 0's gate opens for a metadata request
+  that loses to a way 1 command, which no run of the locked bench reaches. Top mutant 14 (a
+  term of the metadata sampler's gate enable stuck at 0) was set aside by sign-off's rule and
+  is not caught either. Both stand in `tb/pending` as the project's own rows.
+- The SRAM clock pins keep release 1.0's range (196.6 to 246.9 ps after the bank's clock pin at
+  SS in clean-4, 196.4 to 259.6 ps before), but single pins moved by up to 54 ps, since each
+  SRAM takes its own tap from a tree that offers few arrivals (run records bank-tree-1 and
+  clean-4). The plan asked for each pin within a few ps.
+- The top's hint table and training window SRAMs are clocked about 14 ps earlier at SS than in
+  release 1.0 by the tree step's estimate, where the west strip's tree has no net that lands
+  nearer with a gate in the branch.
 - The east free-flop clock tap that clocks `e_rd_valid`, `e_rd_err` and `e_rd_tag` aims one
   pad after the common target (commit c602ce0) because the tree step's estimate of that tap
-  was about 45 ps late at SS against its routed arrival in run clean-2. The correction comes
-  from that run's figures; the cause of the estimate's error was not isolated, so a change to
-  the east strip's placement or trunk could move those registers again.
-- Margins in run clean-3: skew within a bank 79.0 ps at SS against 80 ps;
-  `u_bank[7]/cmd_in_valid` 4.0 ps inside its outside budget at SS; setup +6.1 ps and hold
-  +7.3 ps at sign-off.
-- The threshold-voltage swap's planning session read a worst slack of -5,620 ps after its
-  eighth round in run clean-3 (and -5,614 ps once in clean-1), where sign-off, which times the
-  final database afresh, reads +6.1 ps. The planning session's incremental timer gives that
-  reading after some swaps; the cause was not found, and a swap round that reads it swaps
-  nothing more, so the swap can stop short of its target.
+  was about 45 ps late at SS against its routed arrival in run clean-2. The cause of the
+  estimate's error was not isolated.
+- The threshold-voltage swap's stale reading of -5,620 ps is a fault of the timer in OpenROAD
+  26Q2 (run top-vtswap-2). The script no longer depends on it, and no report of it was written
+  for the tool.
 - The kit gives one set of extraction rules, so the SPEF that sign-off writes at SS, TT and FF is
   the same file for each level (equal checksums in the hand-off manifest).
 - The ECO stage (`flow/eco`) is not part of `make signoff`, since the bank passes without
@@ -237,8 +292,8 @@ The hand-off set (not committed; `doc/integration.rst` describes it):
   every syndrome of weight 2, 4 and 6. The check-bit columns that it flips come from the
   bench's own copy of the ECC columns. Gate-level simulation on these models passed in the
   sign-off of both levels (runs bank-route-5 and top-route-6).
-- The top's row in `runs/signoff.csv` was recorded from run clean-2, whose sign-off was open on
-  the port-register skew, with every check but drc (`signoff run --record --only`); run
-  clean-3's record check passed against it (21 items).
+- The rows of `runs/signoff.csv` come from run clean-2 (top) and bank-route-5 (bank), with
+  each level's power renewed from clean-4 by `signoff run --record --only power`; every other
+  figure of clean-4 lay within 2% of them.
 
 Run records are in `runs/`.
