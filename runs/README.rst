@@ -276,6 +276,28 @@ placement parasitics, so they are estimates.
      - not applicable
      - not applicable
      - not applicable
+   * - `clean-4 <clean-4.rst>`_
+     - both
+     - 6a8aa4d
+     - make signoff from an empty build, 126 minutes; bank SIGNOFF OPEN (record alone, then
+       recorded), top SIGNOFF FAIL (hold at FF, one short); power 40.0 mW a bank, 333.2 mW the
+       slice
+     - +6.4 (top), +6.0 (bank), sign-off
+     - 0
+     - -5.8 (top), +4.4 (bank), sign-off
+     - 0
+     - 2 router violations at the top (one short); drc passes, lvs fails on the short
+     - 3,463 (top), 3,315 (bank)
+   * - `power-1.1 <power-1.1.rst>`_
+     - both
+     - 6a8aa4d, clean-4's build
+     - power breakdown by group of release 1.1 (from make signoff)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
    * - `bank-tree-1 <bank-tree-1.rst>`_
      - ``llc_bank``
      - 16e33d2 and d7b87b0
@@ -410,3 +432,8 @@ wall minutes from their logs' times:
      - 26.9 on three jobs, beside the top's flow
      - 40.5 on eleven jobs (drc 40.5), the own checks beside it
 
+Run clean-4 (126 minutes in all, on the same split of threads as clean-3), wall minutes of the
+flow stages from their logs: bank synthesis 0.8, floorplan 0.9, placement 3.5, clock tree 3.0,
+routing 29.0 (global and detailed), final report 1.8; top synthesis 0.6, floorplan 1.3,
+placement 3.5, clock tree 3.9, routing 31.8, fill, final report and the threshold-voltage swap
+7.4.
