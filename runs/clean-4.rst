@@ -180,6 +180,24 @@ sink is ``u_bank[0]/sram_read_way`` at 569.7 ps at SS (586.6 ps in clean-3), the
 port registers lie within 23.6 ps of their mean at SS and 18.4 ps at FF, skew is at most
 60.9 ps inside a bank and 50.2 ps inside the top at SS, and 62.1 ps across levels.
 
+After the run
+-------------
+
+On the same build, ``signoff run --record --only power`` wrote each level's power into
+``runs/signoff.csv`` (39.976 mW for the bank, 333.18 mW for the top), and with the bank's record
+row out of ``tb/pending`` the bank's release run passed::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS llc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run was not made, since it fails three checks. ``make handoff
+RUN_NAME=clean-4`` wrote 26 files and its manifest (sign-off of llc_bank OPEN, of llc_slice FAIL,
+as the full runs gave them), and every bad input of ``handoff-fails`` stopped it. The IR share
+check passed (1.993% on VDD with the bank's share), but its failing run did not fail: its bad
+top report had 2.4% of drop, which with release 1.0's bank share broke the 3% total, and the
+bank now drops only 0.350%. Its bad inputs now take 2.9% at the top and a 0.1% bank share, and
+fail as they must on this build (commit 2e1db06).
+
 Not done
 --------
 

@@ -43,7 +43,7 @@ Figures are from run clean-4 unless the row says otherwise.
 | Bank SLVT share | at most 28% | 11.01% of the cells, 9.27% of the area | clean-4 |
 | Bank static IR drop | at most 1% | 0.350% | clean-4 |
 | Bank drc, lvs, equiv, gatesim | pass | pass (gatesim on the bench's own SRAM models) | clean-4 |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF OPEN in clean-4 (record only, power moved); `--release` on its build in the release section | clean-4 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF OPEN in clean-4 (record only, power moved); after the record, `--release` on the same build SIGNOFF PASS (29 checks) | clean-4 |
 | Top setup WNS at SS, sign-off | at least 0 | +6.4 ps after the threshold-voltage swap (-5.7 ps routed, 22 cells swapped) | clean-4 |
 | Top hold WNS at FF, sign-off | at least 0 | **-5.8 ps** at FF in both modes, -1.5 ps at SS in shift | clean-4 |
 | Flat timing across both levels | at least 0 | setup +6.0 ps at SS; **hold -5.8 ps** at FF (the same path) | clean-4 (`make flat-timing`) |
@@ -189,12 +189,14 @@ further saving was taken.
 After the run, `signoff run --record --only power` wrote each level's new power into
 `runs/signoff.csv` (every other recorded figure lay within 2%), and on the same build:
 
-- `signoff run signoff/llc_bank.toml --release`: RELEASE_BANK_RESULT.
+- `signoff run signoff/llc_bank.toml --release`: SIGNOFF PASS (29 checks).
 - `signoff run signoff/llc_slice.toml --release` was not run, since the top fails three checks.
-- HANDOFF_RESULT
+- `make handoff RUN_NAME=clean-4`: 26 files and `manifest.txt` in `build/handoff/`, whose manifest
+  gives the full runs' verdicts (the bank OPEN on its record before it was recorded, the top
+  FAIL), and every bad input of `handoff-fails` stopped it. This set is not for the chip.
 
-Signed off: nothing of release 1.1 at the top. The bank is signed off on its own (see the
-release run above), with every own check passed. Open: the top's hold and short, flat timing
+Signed off: the bank of release 1.1 on its own (the release run above, with every own check
+of the bank passed), and nothing at the top. Open: the top's hold and short, flat timing
 and port timing (run record clean-4), and the items below.
 
 To rebuild release 1.0, check out commit f5ea653 and run `make signoff` from an empty `build/`.
