@@ -169,8 +169,11 @@ or to repair hold once more after detailed routing; neither was tried.
 
 The short is a repeater net (``wire3678`` to ``wire3679``) that the router took up M7 along the
 channel east of bank 4 and dropped to M6 at x = 437.520 um, 0.096 um inside the bank's east
-edge (437.616 um), onto the bank's M6 VDD pin. The router ended with that violation, which the
-flow did not stop on. No fix was tried.
+edge (437.616 um), onto the bank's M6 VDD pin. The driving buffer stands 1.3 um east of the
+bank's edge, and the router kept the two markers of that short from its first pass through its
+30th iteration, then ended with them, and the flow went on. Keeping repeaters a little further
+from the banks' edges, and stopping the flow on any violation the router leaves, are the
+candidate fixes. Neither was tried.
 
 Own checks of the top: flat timing missed the same hold paths (func FF -5.8 ps, shift SS
 -1.5 ps, shift FF -5.8 ps), and the bank port timing check missed the outside budget of the
