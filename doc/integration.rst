@@ -441,7 +441,8 @@ Known limits
 
 In run clean-3 the top passed setup (+6.1 ps at SS), hold (+7.3 ps at FF in both modes), slew,
 capacitance and static drop in sign-off, and flat timing across both levels passed with the
-same +6.1 ps of setup at SS and +7.3 ps of hold at FF. ``signoff/pending`` is empty. The
+same +6.1 ps of setup at SS and +7.3 ps of hold at FF, and release 1.0's list of open items was
+empty. The
 margins that clean-3 left are small in places, and the chip should not count on more:
 
 - The skew within a bank is 79.0 ps at SS against the 80 ps of the specification, in every

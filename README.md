@@ -89,11 +89,11 @@ run record power-1.0.
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers (SRAMs, clock gate, synchronizers), `bank/` the partition, `top/` the top level, `models/` simulation models of the kit's SRAM macros |
-| `tb/` | Self-checking top-level testbench, written from `doc/interface.rst` |
+| `tb/` | Self-checking top-level testbench, written from `doc/interface.rst` (locked for release 1.1), and `tb/pending`, the list of open items |
 | `model/` | Python reference model with its self-tests, and two Murphi models |
 | `doc/` | `spec.rst` (structure, floorplan, clocking, budgets), `interface.rst` (ports, registers, ring frames, conflicts), `integration.rst` (notes for the slice integrator), `design_review.rst` |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks: `common/`, `bank/`, `top/`, and the ECO stage in `eco/` |
-| `signoff/` | Sign-off configuration of each level, the specification's limits, open items |
+| `signoff/` | Sign-off configuration of each level and the specification's limits |
 | `designs/` | Design descriptions read by the sign-off command |
 | `scripts/` | The project's own checks and `flow_stamps.py`, which keeps a stage's results while its inputs keep their content |
 | `runs/` | Table of runs and a record of each run that decided something |
