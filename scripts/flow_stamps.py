@@ -32,7 +32,7 @@ STAGES = {
         ("3", ["flow/bank/scan_stitch.tcl", "flow/bank/port_buffers.tcl"]),
         ("4", ["flow/common/clock_tree.tcl", "flow/common/stage_report.tcl", "flow/bank/pre_cts.tcl",
                "flow/bank/post_cts.tcl"]),
-        ("5", []),
+        ("5", ["flow/common/route_guard.tcl"]),
         ("6", []),
     ],
     "llc_slice": [
@@ -44,7 +44,8 @@ STAGES = {
         ("3", ["flow/top/scan_stitch.tcl"]),
         ("4", ["flow/common/clock_tree.tcl", "flow/common/stage_report.tcl", "flow/top/pre_cts.tcl",
                "flow/top/scan_order.tcl", "flow/top/post_cts.tcl"]),
-        ("5", ["flow/top/grt_rc.tcl", "flow/top/rc.tcl", "flow/top/post_grt.tcl", "flow/top/top.mk"]),
+        ("5", ["flow/top/grt_rc.tcl", "flow/top/rc.tcl", "flow/top/post_grt.tcl", "flow/top/top.mk",
+               "flow/common/route_guard.tcl"]),
         ("6", ["flow/top/final_rc.tcl", "flow/common/vt_swap.tcl", "flow/common/vt_swap_plan.tcl"]),
     ],
 }

@@ -50,3 +50,9 @@ export CAP_MARGIN = 20
 # In bank-route-2 the router sat on one marker from its sixth pass to its
 # sixtieth (80 minutes); thirty passes bound a run that does not converge.
 export DETAILED_ROUTE_END_ITERATION = 30
+
+# Detailed routing
+# The nets of any violation that the router leaves are routed once more, and the flow
+# stops if violations remain (flow/common/route_guard.tcl).
+COMMON_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW_DIR)/route_guard.tcl

@@ -18,10 +18,19 @@
 # never writes the database: the final database differs from the routed one by the
 # swapped masters alone.
 #
+# A hold round follows, the other way: on every path whose hold slack at any corner is below
+# VT_SWAP_HOLD_TARGET, each SLVT or LVT cell of the data path takes its next slower twin
+# (SLVT to LVT, LVT to RVT), launching register included, capturing register, clock gates,
+# macros and clock cells never. A swap is kept only while every pin of the cell keeps at
+# least VT_SWAP_SETUP_TARGET of setup slack at the slow corner. Hold rounds repeat as the
+# setup rounds do. In run clean-4 the routed top missed hold by 1.5 ps at SS in shift on a
+# scan input's two LVT buffers, which detailed routing had taken below the flow's repair.
+#
 # Variables (ps):
 #   VT_SWAP_SETUP_TARGET  setup slack to reach at the slow corner
 #   VT_SWAP_HOLD_FLOOR    hold slack that every pin of a swapped cell keeps
-#   VT_SWAP_ROUNDS        rounds at most
+#   VT_SWAP_HOLD_TARGET   hold slack to reach at every corner (optional; no hold round without it)
+#   VT_SWAP_ROUNDS        rounds at most, of each kind
 #   VT_SWAP_REPORT        report file, by default 6_vt_swap.rpt in the flow's reports
 
 namespace eval vt_swap {
@@ -39,6 +48,31 @@ proc vt_swap::twin {master_name} {
     return ""
   }
   return $master
+}
+
+# Next slower twin of an SLVT or LVT master (SLVT to LVT, LVT to RVT), or the empty string
+proc vt_swap::slower_twin {master_name} {
+  if {![regexp {^(.+_ASAP7_75t_)(SL|L)$} $master_name -> stem vt]} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $stem[expr {$vt eq "SL" ? "L" : "R"}]]
+  if {$master eq "NULL"} {
+    return ""
+  }
+  return $master
+}
+
+# Worst setup slack over the pins of a cell at the slow corner, in ps
+proc vt_swap::cell_setup_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 # Cells that the step never swaps: registers that capture, clock gates, clock cells and
@@ -89,10 +123,11 @@ proc vt_swap::worst_hold {} {
 # order from the endpoint, each as a timing instance. The walk stops at the launching
 # register or macro, before the clock network. Names are not used, since the timer escapes
 # the brackets of register names.
-proc vt_swap::candidates {target} {
+proc vt_swap::candidates {target {min_max max}} {
   set cells {}
   set seen {}
-  set paths [find_timing_paths -path_delay max -scenes [lindex [sta::scenes] 0] \
+  set scenes [expr {$min_max eq "max" ? [lindex [sta::scenes] 0] : [sta::scenes]}]
+  set paths [find_timing_paths -path_delay $min_max -scenes $scenes \
     -group_path_count 2000 -endpoint_path_count 1 -slack_max $target -sort_by_slack]
   foreach path_end $paths {
     set first 1
@@ -156,12 +191,49 @@ proc vt_swap::run {} {
       setup [format %.1f [vt_swap::setup_slack]] ps at the slow corner"
     if {!$count} break
   }
+  set setup_rounds $rounds
+  set setup_swaps [llength $swapped]
+
+  # Hold rounds
+  set hold_rounds 0
+  set hold_kept_back 0
+  set hold_after_setup [vt_swap::worst_hold]
+  if {[env_var_exists_and_non_empty VT_SWAP_HOLD_TARGET]} {
+    set hold_target $::env(VT_SWAP_HOLD_TARGET)
+    while {$hold_rounds < $::env(VT_SWAP_ROUNDS) && [vt_swap::worst_hold] < $hold_target} {
+      incr hold_rounds
+      set count 0
+      foreach cell [vt_swap::candidates $hold_target min] {
+        set inst [sta::sta_to_db_inst $cell]
+        set old [$inst getMaster]
+        set new [vt_swap::slower_twin [$old getName]]
+        if {$new eq ""} continue
+        $inst swapMaster $new
+        if {[vt_swap::cell_setup_slack $cell] < $target} {
+          $inst swapMaster $old
+          incr hold_kept_back
+          continue
+        }
+        lappend swapped [list [$inst getName] [$old getName] [$new getName]]
+        incr count
+      }
+      utl::info FLW 113 "threshold-voltage swap hold round $hold_rounds: $count cells to a slower twin,\
+        hold [format %.1f [vt_swap::worst_hold]] ps at any corner"
+      if {!$count} break
+    }
+  }
+
   set lines {}
   lappend lines [format "setup at the slow corner %8.1f ps before, %8.1f ps after (target %s ps)" \
     $setup_before [vt_swap::setup_slack] $target]
   lappend lines [format "hold at any corner       %8.1f ps before, %8.1f ps after (floor %s ps a swapped cell)" \
     $hold_before [vt_swap::worst_hold] $floor]
-  lappend lines "rounds $rounds, cells swapped [llength $swapped], cells left for hold $kept_back"
+  lappend lines "setup rounds $setup_rounds, cells swapped $setup_swaps, cells left for hold $kept_back"
+  if {[env_var_exists_and_non_empty VT_SWAP_HOLD_TARGET]} {
+    lappend lines [format "hold after the setup rounds %8.1f ps; hold rounds %d (target %s ps),\
+      cells swapped %d, cells left for setup %d" $hold_after_setup $hold_rounds $::env(VT_SWAP_HOLD_TARGET) \
+      [expr {[llength $swapped] - $setup_swaps}] $hold_kept_back]
+  }
   foreach swap $swapped {
     lappend lines "swap [join $swap { }]"
   }
@@ -172,7 +244,7 @@ proc vt_swap::run {} {
   set report [open $report_file w]
   puts $report [join $lines \n]
   close $report
-  foreach line [lrange $lines 0 2] {
+  foreach line [lrange $lines 0 end-[llength $swapped]] {
     utl::info FLW 111 $line
   }
 }

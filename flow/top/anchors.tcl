@@ -114,6 +114,18 @@ foreach inst [registers u_ring_stop.u_out_reg.*] {
   fix_register $inst $east_x $y
 }
 
+# Data correction event register, one row pair apart below the east reset register
+# Its inputs are the return chain's fix flags from banks 0 and 1, whose pins stand on the
+# east column's east edge, and each bank was signed off with 545.4 ps of the cycle for the
+# top's side of that output. Its output counts an event in the west strip's status
+# registers, with a whole cycle. Placed freely at the centroid of its nets, it stood at
+# x = 398 um in run clean-4, and the flag of bank 1 took 602.3 ps to reach it at SS.
+set found [registers u_east_merge.data_fix*]
+if {[llength $found] != 1} {
+  error "anchors: u_east_merge.data_fix* matches [llength $found] registers, not one"
+}
+fix_register [lindex $found 0] $east_x [expr {$centre_y - round(0.54 * $dbu)}]
+
 # Inverter of the bank reset copies
 # The synchronizer's scan flop has only QN, so synthesis drives core_rst_n and the four
 # column copies through one inverter, which the placer puts beside core_rst_n in the west

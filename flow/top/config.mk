@@ -112,5 +112,9 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
 export VT_SWAP_SETUP_TARGET = 5
 export VT_SWAP_HOLD_FLOOR = 10
 export VT_SWAP_ROUNDS = 10
+# Then cells of paths under 5 ps of hold slack at either corner take their next slower
+# twin, never a cell left with under 5 ps of setup slack at SS. In run clean-4 sign-off read
+# -1.5 ps of hold at SS in shift from scan_in[9], on two LVT buffers.
+export VT_SWAP_HOLD_TARGET = 5
 export ADDITIONAL_GDS = $(BANK_GDS)
 export SKIP_REPORT_METRICS = 1

@@ -267,5 +267,40 @@ clock_tree::choose_taps $gates $taps clk
 # times the delay for their area, so we free them for the repair.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
+# Drivers of the banks' quarter-cycle inputs
+# Each bank was signed off with a quarter of the cycle (227.2 ps at SS) for the top's side of
+# its command and return valid inputs. The top's own timing reads each bank through its
+# view, so a slow top side that the bank's early capture makes up for still meets setup
+# there, and repair leaves it. In run clean-4 an INVx1 drove bank 7's cmd_in_valid over
+# about 45 um (9.3 fF, 92 ps and 131 ps of slew at SS), and the top's side took 243.0 ps.
+# The inverter or buffer that drives such a pin takes its x4 size in the same threshold
+# voltage.
+proc strengthen_bank_inputs {ports} {
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "llc_bank"} continue
+    foreach port $ports {
+      set net [[$inst findITerm $port] getNet]
+      if {$net eq "NULL"} {
+        utl::error FLW 101 "[$inst getName]/$port is not connected"
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set master [[$driver getInst] getMaster]
+      if {![regexp {^(INV|BUF)x(\d+)[a-z]*_ASAP7_75t_(\w+)$} [$master getName] -> kind size vt] || $size >= 4} continue
+      set stronger [[ord::get_db] findMaster [expr {$kind eq "INV" ? "INVx4" : "BUFx4f"}]_ASAP7_75t_$vt]
+      if {$stronger eq "NULL"} {
+        utl::error FLW 102 "no x4 size of [$master getName]"
+      }
+      [$driver getInst] swapMaster $stronger
+      utl::info FLW 103 "[[$driver getInst] getName] driving [$inst getName]/$port is now [$stronger getName]"
+      incr swapped
+    }
+  }
+  return $swapped
+}
+utl::info FLW 104 "[strengthen_bank_inputs {cmd_in_valid ret_in_valid}] drivers of the banks' valid inputs upsized"
+
 # Port budgets and repair on the built tree
 clock_tree::repair

@@ -46,6 +46,63 @@ clock_tree::swap_gates ICGx4_ASAP7_75t_SL
 clock_tree::split_gates 24 [expr {60 * [$block getDbUnitsPerMicron]}]
 clock_tree::group_free_flops [[$block findBTerm clk] getNet] 24 BUFx4_ASAP7_75t_SL
 
+# Synchronizer stages on one group buffer
+# The two stages of a reset synchronizer have one inverter between them, about 57 ps at FF,
+# and the halving above may put them in two groups. In run clean-4 the core reset
+# synchronizer's stages, 12 um apart in the middle channel, went to two groups, each with a
+# chain of its own from the root: the second stage was clocked 51 ps after the first at FF
+# with derates, the common path gave back 2.3 ps, and hold missed by 5.8 ps at sign-off.
+# A first stage now joins its second stage's group, when the two stand within 30 um.
+proc join_synchronizer_stages {pattern} {
+  set block [ord::get_db_block]
+  set limit [expr {30 * [$block getDbUnitsPerMicron]}]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    # The scan flops have only QN; follow it through at most one inverter to the second stage.
+    set nets [list [[$inst findITerm QN] getNet]]
+    set seconds {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[string match INV* $master] && $net eq [[$inst findITerm QN] getNet]} {
+          lappend nets [[$load findITerm Y] getNet]
+        } elseif {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend seconds $load
+        }
+      }
+    }
+    if {[llength $seconds] != 1} {
+      utl::warn FLW 97 "[$inst getName] feeds [llength $seconds] second stages; its clock is left as it is"
+      continue
+    }
+    set second [lindex $seconds 0]
+    set target [[$second findITerm CLK] getNet]
+    lassign [$inst getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    set distance [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+    if {$target eq [$clock getNet]} continue
+    if {![string match *_group_* [$target getName]]} {
+      utl::warn FLW 98 "[$second getName] is clocked by [$target getName], no group; [$inst getName] is left as it is"
+      continue
+    }
+    if {$distance > $limit} {
+      utl::warn FLW 98 "[$inst getName] stands [expr {$distance / 1000.0}] um from [$second getName]; its clock is left as it is"
+      continue
+    }
+    $clock disconnect
+    $clock connect $target
+    incr joined
+    utl::info FLW 99 "[$inst getName] joins [$target getName] with [$second getName]"
+  }
+  return $joined
+}
 # Wide groups
 # In run top-route-4 a BUFx4 whose seven flops spread over 59 um (20 fF of wire)
 # gave them 62.4 ps of clock slew at TT, against the limit of 60. A group wider
@@ -200,6 +257,8 @@ proc register_trunk {port side_taps} {
 
 clock_tree::group_free_flops [[$block findBTerm ring_clk] getNet] 24 BUFx4_ASAP7_75t_SL
 upsize_wide_groups ring_clk_group_buffer_* BUFx6f_ASAP7_75t_SL
+utl::info FLW 100 "[join_synchronizer_stages *reset_sync.reset_stage1*] first reset stages and\
+  [join_synchronizer_stages *reset_sync.sync_stage1*] first ring stop stages moved to their second stage's group"
 lassign [register_trunk clk {west 3 east 3}] root_net clk_taps
 lassign [register_trunk ring_clk {west 1 east 1}] ring_root ring_taps
 set ::register_taps [dict create clk $clk_taps ring_clk $ring_taps]
