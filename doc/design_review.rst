@@ -1011,3 +1011,67 @@ gates through operation, mode changes and the budgets.
      - The flow's own mode no longer times ``scan_en``'s setup (``set_false_path -setup``
        from the port, flow mode only); its hold is still repaired.
      - the bank's global route log and routed slack in run clean-4
+
+Release 1.1, second round
+-------------------------
+
+These cases came from run clean-4's failing sign-off and own-check reports of the top, read
+path by path, with the placement of the cells on each path taken from its routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11-7
+     - The two stages of the core reset synchronizer, 12 um apart in the middle channel, fell
+       into two clock groups, each with its own chain from the root. The second stage was
+       clocked 51 ps after the first at FF with the derates, the common path gave back
+       2.3 ps, and the 57 ps of the inverter between them missed hold by 5.8 ps in both
+       modes.
+     - high
+     - A synchronizer's first stage joins its second stage's clock group when the two stand
+       within 30 um (``flow/top/pre_cts.tcl``), and a hold round of the threshold-voltage
+       swap gives the cells of any path under 5 ps of hold their next slower twin where setup
+       allows (``flow/common/vt_swap.tcl``).
+     - sign-off hold at FF and flat timing of run clean-5
+   * - R11-8
+     - Sign-off read -1.5 ps of hold at SS in shift from ``scan_in[9]`` to the ring reset
+       synchronizer's first stage, through two LVT buffers, where the flow's repair had left
+       its margin before detailed routing.
+     - medium
+     - The hold round of R11-7; on clean-4's routed database it gave both buffers their RVT
+       twins.
+     - sign-off hold at SS in shift of run clean-5
+   * - R11-9
+     - A repeater 1.1 um east of bank 4's edge left the router one short on M6 onto the
+       bank's VDD pin. The router held it from its first pass to its last iteration, and the
+       flow went on to sign-off.
+     - high
+     - After detailed routing, the nets that the router's report names lose their wires and
+       are routed once more, and the flow stops if any violation remains
+       (``flow/common/route_guard.tcl``, both levels). Cells are not kept further from the
+       banks' edges; that is not tried.
+     - sign-off routing and lvs of run clean-5, and the guard's own message in its route log
+   * - R11-10
+     - ``u_east_merge.data_fix`` takes the fix flags of banks 0 and 1, whose pins stand on the
+       east column's east edge, and placement left it at the centroid of its nets, 450 um
+       west of them. The flags took 580.5 and 602.3 ps of the cycle against the 545.4 ps that
+       the banks were signed off with.
+     - high
+     - The register is fixed in the east strip below the east reset register
+       (``flow/top/anchors.tcl``); its output, an event to the status registers in the west
+       strip, has a whole cycle.
+     - bank port timing of run clean-5
+   * - R11-11
+     - An INVx1 drove bank 7's ``cmd_in_valid`` over about 45 um, with 131 ps of slew at SS,
+       and the top's side took 243.0 ps against the quarter cycle of 227.2 ps. The top's own
+       timing, through the bank's view, met setup with 160 ps to spare, so repair left it.
+     - medium
+     - The inverter or buffer that drives a bank's ``cmd_in_valid`` or ``ret_in_valid`` takes
+       its x4 size before the repair on the built tree (``flow/top/post_cts.tcl``).
+     - bank port timing of run clean-5

@@ -114,17 +114,23 @@ foreach inst [registers u_ring_stop.u_out_reg.*] {
   fix_register $inst $east_x $y
 }
 
-# Data correction event register, one row pair apart below the east reset register
+# Data correction event register, in the middle channel west of the east column
 # Its inputs are the return chain's fix flags from banks 0 and 1, whose pins stand on the
 # east column's east edge, and each bank was signed off with 545.4 ps of the cycle for the
 # top's side of that output. Its output counts an event in the west strip's status
 # registers, with a whole cycle. Placed freely at the centroid of its nets, it stood at
-# x = 398 um in run clean-4, and the flag of bank 1 took 602.3 ps to reach it at SS.
+# x = 398 um in run clean-4, and the flag of bank 1 took 602.3 ps to reach it at SS; in
+# clean-3 it stood at x = 641 um and took 416.5 ps. Fixed in the east strip (trial top-fix-1)
+# it joined the strip's clock taps, whose split by height then changed, and the east merge's
+# port registers ended up to 36.5 ps after the port-register mean at SS, against 30 ps. In
+# the column channel west of the east column it stays a clock load of its own, as in clean-4.
+set east_north [dict get $bank_at 0]
 set found [registers u_east_merge.data_fix*]
 if {[llength $found] != 1} {
   error "anchors: u_east_merge.data_fix* matches [llength $found] registers, not one"
 }
-fix_register [lindex $found 0] $east_x [expr {$centre_y - round(0.54 * $dbu)}]
+fix_register [lindex $found 0] [expr {[[$east_north getBBox] xMin] - round($::env(TOP_COLUMN_CHANNEL) / 2.0 * $dbu)}] \
+  $centre_y
 
 # Inverter of the bank reset copies
 # The synchronizer's scan flop has only QN, so synthesis drives core_rst_n and the four

@@ -87,7 +87,10 @@ proc join_synchronizer_stages {pattern} {
     lassign [$inst getLocation] x1 y1
     lassign [$second getLocation] x2 y2
     set distance [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
-    if {$target eq [$clock getNet]} continue
+    if {$target eq [$clock getNet]} {
+      utl::info FLW 99 "[$inst getName] already shares [$target getName] with [$second getName]"
+      continue
+    }
     if {![string match *_group_* [$target getName]]} {
       utl::warn FLW 98 "[$second getName] is clocked by [$target getName], no group; [$inst getName] is left as it is"
       continue
