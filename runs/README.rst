@@ -308,6 +308,41 @@ placement parasitics, so they are estimates.
      - 0
      - 0 router violations
      - 3,285 (tree step); 3,311 (routed)
+   * - `top-fix-1 <top-fix-1.rst>`_
+     - ``llc_slice``
+     - 446c6e7, clean-4's bank
+     - the top's fixes for clean-4's misses; sign-off without drc and power, then flat timing,
+       port timing and the clock table; the clock table missed (port registers 36.5 ps)
+     - +8.0, sign-off
+     - 0
+     - +3.3 (SS, shift), sign-off
+     - 0
+     - 0 router violations; lvs and routing pass
+     - 3,461
+   * - `top-fix-2 <top-fix-2.rst>`_
+     - ``llc_slice``
+     - 933331e, clean-4's bank
+     - as top-fix-1 with ``data_fix`` in the column channel; every check that ran passed, and
+       the three own checks (port registers 21.3 ps)
+     - +7.3, sign-off
+     - 0
+     - +5.8, sign-off
+     - 0
+     - 0 router violations; lvs and routing pass
+     - 3,470
+   * - clean-5 (no record)
+     - both
+     - 933331e
+     - make signoff from an empty build, stopped after 92 minutes: a bank sign-off of an
+       earlier, stopped start at f91b60e kept running, lost its folder when the build was
+       emptied, and wrote into the new build's bank sign-off folder, whose own sign-off then
+       stopped with SIGNOFF ERROR; started again as clean-6 with its own folder and log
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
 
 Run time
 --------
