@@ -154,7 +154,17 @@ flow/eco/eco.mk top-vt-idle-check` checks that with nothing to swap the final da
 the routed one, and `top-vt-idle-check-fails` that the comparison fails on a database whose
 swap changed cells (run top-vtswap-1). The planning session reads its slack by path search,
 since the timer's running worst slack went stale after one swap in run clean-3 and read
--5,620 ps where the paths were at +6.7 ps (run top-vtswap-2).
+-5,620 ps where the paths were at +6.7 ps (run top-vtswap-2). A hold round follows: the cells
+of every path under 5 ps of hold slack at either corner take their next slower twin (SLVT to
+LVT, LVT to RVT), each kept only while it keeps 5 ps of setup slack at SS. On clean-4's routed
+database it took the flow's worst hold from -5.8 to +1.6 ps with four swaps.
+
+After detailed routing, at both levels, the nets that the router's report names lose their
+wires and are routed once more if the router left any violation, and the flow stops if one
+remains (`flow/common/route_guard.tcl`; run clean-4 had gone on to sign-off with a short). `make
+-f scripts/route_guard.mk route-guard-fails` runs the guard on the top's routed database with a
+stand-in router, once with two violations left (it must stop) and once with none (it must do
+nothing).
 
 The ECO stage that repairs by new cells runs on a routed level by itself (`make -f
 flow/eco/eco.mk bank-eco` or `top-eco`) and writes the ORFS variant `eco`; `make -f
@@ -234,19 +244,18 @@ The hand-off set (not committed; `doc/integration.rst` describes it):
 
 ## Open items
 
-- Top hold at FF, run clean-4: -5.8 ps in both modes from `reset_stage1` to `sync_rst_n` of the
-  core reset synchronizer, one inverter apart. In clean-3 both flops sat on one clock leaf; in
-  clean-4 they sit on two branches, and the common clock path gives back only 2.3 ps of the
-  derates. The flow repaired hold to +10.0 ps after the tree and did not repair again after
-  routing. Also -1.5 ps at SS in shift from `scan_in[9]` to the ring reset synchronizer. A fix
-  (the first stage fixed beside the second, or hold repair after detailed routing) is not yet
-  written or run.
-- Top short, run clean-4: the repeater net `net3678` drops from M7 to M6 0.096 um inside bank
-  4's east edge, onto the bank's M6 VDD pin. The router ended with two violations and the flow
-  went on. No fix was tried.
-- Bank port timing, run clean-4: the top's part of the return outputs of banks 0 and 1
-  (`ret_out_fix`, 580.5 and 602.3 ps against 545.4 ps at SS) and of `u_bank[7]/cmd_in_valid`
-  (243.0 against 227.2 ps) is over its budget, although flat setup passes at +6.0 ps.
+- The synchronizer join of the top's tree (`flow/top/pre_cts.tcl`, design review R11-7) has
+  not yet changed a run: in top-fix-1, top-fix-2 and clean-6 the core reset synchronizer's two
+  stages already shared a clock group, and the ring synchronizers' first stages reach their
+  second stages through more than one cell, so the join leaves them (FLW-0097). The hold miss
+  of clean-4 did not come back in those runs.
+- The flow's own final timing and sign-off differ on hold at the east merge: in top-fix-1 the
+  flow read -8.0 ps at FF from `u_bank[1]/ret_out_data[267]` to `u_east_merge.e_rd_data[267]`,
+  where sign-off read +7.9 ps of hold at FF on the same database. The cause was not isolated.
+- The router guard (`flow/common/route_guard.tcl`) has not met a violation in a full run; its
+  second route and its stop were seen only with a stand-in router (`make -f
+  scripts/route_guard.mk route-guard-fails`). Cells are not kept further from the banks' edges,
+  where clean-4's short came from (design review R11-9).
 - The bank's control mutant score fell from 90% to 85% with the way gates: survivor 91
   (`sram_enable[0]` stuck at 1) now shows only when way 0's gate opens for a metadata request
   that loses to a way 1 command, which no run of the locked bench reaches. Top mutant 14 (a
