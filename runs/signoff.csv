@@ -23,16 +23,16 @@ llc_slice,bench_read_gbps,70.41
 llc_slice,bench_read_latency_cycles,8
 llc_slice,bench_workload_end_ns,4040.5
 llc_slice,bench_workload_start_ns,1173.3
-llc_slice,cell_area_um2,3459.64
+llc_slice,cell_area_um2,3469.65
 llc_slice,core_area_um2,297663
 llc_slice,die_area_um2,298896
 llc_slice,excepted_endpoints,1022
 llc_slice,exceptions,11
-llc_slice,hold_slack_ns,0.007703
-llc_slice,max_delays_ns,34.7404
+llc_slice,hold_slack_ns,0.00583
+llc_slice,max_delays_ns,34.713
 llc_slice,period_ns,0.909
-llc_slice,power_mw,333.176
-llc_slice,setup_slack_ns,0.006756
-llc_slice,synth_cells,17862
-llc_slice,timed_endpoints,37739
-llc_slice,wire_length_um,432041
+llc_slice,power_mw,333.168
+llc_slice,setup_slack_ns,0.00726
+llc_slice,synth_cells,18030
+llc_slice,timed_endpoints,37743
+llc_slice,wire_length_um,434875

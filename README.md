@@ -10,15 +10,12 @@ unit, two samplers, the lookahead queue, a byte-wide register ring stop and four
 
 ![llc_slice routed in run clean-4, with the supply nets hidden and the clock tree in magenta](runs/img/clean-4-top-cells.png)
 
-**Status: release 1.1 is not signed off.** Release 1.1 gates every SRAM clock to meet power
-goals of 45 mW a bank and 400 mW for the slice on the bench workload. Run clean-4 (`make
-signoff` from an empty `build/`, 126 minutes, at commit 6a8aa4d) meets both: 40.0 mW a bank
-and 333.2 mW for the slice, from 67.6 and 565.7 mW in release 1.0. The bank passes every
-sign-off check and every own check, its port registers now within 17.9 ps of their mean
-against the specification's 30 ps. The top fails sign-off on hold at FF (-5.8 ps between the
-two stages of the core reset synchronizer) and on one short of a repeater net onto a bank's
-M6 supply pin, and the flat timing and bank port timing checks miss (see Open items). Release
-1.0 (run clean-3) remains the last release with both levels signed off.
+**Status: release 1.1 candidate is run clean-6** (`make signoff` from an empty `build/` at
+commit b0299d9, 122 minutes): SIGNOFF PASS on `llc_bank` (28 checks) and `llc_slice` (29
+checks), every own check passed, bank 40.0 mW and slice 333.2 mW. On its build: both levels'
+`--record` runs passed and wrote `runs/signoff.csv`; the bank's `--release` passed (29 checks);
+the top's `--release` had not ended and `make handoff` was not finished when the session
+closed. The table below is still clean-4's; clean-6's figures are in its logs only.
 
 ## Targets and results
 
