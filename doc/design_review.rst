@@ -1038,7 +1038,8 @@ path by path, with the placement of the cells on each path taken from its routed
        within 30 um (``flow/top/pre_cts.tcl``), and a hold round of the threshold-voltage
        swap gives the cells of any path under 5 ps of hold their next slower twin where setup
        allows (``flow/common/vt_swap.tcl``).
-     - sign-off hold at FF and flat timing of run clean-5
+     - sign-off hold at FF and flat timing of run clean-6 (+5.8 and +4.1 ps); in that run the
+       join found the two stages already in one group, so the hold round alone acted
    * - R11-8
      - Sign-off read -1.5 ps of hold at SS in shift from ``scan_in[9]`` to the ring reset
        synchronizer's first stage, through two LVT buffers, where the flow's repair had left
@@ -1046,7 +1047,8 @@ path by path, with the placement of the cells on each path taken from its routed
      - medium
      - The hold round of R11-7; on clean-4's routed database it gave both buffers their RVT
        twins.
-     - sign-off hold at SS in shift of run clean-5
+     - sign-off hold at SS in shift of run clean-6 (+24.6 ps), where the hold round swapped
+       both buffers
    * - R11-9
      - A repeater 1.1 um east of bank 4's edge left the router one short on M6 onto the
        bank's VDD pin. The router held it from its first pass to its last iteration, and the
@@ -1056,17 +1058,20 @@ path by path, with the placement of the cells on each path taken from its routed
        are routed once more, and the flow stops if any violation remains
        (``flow/common/route_guard.tcl``, both levels). Cells are not kept further from the
        banks' edges; that is not tried.
-     - sign-off routing and lvs of run clean-5, and the guard's own message in its route log
+     - sign-off routing and lvs of run clean-6 (no violation, so the guard did nothing), and
+       ``make -f scripts/route_guard.mk route-guard-fails`` with a stand-in router
    * - R11-10
      - ``u_east_merge.data_fix`` takes the fix flags of banks 0 and 1, whose pins stand on the
        east column's east edge, and placement left it at the centroid of its nets, 450 um
        west of them. The flags took 580.5 and 602.3 ps of the cycle against the 545.4 ps that
        the banks were signed off with.
      - high
-     - The register is fixed in the east strip below the east reset register
-       (``flow/top/anchors.tcl``); its output, an event to the status registers in the west
-       strip, has a whole cycle.
-     - bank port timing of run clean-5
+     - The register is fixed in the column channel west of the east column, at 646.974,
+       172.260 um (``flow/top/anchors.tcl``, commit 933331e), between the two banks' pins and
+       the status registers in the west strip, which its output reaches with a whole cycle.
+       In the east strip (run top-fix-1) the top's port registers lay 36.5 ps from their
+       mean; the split of the strip's clock loads is the cause taken there, not proven.
+     - bank port timing of run clean-6 (``ret_out_fix`` of banks 0 and 1 inside their budget)
    * - R11-11
      - An INVx1 drove bank 7's ``cmd_in_valid`` over about 45 um, with 131 ps of slew at SS,
        and the top's side took 243.0 ps against the quarter cycle of 227.2 ps. The top's own
@@ -1074,4 +1079,4 @@ path by path, with the placement of the cells on each path taken from its routed
      - medium
      - The inverter or buffer that drives a bank's ``cmd_in_valid`` or ``ret_in_valid`` takes
        its x4 size before the repair on the built tree (``flow/top/post_cts.tcl``).
-     - bank port timing of run clean-5
+     - bank port timing of run clean-6 (``u_bank[7]/cmd_in_valid`` 188.9 ps against 227.2 ps)

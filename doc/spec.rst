@@ -422,25 +422,34 @@ Sizes
 
    * - Unit
      - Plan
-     - Synthesized (clean-3)
-     - Placed (clean-3)
+     - Synthesized, release 1.0 (clean-3)
+     - Placed, release 1.0 (clean-3)
+     - Synthesized, release 1.1 (clean-6)
+     - Placed, release 1.1 (clean-6)
    * - ``llc_bank``
      - 22,000 cells, 10 SRAMs
      - 19,060 cells
      - 25,800 cells
+     - 18,831 cells
+     - 25,657 cells
    * - Top logic
      - 16,000 cells, 4 SRAMs
      - 17,862 cells
      - 24,612 cells
+     - 18,030 cells
+     - 24,709 cells
    * - Slice at eight banks
      - 192,000 cells, 84 SRAMs
      - 170,342 cells
      - 231,012 cells
+     - 168,678 cells
+     - 229,965 cells
 
-The measured counts are the sign-off figures ``synth_cells`` and ``placed_cells`` of run
-clean-3, and the slice adds eight banks to the top. A placed count takes every standard cell of
-the final database except taps and fill, so it includes the clock tree, the repair and hold
-buffers and, at the top, 1,245 tie cells.
+The measured counts are the sign-off figures ``synth_cells`` and ``placed_cells`` of runs
+clean-3 and clean-6, and the slice adds eight banks to the top. A placed count takes every
+standard cell of the final database except taps and fill, so it includes the clock tree, the
+repair and hold buffers and, at the top, the tie cells (1,245 in clean-3). The SRAM clock
+gates of release 1.1 are in its counts.
 
 ``NUM_BANKS`` is set to 6 or 8, whichever brings the slice nearer 192,000 cells at the first
 synthesis, and the bank outline follows that choice.

@@ -343,6 +343,18 @@ placement parasitics, so they are estimates.
      - not judged
      - not judged
      - not judged
+   * - `clean-6 <clean-6.rst>`_
+     - both
+     - b0299d9
+     - make signoff from an empty build, 122 minutes; SIGNOFF PASS on both levels, every own
+       check passed; power 40.0 mW a bank, 333.2 mW the slice; records, release runs and
+       hand-off on its build
+     - +7.3 (top), +6.0 (bank), sign-off
+     - 0
+     - +5.8 (top), +4.4 (bank), sign-off
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 3,470 (top), 3,315 (bank)
 
 Run time
 --------
@@ -472,3 +484,9 @@ flow stages from their logs: bank synthesis 0.8, floorplan 0.9, placement 3.5, c
 routing 29.0 (global and detailed), final report 1.8; top synthesis 0.6, floorplan 1.3,
 placement 3.5, clock tree 3.9, routing 31.8, fill, final report and the threshold-voltage swap
 7.4.
+
+Run clean-6 (122 minutes in all, on the same split of threads), wall minutes of the flow stages
+from their logs: bank synthesis 0.8, floorplan 0.8, placement 3.0, clock tree 2.5, routing 27.6
+(global and detailed), final report 2.0; top synthesis 0.6, floorplan 1.2, placement 3.5, clock
+tree 4.2, routing 28.4, fill, final report and the threshold-voltage swap 6.4. The bank's drc
+took 22.9 minutes and the top's 39.7.
