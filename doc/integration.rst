@@ -11,21 +11,21 @@ seen at the ports, the register map and the ring frames are in ``interface.rst``
 floorplan, clocking and budgets are derived in ``spec.rst``. This note gives what the chip
 needs to place, power, clock, reset, test and time the slice, with the measured figures.
 
-The signed-off release is 1.0. Run clean-3 (``make signoff`` from an empty build, started at
-commit c602ce0 and run as commit 4b655f0, whose changes since c602ce0 touched no flow, RTL,
-bench or sign-off input) gave SIGNOFF PASS on ``llc_bank`` and on ``llc_slice``, and every
-check of our own passed with it. Clean-3 is the release run, and the hand-off set below was
-made from its build. The figures below come from the routed databases of clean-3, unless they
-name another run.
+The signed-off release is 1.1. Run clean-6 (``make signoff`` from an empty build in a clean
+checkout of commit b0299d9) gave SIGNOFF PASS on both levels in the full run, and every check
+of our own passed with it. The hand-off set below was made from its build. Release 1.1 gates
+every SRAM clock, which brings the bench workload's power from 67.6 to 40.0 mW a bank and from
+565.7 to 333.2 mW for the slice (see Power). The figures below come from the routed databases
+of clean-6, unless they are marked as release 1.0's or name another run.
 
-Release 1.1 gates every SRAM clock and brings the bench workload's power from 67.6 to 40.0 mW a
-bank and from 565.7 to 333.2 mW for the slice (run clean-4). Its bank signs off, but its top
-does not yet: it misses hold at FF by 5.8 ps on the core reset synchronizer and carries one
-routing short (run record clean-4). A chip that needs the lower power must wait for the next
-run. Note that every SRAM power figure rests on the kit's views, which charge every clock edge
-the same whether the macro is enabled or not, so the power of both releases is an estimate.
-Sign-off also counts a fixed figure for each SRAM (3 mW for each 256x128, 2 mW for each 256x64
-and 1 mW for each top SRAM), which is 28 mW of a bank's 40.0 mW.
+Every power figure in this note is an estimate. Each SRAM's power rests on the kit's views,
+which charge every clock edge the same whether the macro is enabled or not. Sign-off also
+counts a fixed figure for each SRAM (3 mW for each 256x128, 2 mW for each 256x64 and 1 mW for
+each top SRAM), which is 28 mW of a bank's 40.0 mW.
+
+Release 1.0 (run clean-3, which commit f5ea653 rebuilds) was the previous signed-off release.
+It was signed off before release 1.1 set its power goals, and its slice drew 565.7 mW on the
+same workload.
 
 Hand-off set
 ------------
@@ -71,12 +71,12 @@ their reference registers (``-reference_pin``) inside the netlist, so they only 
 the netlist and not to the Liberty views. The flow's own SDC files are Tcl scripts that pick
 the mode and measure clock arrival when they are read, and we keep them out of the set.
 
-The release hand-off is that of run clean-3 (``make handoff RUN_NAME=clean-3`` at commit
-4034fd5, which differs from 4b655f0 only in ``signoff/pending`` and the run's picture). It
-wrote 26 files, and its manifest gives PASS as the sign-off verdict of both levels. The three
-Liberty sessions of the top took 44 s (SS), 47 s (TT) and 38 s (FF) on three threads. Its log
-gives no time for the whole hand-off, which took 6.5 minutes on top-route-2 with
-bank-route-4. The hand-off is not part of ``make signoff``.
+The hand-off of release 1.1 is that of run clean-6 (``make handoff RUN_NAME=clean-6`` on
+clean-6's build at commit bb92091, which differs from b0299d9 only in ``runs/`` and the
+README). It wrote 26 files, its manifest gives PASS as the sign-off verdict of both levels from
+the full run, and the layout check passed on both GDS files. The three Liberty sessions of the
+top took 28 s (SS), 31 s (TT) and 29 s (FF) on three threads. The log gives no time for the
+whole hand-off. The hand-off is not part of ``make signoff``.
 
 Outline and pins
 ----------------
@@ -87,7 +87,7 @@ on M2 to M7 and uses M8 and M9 for its supply mesh only. The abstract obstructs 
 from M1 to M9 over the whole outline, so the chip cannot route across the slice and must
 reach it at its pins.
 
-.. list-table:: Pins of the slice, from the layout of run clean-3
+.. list-table:: Pins of the slice, from the layout of run clean-6
    :header-rows: 1
 
    * - Edge
@@ -118,9 +118,9 @@ reach it at its pins.
 The data bus pins on M4 are 0.24 x 0.024 um, the other M4 pins 0.084 x 0.024 um and the M5
 pins 0.024 x 0.084 um. Every data bit of the write and read buses sits at the height of the
 bank pin that it meets, even bits facing the south row and odd bits the north row, so the
-bits along these edges follow the banks' pins and not the bit index. The abstract gives each position, and the tag pipeline and the mesh
-stop should place their own pins in the same order, so that the 512 wires on each side run
-straight.
+bits along these edges follow the banks' pins and not the bit index. The abstract gives each
+position, and the tag pipeline and the mesh stop should place their own pins in the same
+order, so that the 512 wires on each side run straight.
 
 The chip's drivers and loads were assumed as a BUFx4 of the kit at every input and 5 fF at
 every output.
@@ -145,10 +145,10 @@ Each sampler SRAM sits half-way between a VDD and a VSS bump of the west bump co
 that it draws on its own straps of both nets (run top-floorplan-ir-1).
 
 The limit of 3% of the supply per rail is shared between the levels, because their drops
-add: 1% inside a bank and 2% in the top grid. Macro power counts 3 mW per 256x128 SRAM, 2 mW
-per 256x64 in a bank and 1 mW per top SRAM.
+add: 1% inside a bank and 2% in the top grid. The analysis counts the fixed SRAM figures given
+at the top of this note.
 
-.. list-table:: Static IR drop (run clean-3)
+.. list-table:: Static IR drop (run clean-6)
    :header-rows: 1
 
    * - Level
@@ -158,19 +158,105 @@ per 256x64 in a bank and 1 mW per top SRAM.
      - Run
    * - ``llc_bank``
      - 1%
-     - 0.755% (5.3 mV)
-     - 0.754%
-     - clean-3
+     - 0.350% (2.5 mV)
+     - 0.350%
+     - clean-6
    * - ``llc_slice`` top grid
      - 2%
-     - 1.700% (11.9 mV)
-     - 1.286% (9.0 mV)
-     - clean-3
+     - 1.559% (10.9 mV)
+     - 1.050% (7.3 mV)
+     - clean-6
 
-The sum of the two levels' worst drops is 2.455% on VDD and 2.040% on VSS, inside the 3%
+The sum of the two levels' worst drops is 1.910% on VDD and 1.399% on VSS, inside the 3%
 limit (``make physical-ir``), and each level stays inside its own share. The top's worst VDD
-drop is at a clock trunk buffer above the ``clk`` port (``bank_clock_545_0``). The slice drew
-565.7 mW on the bench's sustained workload in clean-3, 557.1 mW of it in the banks and SRAMs.
+drop is at a clock trunk buffer above the ``clk`` port (``bank_clock_545_0``), and the bank's
+at its way 1 check SRAM (``u_way1_check``).
+
+Power
+-----
+
+Sign-off measures power at TT in ``func`` mode, with the activity of the bench's sustained
+workload from a simulation without cell delays, so glitch power is left out. It takes the
+bank's power from one instance (``dut.u_bank[0]``) and counts each of the eight banks at it.
+
+.. list-table:: Power on the bench workload, mW
+   :header-rows: 1
+
+   * - Level
+     - Release 1.0 (clean-3)
+     - Release 1.1 (clean-6)
+     - Goal of release 1.1
+   * - ``llc_bank``
+     - 67.6
+     - 40.0
+     - at most 45
+   * - Top's own logic
+     - 24.9
+     - 13.4
+     -
+   * - ``llc_slice``, the top and eight banks
+     - 565.7
+     - 333.2
+     - at most 400
+
+In release 1.1 every SRAM clock is gated. Each bank has one clock gate for each way, in front
+of that way's five SRAMs, and each of the four top SRAMs has a gate of its own. ``scan_en``
+opens every gate, so shift clocks every SRAM as before. The chip sees no difference at the
+slice's ports from the gates. They took a bank's SRAM clock pins from 29.6 to 2.3 mW and the
+top's from 11.8 to 0.4 mW, as the breakdown below shows (run records power-1.1 and clean-6).
+
+.. list-table:: Power by group, mW
+   :header-rows: 1
+
+   * - Group
+     - Bank, 1.0
+     - Bank, 1.1
+     - Top's own logic, 1.0
+     - Top's own logic, 1.1
+   * - Clock network
+     - 2.051
+     - 1.871
+     - 3.617
+     - 3.503
+   * - SRAM clock pins
+     - 29.591
+     - 2.280
+     - 11.836
+     - 0.362
+   * - SRAM address, controls and read data
+     - 0.171
+     - 0.098
+     - 0.005
+     - 0.003
+   * - Registers
+     - 1.537
+     - 1.517
+     - 2.552
+     - 2.550
+   * - Combinational logic
+     - 4.907
+     - 4.871
+     - 2.306
+     - 2.354
+   * - Leakage
+     - 1.342
+     - 1.339
+     - 0.582
+     - 0.589
+   * - Fixed SRAM figure
+     - 28.000
+     - 28.000
+     - 4.000
+     - 4.000
+   * - Total
+     - 67.598
+     - 39.976
+     - 24.899
+     - 13.361
+
+Of a bank's 40.0 mW, 28.0 mW is the fixed SRAM figure, and 1.3 mW of leakage is almost all in
+the SRAMs' views. The write data pins of the SRAMs show no power in sign-off's figure, because
+the kit's views give their energies on the bus groups, which the timer leaves out.
 
 Clocks
 ------
@@ -195,34 +281,34 @@ Every port budget of the slice counts from the mean clock arrival at the top's r
 not from the ``clk`` port. The chip's tree must therefore deliver ``clk`` at the slice's
 port early by that mean, against the clock at the tag pipeline's and the mesh stop's
 registers. For example, a west input at SS may arrive 360 ps after the clock edge reaches
-the slice's registers, which is 504.3 ps after the edge at the ``clk`` pin (run clean-3).
+the slice's registers, which is 484.4 ps after the edge at the ``clk`` pin (run clean-6).
 When the tag pipeline's register that drives the input is clocked at that same moment, its
-path to the slice's pin may take 360 ps. The Liberty views time every port from the ``clk`` pin, so this
-insertion is already in their arcs.
+path to the slice's pin may take 360 ps. The Liberty views time every port from the ``clk``
+pin, so this insertion is already in their arcs.
 
-.. list-table:: Mean clock arrival at the top's registers, from the port (sign-off of clean-3)
+.. list-table:: Mean clock arrival at the top's registers, from the port (sign-off of clean-6)
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``ring_clk``
    * - SS
-     - 504.3 ps
-     - 503.8 ps
+     - 484.4 ps
+     - 508.6 ps
    * - TT
-     - 416.4 ps
-     - 394.7 ps
+     - 399.3 ps
+     - 396.8 ps
    * - FF
-     - 371.4 ps
-     - 335.1 ps
+     - 355.7 ps
+     - 335.6 ps
 
 Inside, ``clk`` enters at the middle of the south edge, where a BUFx24 drives one chain of
 SLVT BUFx16f for each column of banks and for each strip. Each column's chain ends at a fork
 between the clock pins of its two banks. The bank then adds its own insertion, one budget for
-all instances (244.9 ps at SS and 141.3 ps at FF, the mean flop insertion in the timing
-views of the bank in run clean-3). The top clocks its own flops at the bank pins' arrival
+all instances (234.1 ps at SS and 135.6 ps at FF, the mean flop insertion in the timing
+views of the bank in run clean-6). The top clocks its own flops at the bank pins' arrival
 plus that budget, so that the registers on both sides of every bank boundary are close. At SS
-it adds up like this (clock table of clean-3):
+it adds up like this (clock table of clean-6):
 
 .. list-table:: How the insertion adds up, SS
    :header-rows: 1
@@ -231,35 +317,38 @@ it adds up like this (clock table of clean-3):
      - Measured
      - Target
    * - Port to the banks' clock pins
-     - 252.4 to 270.3 ps
-     - 263.8 to 275.5 ps (the flow's estimate after the tree)
+     - 245.6 to 272.1 ps
+     - 263.9 to 275.6 ps (the flow's estimate after the tree)
    * - Bank pin to its registers, mean
-     - 250.5 to 257.2 ps
-     - within 20 ps of 244.9 ps
+     - 239.8 to 246.5 ps
+     - within 20 ps of 234.1 ps
    * - Registers within a bank
-     - 79.0 ps (every instance)
+     - 60.5 to 60.9 ps
      - at most 80 ps
    * - Port to the top's port registers, mean
-     - 497.2 ps (1,458 registers, each counted once)
+     - 485.8 ps (1,458 registers, each counted once)
      -
    * - Top's port registers from their mean
-     - 23.6 ps
+     - 21.3 ps
      - at most 30 ps
    * - Port to the latest flop or SRAM clock pin
-     - 586.6 ps (late arrival, ``u_bank[0]/raw_data[58]``)
+     - 565.9 ps (late arrival, ``u_bank[6]/sram_read_way``)
      - at most 595 ps
    * - Registers across a bank boundary
-     - 67.6 ps (banks 0 and 1)
+     - 71.5 ps (banks 6 and 7)
      - at most 100 ps
 
-At FF the bank pins see 186.1 to 212.5 ps and the banks add 144.2 to 146.3 ps. The skew
-within a bank is 62.2 ps, the top's port registers lie within 22.2 ps of their mean of
-363.3 ps, and the largest difference across a boundary is 49.4 ps (banks 0 and 1). Hold from
-the return data of banks 0 and 1 into the east merge's read data registers, which failed at
-FF in earlier runs, passes in clean-3 (see Port budgets). Sign-off's port-register skew
-check passes too, with 28.7 ps at SS, 29.2 ps at TT and 30.3 ps at FF against its limit of
-45.45 ps. The full table, with each instance's distance from the budget, is
-``timing/clock_table.rst``.
+At FF the bank pins see 180.2 to 213.6 ps and the banks add 138.6 to 140.6 ps against their
+budget of 135.6 ps. The skew within a bank is 43.8 ps, the top's port registers lie within
+17.6 ps of their mean of 354.5 ps, and the largest difference across a boundary is 49.1 ps
+(banks 6 and 7). The latest clock pin at FF is an SRAM's (``u_bank[6]/u_way1_data1``), at
+414.4 ps. Hold from the return data of banks 0 and 1 into the east merge's read data
+registers, which failed at FF in earlier runs, passes in clean-6 with 39.7 ps at
+FF (see Port budgets). Sign-off's port-register skew check passes too, with 19.9 ps at SS,
+18.5 ps at TT and 18.8 ps at FF against its limit of 45.45 ps. Inside the bank, its own port
+registers lie within 17.9 ps of their mean at SS and 14.2 ps at FF (our own check), inside
+the specification's 30 ps, and the bank's sign-off reads 17.4 ps at SS. The full table, with
+each instance's distance from the budget, is ``timing/clock_table.rst``.
 
 ``ring_clk`` serves only the ring stop and needs no balance with ``clk``, since every path
 between the two passes a two-stage synchronizer or a handshake with held data.
@@ -301,7 +390,7 @@ The slice has ten chains on ``scan_in[9:0]`` and ``scan_out[9:0]``, with one ``s
 Shift runs both clocks at 100 MHz with ``scan_en`` high, and the resolved shift SDC gives
 every scan port 4 ns of the 10 ns period outside the slice.
 
-.. list-table:: Chains, from the scan shift simulation of clean-3
+.. list-table:: Chains, from the scan shift simulation of clean-6
    :header-rows: 1
 
    * - Chain
@@ -377,7 +466,7 @@ lists every bus with its worst margin and slack over the eight instances, and
 ``timing/port_budgets.csv`` every bit of every instance, with its arrival, outside time,
 margin, setup and hold slack at SS and FF.
 
-.. list-table:: Worst bank ports in flat timing, ``func`` (clean-3)
+.. list-table:: Worst bank ports in flat timing, ``func`` (clean-6)
    :header-rows: 1
 
    * - Port
@@ -386,27 +475,32 @@ margin, setup and hold slack at SS and FF.
      - Worst hold slack at FF
    * - ``cmd_in_valid``
      - 227.2 ps (25%)
-     - +4.0 ps (bank 7)
-     - +78.1 ps
+     - +19.1 ps (bank 4)
+     - +55.9 ps (bank 6)
    * - ``ret_in_valid``
      - 227.2 ps (25%)
-     - +44.9 ps (bank 3)
-     - +72.8 ps
+     - +19.9 ps (bank 5)
+     - +75.6 ps (bank 0)
+   * - ``cmd_in_inject``
+     - 545.4 ps (60%)
+     - +27.7 ps (bank 7)
+     - +100.4 ps (bank 6)
    * - ``cmd_in_data``
      - 545.4 ps (60%)
-     - +190.3 ps
-     - +61.5 ps
+     - +183.8 ps (bank 5)
+     - +60.3 ps (bank 1)
    * - ``ret_out_data``
      - 545.4 ps (60%)
-     - +23.5 ps (bank 1)
-     - +42.7 ps (bank 1)
+     - +39.5 ps (bank 1)
+     - +39.7 ps (bank 0)
    * - ``ret_out_fix``
      - 545.4 ps (60%)
-     - +128.9 ps (bank 1)
-     - +141.6 ps
+     - +189.7 ps (bank 0)
+     - +95.4 ps (bank 2)
 
-Every port meets its budget and its hold check. Column 0's valids leave registers in the west strip, so
-banks 6 and 7 see a register and a wire at ``cmd_in_valid``.
+Every port meets its budget and its hold check. Column 0's valids leave registers in the west
+strip, so banks 6 and 7 see a register and a wire at ``cmd_in_valid``, and the flow upsized
+those two drivers after the clock tree in clean-6.
 
 Corners
 -------
@@ -439,21 +533,22 @@ count the fixed SRAM power above and are estimates too.
 Known limits
 ------------
 
-In run clean-3 the top passed setup (+6.1 ps at SS), hold (+7.3 ps at FF in both modes), slew,
-capacitance and static drop in sign-off, and flat timing across both levels passed with the
-same +6.1 ps of setup at SS and +7.3 ps of hold at FF, and release 1.0's list of open items was
-empty. The
-margins that clean-3 left are small in places, and the chip should not count on more:
+In run clean-6 the top passed setup (+7.3 ps at SS), hold (+5.8 ps at FF in both modes), slew,
+capacitance and static drop in sign-off, and the bank passed with +6.0 ps of setup at SS and
++4.4 ps of hold at FF. Flat timing across both levels passed with +6.0 ps of setup at SS and
++4.1 ps of hold at FF in both modes. The open rows of release 1.1 (``tb/pending``) concern the
+bench's mutant scores and the size check of the locked limits, not the layout or its timing.
+The margins that clean-6 left are small in places, and the chip should not count on more:
 
-- The skew within a bank is 79.0 ps at SS against the 80 ps of the specification, in every
-  instance.
-- ``u_bank[7]/cmd_in_valid`` spends 223.2 ps outside the bank at SS against its budget of
-  227.2 ps, a margin of 4.0 ps.
-- The latest clock pin is reached 586.6 ps after the ``clk`` port at SS, 8.4 ps inside the
+- The worst flat hold paths, +4.1 ps at FF, end at a write data pin of ``u_way1_data1``
+  (``wd_in[46]``, worst in bank 2). The worst flat setup path, +6.0 ps at SS, ends
+  at a write data pin of ``u_way1_check`` (``wd_in[33]``).
+- ``u_bank[4]/cmd_in_valid`` spends 208.2 ps outside the bank at SS against its budget of
+  227.2 ps, a margin of 19.1 ps, and ``u_bank[7]/cmd_in_inject[0]`` has 27.7 ps.
+- The latest clock pin is reached 565.9 ps after the ``clk`` port at SS, 29.1 ps inside the
   595 ps limit.
-- The bank's own port registers lie within 36.8 ps of their mean at SS (sign-off of the bank
-  in clean-3). That is inside sign-off's 45.45 ps but over the 30 ps of the specification.
-  It stays inside the slice, and the flat port timing above measures the bank ports with it.
+- Registers across a bank boundary differ by up to 71.5 ps at SS (banks 6 and 7), against
+  the 100 ps of the specification.
 
 Those figures rest on the typical-only SRAM models wherever an SRAM is on the path or is the
 clock pin, so they are estimates (see Corners). Note that in run top-route-5 the fast bank

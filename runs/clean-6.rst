@@ -85,8 +85,10 @@ Every flow figure equals top-fix-2's, which ran the same top flow on clean-4's b
       period_ns=0.909 setup_slack_ns=0.00726 hold_slack_ns=0.00583 timed_endpoints=37743 exceptions=11 ...
     SIGNOFF PASS llc_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-Sign-off's clock figures for the top: clock latency 508.6 ps (``ring_clk`` at SS), clock skew
-87.7 ps, port skew 76.7 ps, clock slew 46.1 ps; static IR drop 1.559% on VDD.
+Sign-off's clock items for the top: the ``clk`` port registers within 19.9, 18.5 and 18.8 ps of
+their mean at SS, TT and FF (at most 45.45 ps; mean 484.4 ps at SS), the ring stop's within 76.7
+ps at FF (at most 200 ps); figures ``clock_latency_ns`` 0.5086 (``ring_clk`` at SS),
+``clock_skew_ns`` 0.0877 and ``clock_slew_ps`` 46.1; static IR drop 1.559% on VDD.
 
 Own checks of the top, each with its bad input failing as it must:
 
