@@ -187,8 +187,9 @@ On the same build (the repository at 959ca24 and later, which differ from b0299d
   and 29 checks), and both levels' rows of ``runs/signoff.csv`` now come from this run (commits
   bb92091 and 959ca24).
 - ``signoff run signoff/llc_bank.toml --release``: SIGNOFF PASS (29 checks).
-- ``signoff run signoff/llc_slice.toml -D bank_views=build/flow/llc_bank/views --release``: see
-  the README's release 1.1 section. A first start of it stopped when the session ended, and a
+- ``signoff run signoff/llc_slice.toml -D bank_views=build/flow/llc_bank/views -j 8 --release
+  --out build/signoff/llc_slice_release``: SIGNOFF PASS (30 checks; drc 3 of 3, record 21 of 21,
+  goals 7 of 7, the same figures as the full run). A first start of it stopped when the session ended, and a
   second, started without ``-D bank_views``, read the bank estimate that the configuration
   names for the early run and failed hold by 97.6 ps at ``u_east_merge.e_rd_data[97]``; it was
   stopped and started again with the routed bank's views.

@@ -8,55 +8,55 @@ of the banks can be lent to a temporal correlation prefetcher, which keeps miss-
 pairs in their ways and sends prefetch candidates back west. The top level adds the training
 unit, two samplers, the lookahead queue, a byte-wide register ring stop and four SRAMs.
 
-![llc_slice routed in run clean-4, with the supply nets hidden and the clock tree in magenta](runs/img/clean-4-top-cells.png)
+![llc_slice routed in run clean-6, with the supply nets hidden and the clock tree in magenta](runs/img/clean-6-top-cells.png)
 
-**Status: release 1.1 candidate is run clean-6** (`make signoff` from an empty `build/` at
-commit b0299d9, 122 minutes): SIGNOFF PASS on `llc_bank` (28 checks) and `llc_slice` (29
-checks), every own check passed, bank 40.0 mW and slice 333.2 mW. On its build: both levels'
-`--record` runs passed and wrote `runs/signoff.csv`; the bank's `--release` passed (29 checks);
-the top's `--release` had not ended and `make handoff` was not finished when the session
-closed. The table below is still clean-4's; clean-6's figures are in its logs only.
+**Status: release 1.1 is run clean-6** (`make signoff` from an empty `build/` at commit
+b0299d9, 122 minutes): SIGNOFF PASS on `llc_bank` (28 checks) and `llc_slice` (29 checks),
+every own check passed, 40.0 mW a bank and 333.2 mW for the slice on the bench workload. The
+records, release runs and hand-off on its build are in the release 1.1 section below.
 
 ## Targets and results
 
-Figures are from run clean-4 unless the row says otherwise.
+Figures are from run clean-6 (record `runs/clean-6.rst`). Its bank has the same netlist,
+database and timing views, byte for byte, as run clean-4's, so bank figures from clean-4's
+record stand for it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read bandwidth, bench workload | at least 70.4 GB/s | 70.41 GB/s | bench `workload`, clean-4 |
-| Read latency, west input to east output register | at most 8 cycles | 8 cycles, every read | bench `random`, clean-4 |
-| Lookup latency, west command to candidate | at most 10 cycles | 9 cycles | bench `meta`, clean-4 |
-| Coverage, lines and branches | at least 90% | 99.07% and 98.60% (top), 100% and 100% (bank) | clean-4 |
-| Mutants caught, all and control | 85% and 70% | top 90% and 95%, bank 100% and 85% | clean-4 |
-| Bank power, bench workload | at most 45 mW | 40.0 mW (67.6 mW in release 1.0) | clean-4 |
-| Slice power, bench workload | at most 400 mW | 333.2 mW (565.7 mW in release 1.0) | clean-4 |
-| Bank setup WNS at SS, sign-off | at least 0 | +6.0 ps | clean-4 |
-| Bank hold WNS at FF, sign-off | at least 0 | +4.4 ps, both modes | clean-4 |
-| Bank slew | at most 320 ps | pass (sign-off electrical) | clean-4 |
-| Bank utilization | 52% | 53.59% | clean-4 (`make physical-bank`) |
-| Bank insertion and skew | one budget within 20 ps, skew at most 80 ps | budget 234.1 ps at SS and 135.6 ps at FF (views), instances 239.8 to 247.2 ps at SS; skew with the SRAMs 60.9 ps at SS and 43.8 ps at FF (clock table) | clean-4 |
-| Bank port registers against their mean | within 30 ps | 17.9 ps at SS and 14.2 ps at FF (own check; sign-off's figure 17.4 ps) | clean-4 (`make bank-port-skew`) |
-| Bank hold buffers | under 10% of cell area | 7.21% | clean-4 |
-| Bank SLVT share | at most 28% | 11.01% of the cells, 9.27% of the area | clean-4 |
-| Bank static IR drop | at most 1% | 0.350% | clean-4 |
-| Bank drc, lvs, equiv, gatesim | pass | pass (gatesim on the bench's own SRAM models) | clean-4 |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF OPEN in clean-4 (record only, power moved); after the record, `--release` on the same build SIGNOFF PASS (29 checks) | clean-4 |
-| Top setup WNS at SS, sign-off | at least 0 | +6.4 ps after the threshold-voltage swap (-5.7 ps routed, 22 cells swapped) | clean-4 |
-| Top hold WNS at FF, sign-off | at least 0 | **-5.8 ps** at FF in both modes, -1.5 ps at SS in shift | clean-4 |
-| Flat timing across both levels | at least 0 | setup +6.0 ps at SS; **hold -5.8 ps** at FF (the same path) | clean-4 (`make flat-timing`) |
-| Bank ports against their budgets, flat | every port within its budget | **miss**: `ret_out_fix` of banks 0 and 1 35.1 and 56.9 ps over, `u_bank[7]/cmd_in_valid` 15.8 ps over, at SS | clean-4 (`make port-timing`) |
-| Top port registers against their mean | within 30 ps | 23.6 ps at SS and 18.4 ps at FF (clock table, 1,458 registers) | clean-4 |
-| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 569.7 ps at SS at `u_bank[0]/sram_read_way` | clean-4 |
-| Skew within a level and across levels | at most 80 ps and 100 ps | within a bank 60.9 ps, within the top 50.2 ps at SS and 51.9 ps at FF, across levels 62.1 ps at SS | clean-4 |
-| Top hold buffers | under 8% of cell area | 6.50% | clean-4 |
-| Top SLVT share | at most 28% | 14.49% of the cells, 12.02% of the area | clean-4 |
-| Top static IR drop | at most 2% | 1.643% on VDD, 1.084% on VSS; 1.993% with the bank's share | clean-4 |
-| Top routing, lvs, drc | no violation | **one short** (routing and lvs), drc passes | clean-4 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (slack, lvs, routing) | clean-4 |
-| Bank size | 22,000 cells planned | 18,831 synthesized, 25,657 placed (19,060 and 25,800 in clean-3) | clean-4 |
-| Top size | 16,000 cells planned | 18,030 synthesized, 24,604 placed (17,862 and 24,612 in clean-3) | clean-4 |
-| Slice size, top and eight banks | 192,000 cells planned | 168,678 synthesized, 229,860 placed (170,342 and 231,012 in clean-3); placed counts include buffers and tie cells but not taps or fill | clean-4 |
-| `make signoff` from an empty build | within six hours | 126 minutes | clean-4 |
+| Read bandwidth, bench workload | at least 70.4 GB/s | 70.41 GB/s | bench `workload`, clean-6 |
+| Read latency, west input to east output register | at most 8 cycles | 8 cycles, every read | bench `random`, clean-6 |
+| Lookup latency, west command to candidate | at most 10 cycles | 9 cycles | bench `meta`, clean-6 |
+| Coverage, lines and branches | at least 90% | 99.07% and 98.60% (top), 100% and 100% (bank) | clean-6 |
+| Mutants caught, all and control | 85% and 70% | top 90% and 95%, bank 100% and 85% | clean-6 |
+| Bank power, bench workload | at most 45 mW | 40.0 mW (67.6 mW in release 1.0) | clean-6 |
+| Slice power, bench workload | at most 400 mW | 333.2 mW (565.7 mW in release 1.0) | clean-6 |
+| Bank setup WNS at SS, sign-off | at least 0 | +6.0 ps | clean-6 |
+| Bank hold WNS at FF, sign-off | at least 0 | +4.4 ps, both modes | clean-6 |
+| Bank slew | at most 320 ps | pass (sign-off electrical) | clean-6 |
+| Bank utilization | 52% | 53.59% | clean-6 (`make physical-bank`) |
+| Bank insertion and skew | one budget within 20 ps, skew at most 80 ps | budget 234.1 ps at SS and 135.6 ps at FF (views), instances 239.8 to 246.5 ps at SS; skew with the SRAMs 60.9 ps at SS and 43.8 ps at FF (clock table) | clean-6 |
+| Bank port registers against their mean | within 30 ps | 17.9 ps at SS and 14.2 ps at FF (own check; sign-off's figure 17.4 ps) | clean-6 (`make bank-port-skew`) |
+| Bank hold buffers | under 10% of cell area | 7.21% | clean-6 |
+| Bank SLVT share | at most 28% | 11.01% of the cells, 9.27% of the area | clean-6 |
+| Bank static IR drop | at most 1% | 0.350% | clean-6 |
+| Bank drc, lvs, equiv, gatesim | pass | pass (gatesim on the bench's own SRAM models) | clean-6 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks); `--release` SIGNOFF PASS (29 checks) | clean-6 |
+| Top setup WNS at SS, sign-off | at least 0 | +7.3 ps after the threshold-voltage swap (-7.1 ps routed, 5 cells swapped) | clean-6 |
+| Top hold WNS at FF, sign-off | at least 0 | +5.8 ps, both modes (+2.1 ps routed; the hold round gave 2 cells a slower twin) | clean-6 |
+| Flat timing across both levels | at least 0 | setup +6.0 ps at SS, hold +4.1 ps at FF, both modes | clean-6 (`make flat-timing`) |
+| Bank ports against their budgets, flat | every port within its budget | pass; least margin 19.1 ps (`u_bank[4]/cmd_in_valid`, 208.2 ps against 227.2 ps at SS) | clean-6 (`make port-timing`) |
+| Top port registers against their mean | within 30 ps | 21.3 ps at SS and 17.6 ps at FF (clock table, 1,458 registers) | clean-6 |
+| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 565.9 ps at SS at `u_bank[6]/sram_read_way` | clean-6 |
+| Skew within a level and across levels | at most 80 ps and 100 ps | within a bank 60.9 ps, within the top 48.6 ps at SS and 52.4 ps at FF, across levels 71.5 ps at SS | clean-6 |
+| Top hold buffers | under 8% of cell area | 6.78% | clean-6 |
+| Top SLVT share | at most 28% | 14.28% of the cells, 11.80% of the area | clean-6 |
+| Top static IR drop | at most 2% | 1.559% on VDD, 1.050% on VSS; 1.910% with the bank's share | clean-6 |
+| Top routing, lvs, drc | no violation | none; the router ended with 0 violations | clean-6 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | clean-6 |
+| Bank size | 22,000 cells planned | 18,831 synthesized, 25,657 placed (19,060 and 25,800 in clean-3) | clean-6 |
+| Top size | 16,000 cells planned | 18,030 synthesized, 24,709 placed (17,862 and 24,612 in clean-3) | clean-6 |
+| Slice size, top and eight banks | 192,000 cells planned | 168,678 synthesized, 229,965 placed (170,342 and 231,012 in clean-3); placed counts include buffers and tie cells but not taps or fill | clean-6 |
+| `make signoff` from an empty build | within six hours | 122 minutes | clean-6 |
 
 Figures at placement or clock tree use estimated parasitics. The SRAMs have typical timing
 views only, which sign-off derates by 10%.
@@ -154,7 +154,8 @@ since the timer's running worst slack went stale after one swap in run clean-3 a
 -5,620 ps where the paths were at +6.7 ps (run top-vtswap-2). A hold round follows: the cells
 of every path under 5 ps of hold slack at either corner take their next slower twin (SLVT to
 LVT, LVT to RVT), each kept only while it keeps 5 ps of setup slack at SS. On clean-4's routed
-database it took the flow's worst hold from -5.8 to +1.6 ps with four swaps.
+database it took the flow's worst hold from -5.8 to +1.6 ps with four swaps, and in clean-6 from
++2.1 to +5.8 ps with two.
 
 After detailed routing, at both levels, the nets that the router's report names lose their
 wires and are routed once more if the router left any violation, and the flow stops if one
@@ -177,34 +178,57 @@ Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `mak
 
 Release 1.1 gates every SRAM clock for power goals of 45 mW a bank and 400 mW for the slice on
 the bench workload at the signed-off period, and holds the bank's port registers to the
-specification's 30 ps. Its candidate build is run clean-4: `make signoff` from an empty
-`build/` at commit 6a8aa4d, 126 minutes. It is not signed off, because the top fails.
+specification's 30 ps. It is the build of run clean-6: `make signoff` from an empty `build/` in
+a clean checkout of commit **b0299d9**, 122 minutes, SIGNOFF PASS on both levels and no miss of
+an own check. Commits made during the run touched only `runs/` and the README.
 
-| Level | Power, release 1.0 | Power, release 1.1 | Sign-off of clean-4 |
+| Level | Power, release 1.0 (clean-3) | Power, release 1.1 (clean-6) | Sign-off of clean-6 |
 |---|---|---|---|
-| `llc_bank` | 67.6 mW | 40.0 mW (goal 45) | SIGNOFF OPEN on its record alone, which was then recorded |
-| `llc_slice` | 565.7 mW | 333.2 mW (goal 400) | SIGNOFF FAIL: hold at FF, one short (routing and lvs) |
+| `llc_bank` | 67.6 mW | 40.0 mW (goal at most 45) | SIGNOFF PASS, 28 checks |
+| `llc_slice` | 565.7 mW | 333.2 mW (goal at most 400) | SIGNOFF PASS, 29 checks |
 
-The breakdown by group (run records power-1.0 and power-1.1) shows where the power went. A
-bank's SRAM clock pins fell from 29.6 to 2.3 mW and the top's own logic from 24.9 to 13.4 mW.
-Of the bank's 40.0 mW, 28.0 mW is the fixed figure that the specification counts for each
-SRAM. The SRAM power figures rest on the kit's views, which charge every clock edge the same
-whether the macro is enabled or not, so they are estimates. Leakage is 1.3 mW a bank, 96% of
+Power by group on the bench workload, from sign-off's own instance power and activity
+(`make power-breakdown`, run records power-1.0 and power-1.1; clean-6's groups equal
+clean-4's for the bank and lie within 0.03 mW of them for the top), in mW:
+
+| Group | Bank, 1.0 | Bank, 1.1 | Top's own logic, 1.0 | Top's own logic, 1.1 |
+|---|---|---|---|---|
+| Clock network | 2.051 | 1.871 | 3.617 | 3.503 |
+| SRAM clock pins | 29.591 | 2.280 | 11.836 | 0.362 |
+| SRAM address, controls and read data | 0.171 | 0.098 | 0.005 | 0.003 |
+| Registers | 1.537 | 1.517 | 2.552 | 2.550 |
+| Combinational logic | 4.907 | 4.871 | 2.306 | 2.354 |
+| Leakage | 1.342 | 1.339 | 0.582 | 0.589 |
+| Fixed SRAM figure of the specification | 28.000 | 28.000 | 4.000 | 4.000 |
+| Total | 67.598 | 39.976 | 24.899 | 13.361 |
+
+The slice is the top's own logic plus eight banks. **The SRAM power figures rest on the kit's
+views, which charge every clock edge the same whether the macro is enabled or not**, so the
+saving of the gates and every SRAM figure above are estimates; so is the fixed figure that the
+specification adds for each SRAM (28 mW of a bank's 40.0 mW). Leakage is 1.3 mW a bank, 96% of
 it in the SRAM views, and the write data pins carry no power in sign-off's figure, so no
-further saving was taken.
+further saving was taken (run record power-1.1).
 
-After the run, `signoff run --record --only power` wrote each level's new power into
-`runs/signoff.csv` (every other recorded figure lay within 2%), and on the same build:
+On clean-6's build, after the run, each in a run of its own:
 
+- `signoff run signoff/llc_bank.toml --record` and `signoff run signoff/llc_slice.toml -D
+  bank_views=build/flow/llc_bank/views --record`: SIGNOFF PASS (28 and 29 checks); both
+  levels' rows of `runs/signoff.csv` come from clean-6.
 - `signoff run signoff/llc_bank.toml --release`: SIGNOFF PASS (29 checks).
-- `signoff run signoff/llc_slice.toml --release` was not run, since the top fails three checks.
-- `make handoff RUN_NAME=clean-4`: 26 files and `manifest.txt` in `build/handoff/`, whose manifest
-  gives the full runs' verdicts (the bank OPEN on its record before it was recorded, the top
-  FAIL), and every bad input of `handoff-fails` stopped it. This set is not for the chip.
+- `signoff run signoff/llc_slice.toml -D bank_views=build/flow/llc_bank/views --release`:
+  SIGNOFF PASS (30 checks).
+- `make handoff RUN_NAME=clean-6`: 26 files and `manifest.txt` in `build/handoff/` (both levels'
+  sign-off PASS), the layout check passed on both GDS files, and every bad input of
+  `handoff-fails` stopped it.
 
-Signed off: the bank of release 1.1 on its own (the release run above, with every own check
-of the bank passed), and nothing at the top. Open: the top's hold and short, flat timing
-and port timing (run record clean-4), and the items below.
+The top's configuration reads the bank estimate made for the early run unless `-D
+bank_views=build/flow/llc_bank/views` names the routed bank's views, as `make signoff` does;
+without it the top fails hold at the east merge by about 98 ps.
+
+Signed off: both levels against every limit of the specification that `signoff` judges, with
+the power goals, and the project's own checks (flat timing, clock table, port timing, the bank's
+port registers, physical targets, IR shares, scan shift, four-state simulation, power
+breakdown). Open: the rows of `tb/pending` and the items below.
 
 To rebuild release 1.0, check out commit f5ea653 and run `make signoff` from an empty `build/`.
 It was signed off under the limits of its day, before the power goals and the locked bench
@@ -249,7 +273,10 @@ The hand-off set (not committed; `doc/integration.rst` describes it):
 - The flow's own final timing and sign-off differ on hold at the east merge: in top-fix-1 the
   flow read -8.0 ps at FF from `u_bank[1]/ret_out_data[267]` to `u_east_merge.e_rd_data[267]`,
   where sign-off read +7.9 ps of hold at FF on the same database. The cause was not isolated.
-- The router guard (`flow/common/route_guard.tcl`) has not met a violation in a full run; its
+  A candidate, not tried: the stock final report loads the extracted parasitics once with
+  several corners in the session, which can leave the fast corner's hold a few ps off.
+- The router guard (`flow/common/route_guard.tcl`) has not met a violation in a full run (clean-6
+  routed both levels to 0 violations on the router's own passes); its
   second route and its stop were seen only with a stand-in router (`make -f
   scripts/route_guard.mk route-guard-fails`). Cells are not kept further from the banks' edges,
   where clean-4's short came from (design review R11-9).
@@ -258,10 +285,15 @@ The hand-off set (not committed; `doc/integration.rst` describes it):
   that loses to a way 1 command, which no run of the locked bench reaches. Top mutant 14 (a
   term of the metadata sampler's gate enable stuck at 0) was set aside by sign-off's rule and
   is not caught either. Both stand in `tb/pending` as the project's own rows.
+- The locked limits give the size check 44,000 cells for `llc_bank` and 32,000 for `llc_slice`,
+  twice the plan of the requirements (22,000 and 16,000), so the check allows 1.5 times the
+  doubled figure. The row `limits-planned-cells` of `tb/pending` lists it; both levels
+  synthesize under the plan itself (18,831 and 18,030 cells in clean-6).
 - The SRAM clock pins keep release 1.0's range (196.6 to 246.9 ps after the bank's clock pin at
-  SS in clean-4, 196.4 to 259.6 ps before), but single pins moved by up to 54 ps, since each
-  SRAM takes its own tap from a tree that offers few arrivals (run records bank-tree-1 and
-  clean-4). The plan asked for each pin within a few ps.
+  SS in clean-4 and clean-6, whose bank is the same database, 196.4 to 259.6 ps before), but
+  single pins moved by up to 54 ps, since each SRAM takes its own tap from a tree that offers
+  few arrivals (run records bank-tree-1 and clean-4). The plan asked for each pin within a few
+  ps; no further attempt was made.
 - The top's hint table and training window SRAMs are clocked about 14 ps earlier at SS than in
   release 1.0 by the tree step's estimate, where the west strip's tree has no net that lands
   nearer with a gate in the branch.
@@ -300,8 +332,7 @@ The hand-off set (not committed; `doc/integration.rst` describes it):
   every syndrome of weight 2, 4 and 6. The check-bit columns that it flips come from the
   bench's own copy of the ECC columns. Gate-level simulation on these models passed in the
   sign-off of both levels (runs bank-route-5 and top-route-6).
-- The rows of `runs/signoff.csv` come from run clean-2 (top) and bank-route-5 (bank), with
-  each level's power renewed from clean-4 by `signoff run --record --only power`; every other
-  figure of clean-4 lay within 2% of them.
+- Gate-level simulation on the bench's SRAM models passed again in clean-6's sign-off of both
+  levels.
 
 Run records are in `runs/`.
