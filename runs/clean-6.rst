@@ -20,6 +20,10 @@ Routed bank, supply nets hidden:
 
 .. image:: img/clean-6-bank-cells.png
 
+Routed bank with every layer (the flow's ``llc_bank_routed.png``, scaled to 1,000 pixels):
+
+.. image:: img/clean-6-bank.png
+
 Bank
 ----
 
