@@ -9,6 +9,9 @@ gives everything that can be seen at the ports and in the registers, with enough
 verify the block from it alone. The floorplan, clocking and derived budgets are in
 ``spec.rst``.
 
+The document describes release 1.2. Release 1.1 is the same block without the error log
+register ``ERR_LOG``, whose address it answers as a bad address.
+
 All core-side ports are sampled and driven on the rising edge of ``clk``. The ring ports use
 ``ring_clk``. Every output is driven from a register unless this document says otherwise.
 
@@ -331,10 +334,10 @@ The stop holds one frame in its receive buffer and one in its frame register, an
 starts while both are full is discarded whole. The 24 idle cycles that the master leaves
 between frames keep that from happening.
 
-Addresses 0x86, 0x87 and 0x90 to 0xFF are bad addresses. A write to a read-only register is
-done and changes nothing, and its response carries the current value. The response of a
-write carries the written value with unimplemented bits as zero. A response that is not done
-has a status byte of zero.
+Addresses 0x87 and 0x90 to 0xFF are bad addresses, and in release 1.1 so is 0x86. A write
+to a read-only register is done and changes nothing, and its response carries the current
+value. The response of a write carries the written value with unimplemented bits as zero. A
+response that is not done has a status byte of zero.
 
 Ring reset and core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -411,6 +414,12 @@ read-only register has no effect except where the table says so.
      - ro
      - 0
      - Bits 15:0 data reuse, bits 31:16 metadata reuse, of the last full epoch.
+   * - 0x86
+     - ``ERR_LOG``
+     - rc
+     - 0
+     - From release 1.2. Bit 0 valid, bit 1 overflow, bits 15:8 ``e_rd_tag`` of the first
+       read counted in ``CNT_DATA_ERR`` since the last clear.
    * - 0x88
      - ``CNT_DATA_FIX``
      - rc
@@ -453,8 +462,9 @@ read-only register has no effect except where the table says so.
      - Lookups that hit.
 
 Counters are 32 bits in bits 31:0, saturate at their maximum, and clear when written (the
-data is ignored; the response carries the value before the clear). A write to ``INJECT``
-replaces the armed bits.
+data is ignored; the response carries the value before the clear). An event at the edge at
+which the clear takes effect is counted after the clear and leaves the counter at one. A
+write to ``INJECT`` replaces the armed bits.
 
 Hints apply only while ``hint_enable`` is set. With ``auto_borrow`` clear, the block borrows
 or returns one bank at a time until ``K`` equals ``target_banks`` (values above
@@ -470,6 +480,31 @@ next metadata update that is issued to a bank gets the same change in its write-
 lookup or a clear), and bit 1 clears. Bit 2 is not an armed bit and stays as written. A single error is corrected on every read of
 the line. A double error is reported: a data read returns ``e_rd_err``, and a metadata line
 answers miss, is written back empty and is counted in ``CNT_META_ERR``.
+
+Error log
+~~~~~~~~~
+
+``ERR_LOG`` exists from release 1.2. It names the request that met the first uncorrectable
+data error since the register was last cleared, which ``CNT_DATA_ERR`` alone cannot. It logs
+exactly the reads that ``CNT_DATA_ERR`` counts. These are the line reads that return from a
+bank with ``e_rd_err`` set, because a word of the line had an uncorrectable error. A read of a
+way that does not exist also returns ``e_rd_err``, but it is neither counted nor logged. For a
+line that was never written ``e_rd_err`` is undefined, and the read is counted and logged
+exactly when it is set.
+
+The first counted read since the last clear sets bit 0 (valid) and writes its ``e_rd_tag``
+into bits 15:8. Every later counted read while valid is set sets bit 1 (overflow) and leaves
+the tag as it is. All other bits read zero. Counting the edge after which a counted read
+leaves east as ``E``, the read reaches ``CNT_DATA_ERR`` and ``ERR_LOG`` at edge ``E + 2``. For
+example, two reads with tags 0x3C and 0x41 that meet a double error one cycle apart leave
+``ERR_LOG`` at 0x3C01 after edge ``E + 2`` of the first and at 0x3C03 one edge later.
+
+A write clears ``ERR_LOG`` as it clears a counter. The data is ignored and the response
+carries the value before the clear. A counted read that reaches the register at the edge at
+which the clear takes effect is logged after the clear, so the register then holds that read
+with valid set and overflow clear. A counted read is therefore never lost across a clear. It
+shows either in the response of the clearing write or in the register after it, never in
+both. A core reset clears ``ERR_LOG``, and a ring reset leaves it as it is.
 
 Prefetcher
 ----------
@@ -578,8 +613,10 @@ counts of the epoch that ended whether or not ``auto_borrow`` is set. A decision
 while a borrow or return is in progress is dropped. An epoch length of 0 counts as 1, and a
 new length applies at once. Reuse counts saturate at 0xFFFF.
 
-Requests that meet on one resource
-----------------------------------
+Requests that meet on one address or resource
+---------------------------------------------
+
+Rows that name ``ERR_LOG`` apply from release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -599,21 +636,48 @@ Requests that meet on one resource
        (return), so no line command meets metadata.
    * - Ring access to the hint table and op 2 or 3 in one cycle
      - The ring access wins. The op's metadata work is dropped and counted.
+   * - Counter event and the counter's clearing write at one edge
+     - The response carries the count before the clear, and the counter is left at one.
+   * - Counted read and the clearing write of ``ERR_LOG`` at one edge
+     - The response carries the log before the clear. The register then holds that read
+       with valid set, its tag and overflow clear.
+   * - Counted read while ``ERR_LOG`` is valid
+     - Overflow is set, and the tag is kept.
    * - Full training FIFO, lookahead queue or update queue
      - The newest work is dropped and counted. Line commands are never delayed.
    * - ``w_pf_ready`` low
      - Candidates wait in the FIFO. When it is full new ones are dropped and counted.
    * - Core reset in mid-traffic
      - Commands and metadata in flight are lost, reads in flight never return. ``K``
-       becomes 0, queues, FIFOs and the training window's valid bits clear, counters and
-       ``CTRL``, ``EPOCH`` and ``INJECT`` return to reset values. Line data and the hint
-       table are kept.
+       becomes 0, queues, FIFOs and the training window's valid bits clear, counters,
+       ``ERR_LOG``, ``CTRL``, ``EPOCH`` and ``INJECT`` return to reset values. Line data and
+       the hint table are kept.
    * - First command after a core reset
      - Taken in the first cycle that ``w_cmd_ready`` is high, like any other.
+   * - ``ERR_LOG`` and a core reset alone
+     - ``ERR_LOG`` is zero after edge 4 of the reset. No read presented before the reset is
+       counted or logged after it, including one that still leaves east after edge 3. An
+       access to ``ERR_LOG`` during the reset leaves not done.
+   * - First counted read after a core reset
+     - No read is counted in the first cycle after the reset ends, because reads in flight
+       were lost. The first read taken after the reset that is counted is logged as the
+       first, with valid set, its tag and overflow clear.
+   * - Ring read of ``ERR_LOG`` right after a core reset
+     - Carried out once the core has waited its 32 cycles. It returns zero unless a read has
+       been counted since the reset.
    * - Ring reset in mid-frame
      - The frame is lost, no fragment leaves east, nothing is written.
    * - First frame after a ring reset
      - Taken if it starts after at least one idle cycle that followed the reset.
+   * - ``ERR_LOG`` and a ring reset alone
+     - ``ERR_LOG`` is in the ``clk`` domain and keeps its value and its logging. A clearing
+       write that the core has already taken completes, and only its response is lost. One
+       that the core has not seen is dropped, and the log is kept.
+   * - Counted read in the first cycle after a ring reset
+     - Logged as at any other time, since the core does not see the ring reset.
+   * - Ring read of ``ERR_LOG`` right after a ring reset
+     - Taken if its frame starts after at least one idle cycle that followed the reset. It
+       returns the value kept through the reset.
 
 Bank partition ports
 --------------------

@@ -414,6 +414,86 @@ whether the macro is enabled or not, so those figures are estimates. The power o
 group comes from ``make -f scripts/power.mk power-breakdown`` (run records power-1.0 and
 power-1.1).
 
+Error log
+---------
+
+Release 1.2 adds the register ``ERR_LOG`` (Interface specification, Error log) as an ECO on
+release 1.1's routed top. The banks, the ports and the outline stay those of release 1.1. The
+log sits in the CSR block beside ``CNT_DATA_ERR`` and is written at the same edge as that
+counter, from the registered event pulse and a registered copy of the read's tag beside it.
+
+The tag reaches the CSR exactly as the error event does. The east merge gets a copy of the
+``e_rd_tag`` register, fed from that register's D net, clocked at the same edge as the
+``data_err`` register that starts the event and placed beside it. The eight copies then cross
+the die over the route and in the cycle that the event's single-cycle path already closes in
+release 1.1. The port register's Q net, which has 432 ps to the east port, keeps its load and
+its wire, so the east port's timing and budgets are those of release 1.1.
+
+.. list-table:: Error log flops
+   :header-rows: 1
+
+   * - Flops
+     - Place
+     - Count
+   * - Tag copy
+     - East merge, beside ``data_err``
+     - 8
+   * - Registered tag
+     - CSR, beside the event pulses
+     - 8
+   * - ``ERR_LOG`` valid, overflow and tag
+     - CSR, beside ``CNT_DATA_ERR``
+     - 10
+
+That is 26 flops and no port. Every new flop is a scan flop on the ungated ``clk`` leaf that
+clocks the register next to it, and it joins the top's ``clk`` chain. A flop on an SRAM's
+gated branch would miss events while that SRAM is idle, and one on a ``ring_clk`` leaf would
+take the event through an unsynchronized crossing, so the ECO script checks both against the
+synthesized netlist's clocks.
+
+Routed timing of the error log
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tag's paths are judged on the routed ECO database and not from a wire estimate, since
+they follow routes that release 1.1 already closes. The slacks below are taken from run
+eco-1. Slack at SS is the worst setup slack and slack at FF the worst hold slack. A one-cycle
+budget is the 909 ps period less 27 ps of setup uncertainty, and the return chain's is its
+share outside the bank (Clock tree and budgets).
+
+.. list-table:: Error log paths, routed (run eco-1)
+   :header-rows: 1
+
+   * - Path
+     - Start
+     - End
+     - Budget
+     - Slack, SS
+     - Slack, FF
+   * - Return chain to tag copy
+     - ``ret_out_tag`` of banks 0 and 1
+     - Tag copy
+     - 545 ps (60%)
+     - (from run eco-1)
+     - (from run eco-1)
+   * - Tag across the die
+     - Tag copy
+     - Registered tag
+     - 882 ps
+     - (from run eco-1)
+     - (from run eco-1)
+   * - Error event, as in release 1.1
+     - ``data_err``
+     - Event pulse of ``CNT_DATA_ERR``
+     - 882 ps
+     - (from run eco-1)
+     - (from run eco-1)
+   * - Log write
+     - Registered tag and event pulse
+     - ``ERR_LOG``
+     - 882 ps
+     - (from run eco-1)
+     - (from run eco-1)
+
 Sizes
 -----
 
@@ -449,7 +529,8 @@ The measured counts are the sign-off figures ``synth_cells`` and ``placed_cells`
 clean-3 and clean-6, and the slice adds eight banks to the top. A placed count takes every
 standard cell of the final database except taps and fill, so it includes the clock tree, the
 repair and hold buffers and, at the top, the tie cells (1,245 in clean-3). The SRAM clock
-gates of release 1.1 are in its counts.
+gates of release 1.1 are in its counts. Release 1.2 changes only the top logic, by the error
+log's 26 flops and their repeaters, and its placed top count is (from run eco-1).
 
 ``NUM_BANKS`` is set to 6 or 8, whichever brings the slice nearer 192,000 cells at the first
 synthesis, and the bank outline follows that choice.

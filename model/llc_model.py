@@ -28,6 +28,7 @@ REG_INJECT = 0x82
 REG_STATUS = 0x83
 REG_SLOTS = 0x84
 REG_REUSE = 0x85
+REG_ERR_LOG = 0x86
 COUNTERS = {
     0x88: "CNT_DATA_FIX",
     0x89: "CNT_DATA_ERR",
@@ -41,6 +42,8 @@ COUNTERS = {
 COUNTER_ADDRESS = {name: address for address, name in COUNTERS.items()}
 EPOCH_RESET = (16 << 32) | 0x010000
 EPOCH_WRITABLE = (0xFF << 32) | 0xFFFFFF
+RELEASES = ("1.1", "1.2")
+READ_EVENT_DELAY = 2
 
 
 # ECC outcome
@@ -256,9 +259,12 @@ class Sampler:
 class LlcSlice:
     """The slice's core domain. Call step() once per clk edge; it returns the outputs after that edge."""
 
-    def __init__(self, num_banks=8, ready_delay=1):
+    def __init__(self, num_banks=8, ready_delay=1, release="1.2"):
         if num_banks not in (6, 8):
             raise ValueError("NUM_BANKS must be 6 or 8")
+        if release not in RELEASES:
+            raise ValueError(f"release must be one of {', '.join(RELEASES)}")
+        self.has_error_log = release != "1.1"
         self.num_banks = num_banks
         self.columns = num_banks // 2
         self.ready_delay = ready_delay
@@ -278,6 +284,7 @@ class LlcSlice:
         self.epoch = EPOCH_RESET
         self.inject = 0
         self.counters = {name: 0 for name in COUNTERS.values()}
+        self.error_log = 0
         self.reuse = 0
         self.data_reuse = 0
         self.meta_reuse = 0
@@ -441,7 +448,7 @@ class LlcSlice:
         writing = {item[0][0] for kind, item in events if kind == "md_write"}
         if reading & writing:
             raise ModelError(f"SRAM read and write-back of bank {min(reading & writing)} at edge {edge}")
-        for phase in ("md_read", "md_write", "md_response"):
+        for phase in ("md_read", "md_write", "md_response", "read_event"):
             for kind, item in events:
                 if kind == phase:
                     getattr(self, "_" + kind)(edge, item)
@@ -504,6 +511,19 @@ class LlcSlice:
         if op.depth < CHAIN_LIMIT:
             self._push_lookup(MetaOp("lookup", trigger=candidate, depth=op.depth + 1, ready=edge + 2))
 
+    def _read_event(self, edge, item):
+        outcome, tag = item
+        if outcome == "fixed":
+            self.count("CNT_DATA_FIX")
+            return
+        self.count("CNT_DATA_ERR")
+        if not self.has_error_log:
+            return
+        if self.error_log & 1:
+            self.error_log |= 2
+        else:
+            self.error_log = 1 | (tag << 8)
+
     # Command input
 
     def _take_command(self, cmd, edge):
@@ -541,12 +561,14 @@ class LlcSlice:
             self.storage[key] = StoredLine(cmd.data & ((1 << 512) - 1), inject_flips(kind))
             return
         data, outcome = ecc_read(self.storage.get(key))
-        if outcome == "fixed":
-            self.count("CNT_DATA_FIX")
-        if outcome == "error":
-            self.count("CNT_DATA_ERR")
         error = None if outcome is None else outcome == "error"
         self.schedule(edge + latency, "return", (data, cmd.tag, error))
+
+        # The counters and the error log take a read two edges after it leaves east. A ring
+        # access is executed before the events of its edge, so a clear at that edge leaves the
+        # read counted and logged after it.
+        if outcome in ("fixed", "error"):
+            self.schedule(edge + latency + READ_EVENT_DELAY, "read_event", (outcome, cmd.tag))
 
     def _bank_is_borrowed(self, bank):
         if bank >= self.num_banks - self.borrowed:
@@ -726,6 +748,11 @@ class LlcSlice:
             value = self.counters[name]
             if write:
                 self.counters[name] = 0
+            return True, False, value
+        if address == REG_ERR_LOG and self.has_error_log:
+            value = self.error_log
+            if write:
+                self.error_log = 0
             return True, False, value
         if address == REG_CTRL:
             if write:

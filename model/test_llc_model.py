@@ -11,16 +11,17 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_vectors  # noqa: E402
 from llc_model import (  # noqa: E402
     COUNTER_ADDRESS, FRAME_READ, ModelError, FRAME_RESERVED, FRAME_RESPONSE, FRAME_WRITE, OP_LOOKUP, OP_MISS,
-    OP_READ, OP_WRITE, REG_CTRL, REG_EPOCH, REG_INJECT, REG_REUSE, REG_SLOTS, REG_STATUS, Command, LlcSlice, RingStop,
-    SlotTable, StoredLine, TagPipeline, bring_up, ecc_read, entry_fields, inject_flips, make_entry,
+    OP_READ, OP_WRITE, REG_CTRL, REG_EPOCH, REG_ERR_LOG, REG_INJECT, REG_REUSE, REG_SLOTS, REG_STATUS, Command,
+    LlcSlice, RingStop, SlotTable, StoredLine, TagPipeline, bring_up, ecc_read, entry_fields, inject_flips, make_entry,
     make_frame, meta_lookup, meta_update, parse_frame, split_runs, trigger_fields, unpack_entries,
 )
 
 LINE = int.from_bytes(bytes(range(64)), "little")
+WORD = (1 << 64) - 1
 
 
-def fresh(num_banks=8):
-    model = LlcSlice(num_banks)
+def fresh(num_banks=8, release="1.2"):
+    model = LlcSlice(num_banks, release=release)
     model.step(reset=True)
     model.run(2)
     return model
@@ -85,6 +86,7 @@ def test_data_error_injection(double):
     assert out.e_rd_err is double
     if not double:
         assert out.e_rd_data == LINE
+    model.run(2)
     assert model.counters["CNT_DATA_ERR" if double else "CNT_DATA_FIX"] == 1
     _, out = read_back(model, 2, 10)
     assert out.e_rd_data == LINE and out.e_rd_err is False
@@ -521,8 +523,183 @@ def test_counters_clear_on_write_and_report_old_value():
     assert model.register_access(False, address) == (True, False, 0xFFFFFFFF)
     assert model.register_access(True, address, 123) == (True, False, 0xFFFFFFFF)
     assert model.register_access(False, address) == (True, False, 0)
-    assert model.register_access(True, 0x86, 0x55) == (False, True, 0x55)
+    assert model.register_access(True, 0x87, 0x55) == (False, True, 0x55)
     assert model.register_access(True, REG_STATUS, 0xFF) == (True, False, 0x10)
+
+
+@pytest.mark.parametrize("offset", [-1, 0, 1])
+def test_counter_clear_meets_counted_read(offset):
+    model = fresh()
+    poison_line(model)
+    error_read(model, 0x3C)
+    model.run(12)
+    counted_at = error_read(model, 0x41)
+    model.run(counted_at + offset - 1 - model.now)
+    _, answer = model.step(reg=(True, COUNTER_ADDRESS["CNT_DATA_ERR"], 0))
+    model.run(3)
+    before, after = {-1: (1, 1), 0: (1, 1), 1: (2, 0)}[offset]
+    assert answer == (True, False, before)
+    assert model.counters["CNT_DATA_ERR"] == after
+
+
+def test_counter_clear_meets_dropped_write():
+    model = fresh(6)
+    model.step(cmd=Command(OP_WRITE, set=1, way=12, data=0))
+    _, answer = model.step(cmd=Command(OP_WRITE, set=2, way=13, data=0),
+                           reg=(True, COUNTER_ADDRESS["CNT_WRITE_DROP"], 0))
+    assert answer == (True, False, 1)
+    assert model.counters["CNT_WRITE_DROP"] == 1
+
+
+# Error log
+
+def poison_line(model, way=2, set_=9):
+    """Store a line with a double error in word 0."""
+    model.step(reg=(True, REG_INJECT, 5))
+    model.step(cmd=Command(OP_WRITE, set=set_, way=way, data=LINE))
+
+
+def error_read(model, tag, way=2, set_=9):
+    """Present a read of the poisoned line; returns the edge at which it is counted and logged."""
+    model.step(cmd=Command(OP_READ, set=set_, way=way, tag=tag))
+    return model.now + 4 + model.columns + 2
+
+
+def error_log(model):
+    return model.register_access(False, REG_ERR_LOG)[2]
+
+
+def test_error_log_first_tag_and_overflow():
+    model = fresh()
+    poison_line(model)
+    logged_at = error_read(model, 0x3C)
+    error_read(model, 0x41)
+    model.run(logged_at - 1 - model.now)
+    assert error_log(model) == 0
+    model.step()
+    assert error_log(model) == 0x3C01
+    assert model.counters["CNT_DATA_ERR"] == 1
+    model.step()
+    assert error_log(model) == 0x3C03
+    error_read(model, 0x42)
+    model.run(12)
+    assert error_log(model) == 0x3C03
+    assert model.counters["CNT_DATA_ERR"] == 3
+
+
+def test_error_log_ignores_corrected_reads_and_missing_ways():
+    model = fresh(6)
+    model.step(reg=(True, REG_INJECT, 1))
+    model.step(cmd=Command(OP_WRITE, set=5, way=3, data=LINE))
+    model.step(cmd=Command(OP_WRITE, set=6, way=3, data=LINE))
+    _, out = read_back(model, 3, 5, tag=0x11)
+    assert out.e_rd_err is False
+    _, out = read_back(model, 3, 6, tag=0x12)
+    _, out = read_back(model, 14, 6, tag=0x13)
+    assert out.e_rd_err is True
+    model.run(4)
+    assert model.counters["CNT_DATA_FIX"] == 1
+    assert model.counters["CNT_DATA_ERR"] == 0
+    assert error_log(model) == 0
+
+
+def test_error_log_clear_returns_old_value():
+    model = fresh()
+    poison_line(model)
+    error_read(model, 0x3C)
+    error_read(model, 0x41)
+    model.run(12)
+    assert model.register_access(True, REG_ERR_LOG, WORD) == (True, False, 0x3C03)
+    assert error_log(model) == 0
+    error_read(model, 0x41)
+    model.run(12)
+    assert error_log(model) == 0x4101
+
+
+@pytest.mark.parametrize("offset", [-1, 0, 1])
+def test_error_log_clear_meets_counted_read(offset):
+    model = fresh()
+    poison_line(model)
+    error_read(model, 0x3C)
+    model.run(12)
+    logged_at = error_read(model, 0x41)
+    model.run(logged_at + offset - 1 - model.now)
+    _, answer = model.step(reg=(True, REG_ERR_LOG, 0))
+    model.run(3)
+    before, after = {-1: (0x3C01, 0x4101), 0: (0x3C01, 0x4101), 1: (0x3C03, 0)}[offset]
+    assert answer == (True, False, before)
+    assert error_log(model) == after
+
+
+def test_error_log_on_the_ring():
+    model = fresh()
+    poison_line(model)
+    error_read(model, 0x3C)
+    model.run(12)
+    stop = RingStop(model)
+    stream = [(False, 0)]
+    stream += frame_stream(make_frame(FRAME_READ, 0, REG_ERR_LOG, 0x99), 24)
+    stream += frame_stream(make_frame(FRAME_WRITE, 0, REG_ERR_LOG, 0x98), 24)
+    stream += frame_stream(make_frame(FRAME_READ, 0, REG_ERR_LOG, 0x97), 24)
+    frames = [parse_frame(run) for run in ring_run(stop, stream)]
+    assert [(frame["done"], frame["bad"], frame["data"]) for frame in frames] == [
+        (True, False, 0x3C01), (True, False, 0x3C01), (True, False, 0)]
+
+
+def test_error_log_core_reset():
+    model = fresh()
+    poison_line(model)
+    error_read(model, 0x3C)
+    model.run(12)
+    error_read(model, 0x41)
+    model.run(3)
+    _, answer = model.step(reset=True, reg=(True, REG_ERR_LOG, 0x77))
+    assert answer == (False, False, 0x77)
+
+    # first cycle after the reset ends
+    _, answer = model.step(reg=(False, REG_ERR_LOG, 0))
+    assert answer == (True, False, 0)
+    while not model.out.w_cmd_ready:
+        model.step()
+    logged_at = error_read(model, 0x55)
+    model.run(logged_at - model.now)
+    assert error_log(model) == 0x5501
+    assert model.counters["CNT_DATA_ERR"] == 1
+
+
+def test_error_log_ring_reset():
+    model = fresh()
+    poison_line(model)
+    error_read(model, 0x3C)
+    model.run(12)
+    stop = RingStop(model)
+    clear = make_frame(FRAME_WRITE, 0, REG_ERR_LOG, 0)
+    for valid, byte in [(False, 0)] + frame_stream(clear[:6], 0):
+        stop.clock(valid, byte)
+    stop.clock(False, 0, reset=True)
+
+    # first cycle after the reset ends, in both domains
+    logged_at = error_read(model, 0x41)
+    tail = [(True, byte) for byte in clear[6:]] + [(False, 0)]
+    runs = ring_run(stop, tail + frame_stream(make_frame(FRAME_READ, 0, REG_ERR_LOG), 2))
+    assert len(runs) == 1
+    assert parse_frame(runs[0])["data"] == 0x3C01
+    model.run(logged_at - model.now)
+    assert error_log(model) == 0x3C03
+
+
+def test_error_log_is_a_bad_address_in_release_1_1():
+    model = fresh(release="1.1")
+    poison_line(model)
+    error_read(model, 0x3C)
+    model.run(12)
+    assert model.counters["CNT_DATA_ERR"] == 1
+    assert model.register_access(False, REG_ERR_LOG, 0x12) == (False, True, 0x12)
+    assert model.register_access(True, REG_ERR_LOG, 0x34) == (False, True, 0x34)
+    runs = ring_run(RingStop(model), [(False, 0)] + frame_stream(make_frame(FRAME_READ, 0, REG_ERR_LOG, 0x56), 2))
+    assert parse_frame(runs[0]) == {"type": 2, "hop": 0, "address": 0x86, "data": 0x56, "done": False, "bad": True}
+    with pytest.raises(ValueError):
+        LlcSlice(release="1.0")
 
 
 # Ring
