@@ -6,11 +6,11 @@ SHELL := /bin/bash
 SIGNOFF_OUT := build/signoff
 LEVELS := llc_bank llc_slice
 
-.PHONY: ci ci-function ci-model ci-flow ci-early model bank-place top-place signoff signoff-bank \
+.PHONY: ci ci-function ci-eco ci-model ci-flow ci-early model bank-place top-place signoff signoff-bank \
   signoff-top handoff clean
 
 # Checks of every landing, in the order that fails fastest
-ci: ci-model ci-function ci-flow ci-early
+ci: ci-model ci-function ci-eco ci-flow ci-early
 
 ci-model:
 	python3 -m pytest -q model/test_llc_model.py
@@ -19,13 +19,19 @@ ci-function:
 	signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/llc_bank.toml --only lock,design
 
+# Release 1.2: the patched bench on the patched RTL
+ci-eco: eco-sources
+	signoff run signoff/llc_slice_eco1.toml --only lock,design,bench
+
 ci-flow:
 	$(MAKE) -f flow/bank/bank.mk bank-place
 	$(MAKE) -f flow/bank/bank.mk bank-floorplan-check-fails
 
+# CI routes no bank, so the top's early run reads the estimate of the bank's views.
 ci-early:
 	$(MAKE) -f flow/top/top.mk top-synth
-	signoff run signoff/llc_slice.toml --early build/flow/llc_slice/results/asap7/llc_slice/base/1_2_yosys.v
+	signoff run signoff/llc_slice.toml -D bank_views=build/flow/llc_slice/estimate \
+	  --early build/flow/llc_slice/results/asap7/llc_slice/base/1_2_yosys.v
 
 # Murphi models, outside CI
 model:
@@ -37,12 +43,58 @@ bank-place:
 top-place:
 	$(MAKE) -f flow/top/top.mk top-place
 
+# Release 1.2 ECO sources
+# The RTL and bench of release 1.1 stay as they are in rtl/ and tb/, so that make still builds
+# release 1.1's top. The ECO reads a copy with its patches applied, made again whenever a
+# patch or a source changes.
+ECO_SOURCES ?= build/eco/src
+ECO_PATCHES := eco/error_log_rtl.patch eco/error_log_tb.patch
+.PHONY: eco-sources eco-route
+
+eco-sources: $(ECO_SOURCES).stamp
+
+$(ECO_SOURCES).stamp: $(ECO_PATCHES) $(shell find rtl tb)
+	rm -rf $(ECO_SOURCES) $@
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES) ; do \
+	  patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || \
+	    { echo "eco-sources: FAIL, $$patch does not apply"; exit 1; } ; \
+	done
+	touch $@
+
+# ECO flow on release 1.1's routed top, into the top flow's variant eco1: the patched RTL
+# through the base's synthesis, its cones copied into the routed top, then placement,
+# routing, fill and the final report
+ECO_VARIANT ?= eco1
+ECO_RESULTS := build/flow/llc_slice/results/asap7/llc_slice/$(ECO_VARIANT)
+ECO_LOGIC := flow/eco/error_log.mk
+ECO_LAYOUT := flow/eco/error_log_route.mk
+
+eco-route: eco-sources
+	$(MAKE) -f $(ECO_LOGIC) error-log-synth error-log-netlist
+	$(MAKE) -f $(ECO_LAYOUT) error-log-route error-log-final
+	@for file in 1_2_yosys.v 6_final.odb 6_final.gds 6_final.sdc ; do \
+	  [ -s $(ECO_RESULTS)/$$file ] || { echo "eco-route: FAIL, no $(ECO_RESULTS)/$$file"; exit 1; } ; \
+	done
+
+# The ECO stage's own checks, with their bad inputs
+ECO_STAGE_CHECKS := error-log-netlist-fails error-log-clock-check error-log-clock-check-fails
+.PHONY: $(ECO_STAGE_CHECKS)
+
+error-log-netlist-fails:
+	$(MAKE) -f $(ECO_LOGIC) $@
+
+error-log-clock-check error-log-clock-check-fails:
+	$(MAKE) -f $(ECO_LAYOUT) $@
+
 # Full build and sign-off
 # Both levels from the checkout to GDS, bank first, then sign-off of each level and the
 # project's own checks, each followed by its run on a bad input. The bank's sign-off and
 # checks run beside the top's flow, on three threads, since the top's detailed route keeps
-# only about seven of its twelve busy. Every check runs even when an earlier one fails; the
-# list of misses comes at the end.
+# only about seven of its twelve busy. The release 1.2 ECO is then built on the routed top
+# and signed off beside the top's sign-off (signoff-eco). Every check runs even when an
+# earlier one fails; the list of misses comes at the end.
 BANK_CHECKS := signoff-bank bank-port-skew bank-port-skew-fails physical-bank physical-bank-fails \
   scan-shift-bank scan-shift-bank-fails xcheck xcheck-fails
 TOP_BESIDE := flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fails \
@@ -55,7 +107,8 @@ TOP_SIGNOFF_START := build/signoff_top_start.stamp
 
 # The top always builds on the present bank's views and layout: command-line values
 # override any BANK_VIEWS or BANK_GDS in the environment.
-SIGNOFF_BANK := BANK_VIEWS=$(CURDIR)/build/flow/llc_bank/views \
+ROUTED_BANK_VIEWS := build/flow/llc_bank/views
+SIGNOFF_BANK := BANK_VIEWS=$(CURDIR)/$(ROUTED_BANK_VIEWS) \
   BANK_GDS=$(CURDIR)/build/flow/llc_bank/results/asap7/llc_bank/base/6_final.gds
 
 signoff:
@@ -64,8 +117,9 @@ signoff:
 	mkdir -p build/own_checks
 	rm -f $(MISSES)
 	$(MAKE) -j2 signoff-top-flow signoff-bank-checks
+	$(MAKE) base-compare || echo base-compare >> $(MISSES)
 	touch $(TOP_SIGNOFF_START)
-	$(MAKE) -j2 signoff-top-beside top-checks-beside
+	$(MAKE) -j3 signoff-top-beside top-checks-beside signoff-eco
 	for check in $(TOP_AFTER) ; do \
 	  $(MAKE) $$check || echo $$check >> $(MISSES) ; \
 	done
@@ -78,9 +132,10 @@ signoff-top-flow:
 	$(MAKE) -j1 -f flow/top/top.mk top-route $(SIGNOFF_BANK)
 
 # The top's sign-off spends most of its time in drc, so the own checks that need only its
-# parasitics, or nothing of it, run beside it on the four threads that it leaves.
+# parasitics, or nothing of it, run beside it, and so does the ECO once those parasitics
+# are written. The top keeps eight threads, the ECO's flow takes six and its sign-off four.
 signoff-top-beside:
-	$(MAKE) signoff-top SIGNOFF_ARGS="-j 11" || echo signoff-top >> $(MISSES)
+	$(MAKE) signoff-top SIGNOFF_ARGS="-j 8" || echo signoff-top >> $(MISSES)
 
 top-checks-beside:
 	for check in $(TOP_BESIDE) ; do \
@@ -97,6 +152,69 @@ signoff-bank:
 
 signoff-top:
 	$(MAKE) -f flow/top/top.mk top-signoff $(SIGNOFF_BANK)
+
+# Release 1.1's top against a reference build, by checksum, so that a release run shows
+# that the ECO starts from the signed-off database:
+#   make signoff BASE_REFERENCE=/var/cache/itajai-tpf/build-c6
+# Without a reference nothing is compared. The layout is left out, since its file holds the
+# time at which it was written.
+BASE_REFERENCE ?=
+BASE_FILES := flow/llc_slice/results/asap7/llc_slice/base/6_final.odb \
+  flow/llc_slice/results/asap7/llc_slice/base/6_final.v flow/llc_bank/results/asap7/llc_bank/base/6_final.odb
+.PHONY: base-compare
+
+base-compare:
+	@if [ -z "$(BASE_REFERENCE)" ] ; then echo "base-compare: no reference build given, nothing compared" ; exit 0 ; fi ; \
+	differ=0 ; \
+	for file in $(BASE_FILES) ; do \
+	  ours=$$(sha256sum 2>/dev/null < build/$$file | cut -c1-64) ; \
+	  theirs=$$(sha256sum 2>/dev/null < $(BASE_REFERENCE)/$$file | cut -c1-64) ; \
+	  if [ -f build/$$file ] && [ -f $(BASE_REFERENCE)/$$file ] && [ "$$ours" = "$$theirs" ] ; then \
+	    echo "base-compare: equal   $$ours $$file" ; \
+	  else echo "base-compare: differs $$file (here $${ours:-missing}, reference $${theirs:-missing})" ; differ=1 ; fi ; \
+	done ; \
+	exit $$differ
+
+# Release 1.2 ECO sign-off
+# It starts once the top's sign-off has extracted release 1.1's parasitics. Each own check of
+# the top runs again on the ECO's database, netlist, parasitics and configuration, with its
+# run on a bad input, into build/own_checks/eco1, after the ECO stage's own checks. The
+# bank's own checks read only the bank, which the ECO leaves as it is, so they run once.
+ECO_SIGNOFF ?= build/signoff/llc_slice_eco1_full
+ECO_OWN_CHECKS ?= build/own_checks/eco1
+ECO_SIGNOFF_START := build/signoff_eco1_start.stamp
+ECO_CHECK_VARS = OWN_CHECKS=$(ECO_OWN_CHECKS) TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
+  TOP_SPEF_DIR=$(ECO_SIGNOFF)/parasitics TOP_ODB=$(ECO_RESULTS)/6_final.odb SCAN_VARIANT=$(ECO_VARIANT) \
+  SLICE_REPORT=$(ECO_SIGNOFF)/report.json SLICE_SIGNOFF=$(ECO_SIGNOFF) SLICE_CONFIG=signoff/llc_slice_eco1.toml \
+  XCHECK_ROOT=$(ECO_SOURCES)
+ECO_OWN_BESIDE := $(addprefix eco1-,$(TOP_BESIDE) xcheck xcheck-fails)
+ECO_BESIDE := $(ECO_STAGE_CHECKS) $(ECO_OWN_BESIDE)
+ECO_AFTER := $(addprefix eco1-,$(TOP_AFTER))
+.PHONY: signoff-eco signoff-eco-beside eco-checks-beside signoff-eco-top $(ECO_OWN_BESIDE) $(ECO_AFTER)
+
+signoff-eco:
+	$(MAKE) -f scripts/timing.mk parasitics-wait PARASITICS_AFTER=$(CURDIR)/$(TOP_SIGNOFF_START) || \
+	  echo "signoff-eco: the ECO starts without release 1.1's parasitics"
+	$(MAKE) eco-route || echo eco-route >> $(MISSES)
+	touch $(ECO_SIGNOFF_START)
+	$(MAKE) -j2 signoff-eco-beside eco-checks-beside
+	for check in $(ECO_AFTER) ; do \
+	  $(MAKE) $$check || echo $$check >> $(MISSES) ; \
+	done
+
+signoff-eco-beside:
+	$(MAKE) signoff-eco-top SIGNOFF_ARGS="-j 4" || echo signoff-eco-top >> $(MISSES)
+
+eco-checks-beside:
+	for check in $(ECO_BESIDE) ; do \
+	  $(MAKE) -j1 $$check PARASITICS_AFTER=$(CURDIR)/$(ECO_SIGNOFF_START) || echo $$check >> $(MISSES) ; \
+	done
+
+signoff-eco-top:
+	signoff run signoff/llc_slice_eco1.toml -D bank_views=$(ROUTED_BANK_VIEWS) --out $(ECO_SIGNOFF) $(SIGNOFF_ARGS)
+
+$(ECO_OWN_BESIDE) $(ECO_AFTER): eco1-%:
+	$(MAKE) $* $(ECO_CHECK_VARS)
 
 flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fails port-timing port-timing-fails \
   bank-port-skew bank-port-skew-fails:

@@ -1,7 +1,8 @@
 # Physical targets that sign-off does not judge, run from the repository root
 
 SHELL := /bin/bash
-PHYSICAL := build/own_checks/physical
+OWN_CHECKS ?= build/own_checks
+PHYSICAL := $(OWN_CHECKS)/physical
 OPENROAD_PYTHON := openroad -python -no_splash -threads 2
 
 BANK_ODB ?= build/flow/llc_bank/results/asap7/llc_bank/base/6_final.odb

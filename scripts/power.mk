@@ -1,7 +1,8 @@
 # Power on the bench workload by group, run from the repository root
 
 SHELL := /bin/bash
-POWER ?= build/own_checks/power
+OWN_CHECKS ?= build/own_checks
+POWER ?= $(OWN_CHECKS)/power
 
 BANK_SIGNOFF ?= build/signoff/llc_bank_full
 SLICE_SIGNOFF ?= build/signoff/llc_slice_full

@@ -4,7 +4,8 @@
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-OWN := build/own_checks/flat_timing
+OWN_CHECKS ?= build/own_checks
+OWN := $(OWN_CHECKS)/flat_timing
 SCRIPTS := scripts/flat_timing
 
 # Inputs: both levels' final netlists and the sign-off's extracted parasitics, and the
@@ -32,26 +33,33 @@ CORNER_LIST_FF := FAST_LIB_FILES
 
 SESSIONS := func_SS func_FF shift_SS shift_FF
 
-.PHONY: flat-inputs flat-sessions flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fails \
+.PHONY: parasitics-wait flat-inputs flat-sessions flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fails \
   port-timing port-timing-fails bank-port-inputs bank-port-skew bank-port-skew-fails flat-development
 
 # Given PARASITICS_AFTER (a file that make signoff touches as the top's sign-off starts),
 # the checks first wait up to an hour for that sign-off to extract the top's parasitics.
+# A sign-off that has written its report by then will write none.
 PARASITICS_AFTER ?=
+TOP_SIGNOFF_REPORT ?= $(TOP_SPEF_DIR)/../report.json
 
-flat-inputs:
+parasitics-wait:
 	@if [ -n "$(PARASITICS_AFTER)" ]; then \
 	  for minute in $$(seq 60); do \
 	    if [ $(TOP_SPEF_DIR)/FF.spef -nt $(PARASITICS_AFTER) ] && \
 	      grep -q "SCRIPT FINISHED" $(TOP_SPEF_DIR)/SS.log 2>/dev/null; then \
 	      sleep 30; break; \
 	    fi; \
+	    [ $(TOP_SIGNOFF_REPORT) -nt $(PARASITICS_AFTER) ] && break; \
 	    sleep 60; \
 	  done; \
-	  [ $(TOP_SPEF_DIR)/FF.spef -nt $(PARASITICS_AFTER) ] || \
-	    { echo "flat-inputs: FAIL, sign-off wrote no parasitics of the top within an hour"; exit 1; }; \
-	fi; \
-	missing=0; \
+	  for corner in SS FF TT; do \
+	    [ $(TOP_SPEF_DIR)/$$corner.spef -nt $(PARASITICS_AFTER) ] || \
+	      { echo "parasitics-wait: FAIL, sign-off wrote no $(TOP_SPEF_DIR)/$$corner.spef"; exit 1; }; \
+	  done; \
+	fi
+
+flat-inputs: parasitics-wait
+	@missing=0; \
 	for file in $(BANK_NETLIST) $(TOP_NETLIST) $(BANK_SPEF_DIR)/SS.spef $(BANK_SPEF_DIR)/FF.spef \
 	  $(TOP_SPEF_DIR)/SS.spef $(TOP_SPEF_DIR)/FF.spef $(TOP_SDC) $(BANK_SDC) $(CLOCK_LIMITS); do \
 	  if [ ! -s $$file ]; then echo "flat-inputs: FAIL, no $$file"; missing=1; fi; \
@@ -76,8 +84,10 @@ $(OWN)/%/figures.tsv: $(SCRIPTS)/flat_session.tcl $(TOP_SDC) $(BANK_NETLIST) $(T
 	status=$$?; echo "flat timing: $* took $$(( $$(date +%s) - start )) s, status $$status"; \
 	grep -q '^complete' $@ 2>/dev/null || { grep -i "error" $(OWN)/$*/session.log | tail -5; rm -f $@; exit 1; }
 
+SESSION_JOBS ?= 2
+
 flat-sessions: flat-inputs
-	$(MAKE) -f scripts/timing.mk -j2 $(foreach session,$(SESSIONS),$(OWN)/$(session)/figures.tsv)
+	$(MAKE) -f scripts/timing.mk -j$(SESSION_JOBS) $(foreach session,$(SESSIONS),$(OWN)/$(session)/figures.tsv)
 
 # Flat setup and hold
 flat-timing: flat-sessions
