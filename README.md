@@ -78,7 +78,7 @@ each top SRAM. Every enable is decoded from registers and never from `rst_n`, an
 enables are unchanged, so no port changes by a cycle. The bench's twelve runs pass unchanged,
 and coverage is that of release 1.0 (top 99.07% of lines and 98.60% of branches, bank 100% and
 100%). The top's mutant scores are those of release 1.0 (90% and 95%), and the bank's control
-score fell from 90% to 85% (see Open items). The release 1.0 breakdown behind the change is in
+score fell from 90% to 85%, back to 90% with a bench test of release 1.2 (see Open items). The release 1.0 breakdown behind the change is in
 run record power-1.0.
 
 ## Layout of the repository
@@ -111,7 +111,8 @@ make ci
 
 It runs the reference model's self-tests, `signoff run --only lock,design,bench,coverage,mutants` on
 the top and `--only lock,design` on the bank (the bank is tested where it stands, by the
-top-level bench), the bank flow through global placement with its checks for unconstrained
+top-level bench), `--only lock,design,bench` on the release 1.2 ECO's configuration (the
+patched bench on the patched RTL, from `make eco-sources`), the bank flow through global placement with its checks for unconstrained
 endpoints, unmatched constraints, illegal macros and unconnected supplies, the floorplan and
 scan check (and its failure on a bad case from `tests/cases/`), and `signoff run --early` on
 both levels. Coverage has no exclusions. CI runs it through `.ci/run`.
@@ -221,14 +222,15 @@ On clean-6's build, after the run, each in a run of its own:
   sign-off PASS), the layout check passed on both GDS files, and every bad input of
   `handoff-fails` stopped it.
 
-The top's configuration reads the bank estimate made for the early run unless `-D
-bank_views=build/flow/llc_bank/views` names the routed bank's views, as `make signoff` does;
-without it the top fails hold at the east merge by about 98 ps.
+In release 1.1 the top's configuration read the bank estimate made for the early run unless
+`-D bank_views=build/flow/llc_bank/views` named the routed bank's views, as `make signoff`
+did; without it the top failed hold at the east merge by about 98 ps. Since release 1.2 the
+routed views are the default, and only the early run names the estimate.
 
 Signed off: both levels against every limit of the specification that `signoff` judges, with
 the power goals, and the project's own checks (flat timing, clock table, port timing, the bank's
 port registers, physical targets, IR shares, scan shift, four-state simulation, power
-breakdown). Open: the rows of `tb/pending` and the items below.
+breakdown). Open: the rows of `tb/pending` at that commit and the items below.
 
 To rebuild release 1.0, check out commit f5ea653 and run `make signoff` from an empty `build/`.
 It was signed off under the limits of its day, before the power goals and the locked bench
@@ -280,15 +282,13 @@ The hand-off set (not committed; `doc/integration.rst` describes it):
   second route and its stop were seen only with a stand-in router (`make -f
   scripts/route_guard.mk route-guard-fails`). Cells are not kept further from the banks' edges,
   where clean-4's short came from (design review R11-9).
-- The bank's control mutant score fell from 90% to 85% with the way gates: survivor 91
-  (`sram_enable[0]` stuck at 1) now shows only when way 0's gate opens for a metadata request
-  that loses to a way 1 command, which no run of the locked bench reaches. Top mutant 14 (a
-  term of the metadata sampler's gate enable stuck at 0) was set aside by sign-off's rule and
-  is not caught either. Both stand in `tb/pending` as the project's own rows.
-- The locked limits give the size check 44,000 cells for `llc_bank` and 32,000 for `llc_slice`,
-  twice the plan of the requirements (22,000 and 16,000), so the check allows 1.5 times the
-  doubled figure. The row `limits-planned-cells` of `tb/pending` lists it; both levels
-  synthesize under the plan itself (18,831 and 18,030 cells in clean-6).
+- Bank control mutant 91 (`sram_enable[0]` stuck at 1), which survived release 1.1's locked
+  bench, is caught since the bench mirrors its line-command-meets-lookup case onto way 0
+  (commit 6158b0d; bank control mutants 18 of 20). Top mutant 14 (`!table_mapped` stuck at 0
+  in the metadata sampler's gate enable) changes nothing at any port, so no test can catch it.
+  `signoff/pending` lists it with its proof, a Yosys equivalence of two copies of the sampler
+  whose clock gates are taken as enables. That proof was run outside the repository and is
+  not committed.
 - The SRAM clock pins keep release 1.0's range (196.6 to 246.9 ps after the bank's clock pin at
   SS in clean-4 and clean-6, whose bank is the same database, 196.4 to 259.6 ps before), but
   single pins moved by up to 54 ps, since each SRAM takes its own tap from a tree that offers
