@@ -1080,3 +1080,67 @@ path by path, with the placement of the cells on each path taken from its routed
      - The inverter or buffer that drives a bank's ``cmd_in_valid`` or ``ret_in_valid`` takes
        its x4 size before the repair on the built tree (``flow/top/post_cts.tcl``).
      - bank port timing of run clean-6 (``u_bank[7]/cmd_in_valid`` 188.9 ps against 227.2 ps)
+
+Release 1.2 round
+-----------------
+
+These cases came from a reading of the requirements and the plan with its section on the
+error log, made as a functional ECO on release 1.1's routed top. The log was traced through
+capture, read, clear, both resets, scan shift and the ECO's sign-off. The middle channel's
+capacity and the added power were judged no concern. The figures in the failing cases are
+the reviewer's estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12-1
+     - The plan sent the east port register's ``e_rd_tag`` to the CSR in one cycle, priced by
+       the RTL estimate for a long bus (720 um in 730 to 810 ps at SS). At 800 um with 5% OCV
+       and the two strips' clock branches, that misses the 882 ps of the cycle by 10 to
+       100 ps before clock-to-output and setup.
+     - high
+     - The tag takes a copy register beside the register that starts the error event (in the
+       netlist ``e_rd_err``, into which synthesis folds ``data_err``), and reaches the CSR
+       over the event's own route and cycle, which release 1.1 closes routed. Each copy's
+       repeaters stand beside the event route's 26 repeaters
+       (``flow/eco/error_log_route.tcl``).
+     - sign-off setup at SS and flat timing on the ECO database
+   * - R12-2
+     - Repeaters placed next to their loads would leave the east port register to drive
+       800 um itself, and its Q net, with 432 ps to the east port, would be routed again and
+       change the port budgets handed to the integrator.
+     - high
+     - The copy register hangs on the port register's D net, whose Q net stays as it is, and
+       the repeaters are spaced along the route, the first beside the driver.
+     - ``frozen`` figures of the ECO's sign-off (no ``e_rd_tag`` Q net among the nets routed
+       again) and port timing on the ECO database
+   * - R12-3
+     - Ceilings on cells added and nets routed again taken from the synthesized cone alone
+       miss the repeaters, the split nets, the broken chain links, the clock leaf nets and
+       the reset and scan enable nets, so sign-off would reject a correct ECO, and raising a
+       ceiling after the run defeats it.
+     - medium
+     - Each ceiling is the cone plus an allowance from the floorplan, written in
+       ``signoff/llc_slice_eco1.toml`` before the first routed run (commit 582f07e).
+     - goals ``cells_added`` and ``nets_rerouted`` of the ECO's sign-off
+   * - R12-4
+     - Taking the nearest clock leaf and chain by distance can put the log on the hint
+       table's gated branch, where nothing is logged on a read-only workload and the SRAM
+       pin's arrival moves, or on a ``ring_clk`` leaf, where about 23% of events are caught
+       through an unsynchronized crossing and the shift path joins trees hundreds of ps apart.
+     - medium
+     - Each new flop takes the ungated ``clk`` leaf of its neighbour and that neighbour's
+       ``clk`` chain, and the ECO script checks both against the netlist's clocks.
+     - ``make error-log-clock-check`` and its three bad inputs, sign-off crossings, scan
+       shift on the ECO database
+
+The plan gave no outcome for a counter's event in the cycle of its clearing write (the RTL
+leaves the counter at one). The log takes the same rule, logged after the clear, and the
+interface specification now states it for both (bench ``ecc``, which times the case to the
+edge).

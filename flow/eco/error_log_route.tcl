@@ -1,0 +1,947 @@
+# Error log ECO, physical half: new cells placed, clocked, stitched and routed on release 1.1's top
+
+set script [file normalize [info script]]
+set step_start [clock seconds]
+set state_dir $::env(OBJECTS_DIR)/error_log
+set current_db $state_dir/current.odb
+set changed_file $state_dir/changed.txt
+set release_file $state_dir/release.txt
+set released_file $state_dir/released.txt
+set notes_file $state_dir/notes.txt
+set times_file $state_dir/times.txt
+set violations_file $state_dir/violations.txt
+set drc_report $::env(REPORTS_DIR)/6_error_log_drc.rpt
+
+proc write_list {file items} {
+  set channel [open $file w]
+  puts $channel $items
+  close $channel
+}
+
+proc read_list {file} {
+  if {![file exists $file]} {
+    return {}
+  }
+  set channel [open $file]
+  set items [string trim [read $channel]]
+  close $channel
+  return $items
+}
+
+proc append_line {file line} {
+  set channel [open $file a]
+  puts $channel $line
+  close $channel
+}
+
+proc step_done {label} {
+  set now [clock seconds]
+  append_line $::times_file [list $label [expr {$now - $::step_start}]]
+  utl::info FLW 720 "$label: [expr {$now - $::step_start}] s"
+  set ::step_start $now
+}
+
+# Sessions
+# The router keeps its own copy of the design from one run to the next in a session, and a
+# net that was held in one run and is routed in the next stops it (DRT-0218). This script
+# therefore starts itself: once to place and stitch, once for each route, once for each
+# antenna check, and once to fill and write the result. The sessions hand on the database
+# and the lists of changed nets in the objects folder.
+if {![info exists ::env(ERROR_LOG_STEP)]} {
+  set openroad [info nameofexecutable]
+  if {[info exists ::env(OPENROAD_EXE)]} {
+    set openroad $::env(OPENROAD_EXE)
+  }
+  file delete -force $state_dir
+  file mkdir $state_dir
+  proc run_step {step} {
+    set ::env(ERROR_LOG_STEP) $step
+    exec $::openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $::script >@ stdout 2>@ stderr
+  }
+
+  run_step place
+  for {set round 0} {1} {incr round} {
+    run_step route
+    if {![llength [read_list $release_file]] || $round >= $::env(ERROR_LOG_RELEASE_ROUNDS)} break
+  }
+  for {set round 1} {1} {incr round} {
+    set ::env(ERROR_LOG_REPAIR) [expr {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)}]
+    run_step antennas
+    if {![llength [read_list $release_file]]} break
+    run_step route
+  }
+  run_step finish
+  exit
+}
+set step $::env(ERROR_LOG_STEP)
+
+source $::env(SCRIPTS_DIR)/load.tcl
+if {$step in {place finish}} {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
+if {$step eq "place"} {
+  read_db $::env(ERROR_LOG_INPUT)
+} else {
+  read_db $current_db
+}
+if {$step in {place finish}} {
+  read_sdc $::env(ERROR_LOG_SDC)
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set prefix $::env(ERROR_LOG_PREFIX)
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# A register by its RTL name, with or without the suffix that synthesis adds
+proc register_named {name} {
+  set escaped [string map {[ \\[ ] \\]} $name]
+  foreach inst [$::block getInsts] {
+    set candidate [$inst getName]
+    if {$candidate eq $escaped || [string first "$escaped\$" $candidate] == 0} {
+      return $inst
+    }
+  }
+  utl::error FLW 721 "no register $name in the database"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc signal_pin {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    if {($direction eq "input" && [$iterm isInputSignal]) || ($direction eq "output" && [$iterm isOutputSignal])} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]
+}
+
+# Pins of every signal net, by cell and pin name
+proc net_pins {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+# Wire encoding of every routed signal net
+proc net_wires {block} {
+  set wires {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set entries {}
+    set count [$wire count]
+    for {set i 0} {$i < $count} {incr i} {
+      lappend entries [$wire getOpcode $i] [$wire getData $i]
+    }
+    dict set wires [$net getName] $entries
+  }
+  return $wires
+}
+
+# The incremental router works on top of routes that it holds, and a session that reads a
+# routed database holds none, so it first reads the database's own guides.
+proc read_database_guides {} {
+  set file_name $::state_dir/guides.txt
+  set file [open $file_name w]
+  foreach net [$::block getNets] {
+    set guides [$net getGuides]
+    if {![llength $guides]} continue
+    puts $file [$net getName]
+    puts $file "("
+    foreach guide $guides {
+      set box [$guide getBox]
+      puts $file "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    puts $file ")"
+  }
+  close $file
+  read_guides $file_name
+}
+
+# A pin taken off and put back, so that the incremental router sees the net
+proc touch {net} {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# A net whose pins lie in one or two gcells can come out of the incremental router without
+# guides, and the detailed router then leaves it open. It gets the guides that a full global
+# route gives such a net: the gcells around its pins on M1 to M3.
+proc add_local_guides {names} {
+  set grid [$::block getGCellGrid]
+  set tech [[ord::get_db] getTech]
+  set added 0
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [llength [$net getGuides]] || [llength [$net getITerms]] < 2} continue
+    set boxes [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
+    set bounds {}
+    foreach {axis low high} {X xMin xMax Y yMin yMax} {
+      set lines [$grid getGrid$axis]
+      set first [tcl::mathfunc::min {*}[lmap box $boxes {$box $low}]]
+      set last [tcl::mathfunc::max {*}[lmap box $boxes {$box $high}]]
+      set from [lindex $lines 0]
+      set to [lindex $lines end]
+      foreach line $lines {
+        if {$line <= $first} {
+          set from $line
+        }
+        if {$line >= $last} {
+          set to $line
+          break
+        }
+      }
+      lappend bounds $from $to
+    }
+    lassign $bounds x_from x_to y_from y_to
+    foreach {layer via_layer} {M1 M2 M2 M3 M3 M3} {
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
+        [odb::new_Rect $x_from $y_from $x_to $y_to] 0
+    }
+    incr added
+  }
+  if {$added} {
+    utl::info FLW 737 "$added nets without guides get local guides"
+  }
+}
+
+# Cells, net pins and wires of release 1.1's top
+proc read_start {file_name} {
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $file_name
+  set base_block [[$base_db getChip] getBlock]
+  set cells {}
+  foreach inst [$base_block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set result [list $cells [net_pins $base_block] [net_wires $base_block]]
+  odb::dbDatabase_destroy $base_db
+  return $result
+}
+
+# Detailed route, with the flow's settings
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+lappend route_args -verbose 1
+set route_args [concat [list -output_drc $drc_report] $route_args]
+
+# Held nets
+# The router rips up and routes again every regular net in each tile that it visits (run
+# bank-eco-2), so every net but the changed ones is held during the route: its wire is
+# detached and its shapes stand in as special wires, which the router sees and never
+# changes. Its guides go too, since the router stops at the guides of a special net
+# (DRT-0218). Each held net gets its own wire and guides back afterwards.
+#
+# The router writes the access points of every pin back at its end, and on a database that
+# already held them it stopped there with a segmentation fault (dbITerm::setAccessPoint), so
+# they are removed first; the router makes them anew.
+#
+# With the other nets held, a pass over the die takes about 20 s, so every pass rips up and
+# routes all changed nets, not only those around violations as in the ECO round of eco.tcl.
+# The result is the number of violations, or the nets of pins without access (DRT-1231).
+proc route_changed {changed} {
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set held {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set point [$path_shape cget -point]
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    $net setSpecial
+    odb::dbWire_detach $wire
+    lappend held [list $net $wire $swire $guides]
+  }
+  foreach point [$::block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  utl::info FLW 735 "[llength $held] nets held, [dict size $changed] routed"
+
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -single_step_dr {*}$::route_args
+    drt::step_dr 7 0 3 8 32 8 1.0 1 1
+    set pass 1
+    while {[drt::detailed_route_num_drvs] > 0 && $pass < $::env(ERROR_LOG_ROUTE_PASSES)} {
+      drt::step_dr 7 [expr {-((2 * $pass) % 7)}] 8 8 32 8 0.95 1 1
+      incr pass
+    }
+    drt::step_end
+  } message]
+  set output [utl::teeStringEnd]
+
+  foreach entry $held {
+    lassign $entry net wire swire guides
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested connected jumper
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored setIsConnectedToTerm $connected
+      $restored setIsJumper $jumper
+    }
+  }
+  if {!$failed} {
+    return [drt::detailed_route_num_drvs]
+  }
+  if {![string match *DRT-1231* "$message $output"]} {
+    error $message
+  }
+  set nets {}
+  foreach line [split "$message\n$output" \n] {
+    if {![string match *DRT-1231* $line]} continue
+    foreach word [regexp -all -inline {[^\s()']+} $line] {
+      set net [$::block findNet $word]
+      if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
+        set inst [$::block findInst $inst_name]
+        if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
+          set net [[$inst findITerm $pin_name] getNet]
+        }
+      }
+      if {$net ne "NULL" && [$net getName] ni $nets} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return $nets
+}
+
+# Route session
+# Nets that the last route named in its violations, or at a pin without access, join the
+# changed ones, lose their wires and get new guides from the incremental router. Their old
+# guides no longer reach their pins for the router (DRT-0218).
+if {$step eq "route"} {
+  set changed {}
+  foreach name [read_list $changed_file] {
+    dict set changed $name 1
+  }
+  set release [read_list $release_file]
+
+  # A later route takes the released nets and the changed ones that the last route named,
+  # and holds the other changed nets with their new wires.
+  set route_set $changed
+  if {[llength $release] && [file exists $drc_report]} {
+    set route_set {}
+    foreach name $release {
+      dict set route_set $name 1
+    }
+    set file [open $drc_report]
+    foreach {-> name} [regexp -all -inline {net:(\S+)} [read $file]] {
+      if {[dict exists $changed $name]} {
+        dict set route_set $name 1
+      }
+    }
+    close $file
+  }
+  if {[llength $release]} {
+    read_database_guides
+    global_route -start_incremental
+    foreach name $release {
+      set net [$block findNet $name]
+      dict set changed $name 1
+      append_line $released_file [list $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      $net clearGuides
+      touch $net
+    }
+    global_route -end_incremental
+    add_local_guides $release
+  }
+  set result [route_changed $route_set]
+  write_list $violations_file [expr {[string is integer -strict $result] ? $result : "pins without access"}]
+  write_db $current_db
+  write_list $changed_file [dict keys $changed]
+
+  set names $result
+  if {[string is integer -strict $result]} {
+    set names {}
+    if {$result > 0} {
+      set file [open $drc_report]
+      foreach {-> name} [regexp -all -inline {net:(\S+)} [read $file]] {
+        lappend names $name
+      }
+      close $file
+    }
+  }
+  set next {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $changed $name]} continue
+    lappend next $name
+  }
+  write_list $release_file $next
+  utl::info FLW 736 "route: [llength $release] nets released before it, $result, [llength $next] nets to release"
+  append_line $notes_file "route: [llength $release] held nets released before it, [dict size $route_set] nets routed, result $result"
+  step_done "detailed route"
+  exit
+}
+
+# Antenna session
+# Long rerouted nets can break the rule again. The nets that a repair changes are routed
+# again and checked anew.
+if {$step eq "antennas"} {
+  set violations [check_antennas -report_file $::env(REPORTS_DIR)/6_error_log_antennas.log]
+  set repaired {}
+  if {$violations && $::env(ERROR_LOG_REPAIR)} {
+    set pins_before [net_pins $block]
+    repair_antennas
+    dict for {name pins} [net_pins $block] {
+      if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        lappend repaired $name
+      }
+    }
+    write_db $current_db
+  }
+  write_list $release_file $repaired
+  append_line $notes_file "antennas: $violations nets over the rule, [llength $repaired] nets repaired"
+  step_done "antenna check"
+  exit
+}
+
+# Final session: fill, supplies and the report
+if {$step eq "finish"} {
+  if {![design_is_routed]} {
+    utl::error FLW 733 "the ECO left nets unrouted"
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $::env(ERROR_LOG_OUTPUT_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(ERROR_LOG_OUTPUT_DIR)/6_1_fill.sdc
+  step_done "fill and database written"
+
+  lassign [read_start $::env(ERROR_LOG_BASE_DB)] base_cells base_pins base_wires
+  set final_wires [net_wires $block]
+  set rerouted {}
+  foreach name [lsort -unique [concat [dict keys $base_wires] [dict keys $final_wires]]] {
+    set before [expr {[dict exists $base_wires $name] ? [dict get $base_wires $name] : ""}]
+    set after [expr {[dict exists $final_wires $name] ? [dict get $final_wires $name] : ""}]
+    if {$before ne $after} {
+      lappend rerouted $name
+    }
+  }
+  set removed_cells {}
+  foreach name [dict keys $base_cells] {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend removed_cells [list $name [lindex [dict get $base_cells $name] 0]]
+    }
+  }
+  set added {}
+  set moved {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $base_cells $name]} {
+      if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        dict incr added $master
+      }
+      continue
+    }
+    lassign [dict get $base_cells $name] base_master base_x base_y
+    if {$base_master ne $master} {
+      lappend resized "$name $base_master $master"
+    } elseif {[list $base_x $base_y] ne [$inst getLocation]} {
+      lappend moved $name
+    }
+  }
+  set report [open $::env(ERROR_LOG_ROUTE_REPORT) w]
+  puts $report "Cells added, fill aside: [tcl::mathop::+ 0 {*}[dict values $added]]"
+  dict for {master count} $added {
+    puts $report [format "  %-28s %5d" $master $count]
+  }
+  puts $report "Cells removed, fill aside: [llength [lsearch -all -inline -not -regexp $removed_cells {FILLER|DECAP}]]"
+  foreach cell $removed_cells {
+    if {![regexp {FILLER|DECAP} [lindex $cell 1]]} {
+      puts $report "  [join $cell { }]"
+    }
+  }
+  puts $report "Start cells resized: [llength $resized]"
+  foreach line $resized {
+    puts $report "  $line"
+  }
+  puts $report "Start cells moved: [llength $moved]"
+  foreach name $moved {
+    puts $report "  $name"
+  }
+  set notes [open $notes_file]
+  puts -nonewline $report [read $notes]
+  close $notes
+  set released [read_list $released_file]
+  puts $report "Held nets released to the router: [llength $released]"
+  foreach name $released {
+    puts $report "  $name"
+  }
+  puts $report "Nets whose wires changed: [llength $rerouted]"
+  foreach name $rerouted {
+    puts $report "  $name"
+  }
+  puts $report "\nRouter violations after the last route: [read_list $violations_file] ($drc_report)"
+  set antenna_nets [check_antennas]
+  puts $report "Nets over the antenna rule: $antenna_nets"
+  step_done "report"
+  puts $report "\nRun time"
+  set total 0
+  foreach entry [split [string trim [read_list $times_file]] \n] {
+    puts $report [format "  %-40s %6d s" {*}$entry]
+    incr total [lindex $entry 1]
+  }
+  puts $report [format "  %-40s %6d s" total $total]
+  close $report
+  utl::info FLW 734 "error log route: [tcl::mathop::+ 0 {*}[dict values $added]] cells added,\
+    [llength $rerouted] nets with new wires, $antenna_nets antenna nets, $total s"
+  exit
+}
+
+# Placement session
+
+# Start database
+# Release 1.1's routed top is read beside the current database, so that every cell and net
+# can be compared with its start.
+set start [read_start $::env(ERROR_LOG_BASE_DB)]
+lassign $start base_cells base_pins
+step_done "start database read"
+
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $base_cells [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+utl::info FLW 722 "[llength $new_cells] cells added by the logical half"
+
+# Incremental global route
+# The logical half changed its nets in another session, so each of them is touched here.
+read_database_guides
+global_route -start_incremental
+set touched 0
+dict for {name pins} [net_pins $block] {
+  if {[dict exists $base_pins $name] && [dict get $base_pins $name] eq $pins} continue
+  touch [$block findNet $name]
+  incr touched
+}
+utl::info FLW 723 "$touched nets changed by the logical half"
+
+# Route of the error event
+# A long new net follows a named path of the base: from the start register's output to the
+# end register's input. The path is found backwards from the end register through gates,
+# and its buffers are its repeaters.
+lassign $::env(ERROR_LOG_ROUTE_PATH) path_start_name path_end_name
+set path_start [register_named $path_start_name]
+set path_end [register_named $path_end_name]
+set path_cells {}
+set search [list [list [[$path_end findITerm D] getNet] {}]]
+set visited {}
+while {[llength $search] && ![llength $path_cells]} {
+  set search [lassign $search entry]
+  lassign $entry net cells
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {$inst eq $path_start} {
+    set path_cells $cells
+    break
+  }
+  if {[dict exists $visited [$inst getName]] || [is_register $inst] || [[$inst getMaster] isBlock]
+      || [llength $cells] > 64} continue
+  dict set visited [$inst getName] 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend search [list [$iterm getNet] [linsert $cells 0 $inst]]
+    }
+  }
+}
+if {![llength $path_cells]} {
+  utl::error FLW 724 "no path from $path_start_name to $path_end_name"
+}
+set repeaters {}
+set lines {}
+foreach inst $path_cells {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    lappend repeaters $inst
+  } elseif {[string match INV* $master]} {
+    utl::error FLW 725 "the path from $path_start_name holds inverter [$inst getName]; only buffers are followed"
+  }
+}
+utl::info FLW 726 "path $path_start_name to $path_end_name: [llength $path_cells] cells, [llength $repeaters] repeaters"
+
+# Long new nets
+# A new net follows the path when its driver lies near the start register and a load near
+# the end register. Each repeater of the path gets a twin of its master beside it, in order.
+set near [expr {$::env(ERROR_LOG_NEAR) * $dbu}]
+set start_place [center $path_start]
+set end_place [center $path_end]
+set followed {}
+set target {}
+foreach inst $new_cells {
+  dict set target [$inst getName] [$inst getLocation]
+}
+foreach net [$block getNets] {
+  if {[dict exists $base_pins [$net getName]] || [$net isSpecial]} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [distance [center [$driver getInst]] $start_place] > $near} continue
+  set far_loads {}
+  foreach load [loads_of $net] {
+    if {[distance [center [$load getInst]] $end_place] <= $near} {
+      lappend far_loads $load
+    }
+  }
+  if {![llength $far_loads]} continue
+  set number [llength $followed]
+  set input $net
+  foreach load $far_loads {
+    $load disconnect
+  }
+  set index 0
+  foreach repeater $repeaters {
+    set inst [odb::dbInst_create $block [$repeater getMaster] ${prefix}follow_${number}_$index]
+    $inst setLocation {*}[$repeater getLocation]
+    $inst setPlacementStatus PLACED
+    dict set target [$inst getName] [$repeater getLocation]
+    lappend new_cells $inst
+    [signal_pin $inst input] connect $input
+    set input [odb::dbNet_create $block ${prefix}follow_${number}_${index}_net]
+    [signal_pin $inst output] connect $input
+    incr index
+  }
+  foreach load $far_loads {
+    $load connect $input
+  }
+  lappend followed [list [$net getName] [[$driver getInst] getName] [llength $far_loads]]
+}
+utl::info FLW 727 "[llength $followed] new nets follow the path, [expr {[llength $followed] * [llength $repeaters]}] repeaters added"
+step_done "repeaters along the event path"
+
+# Neighbours of the new flops
+# Each prefix names the register that the new flops under it sit beside.
+set neighbour_of {}
+set new_flops {}
+foreach inst $new_cells {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set name [string map {\\[ [ \\] ]} [$inst getName]]
+  set neighbour ""
+  foreach pair $::env(ERROR_LOG_NEIGHBOURS) {
+    lassign [split $pair =] flop_prefix register
+    if {[string first $flop_prefix $name] == 0} {
+      set neighbour [register_named $register]
+      break
+    }
+  }
+  if {$neighbour eq ""} {
+    utl::error FLW 728 "new flop $name matches no prefix of ERROR_LOG_NEIGHBOURS"
+  }
+  dict set neighbour_of [$inst getName] $neighbour
+  dict set target [$inst getName] [$neighbour getLocation]
+  lappend new_flops $inst
+}
+
+# Clock and scan enable
+# A new flop takes the net on its neighbour's clock pin, an ungated clk leaf, and its
+# neighbour's scan enable net.
+foreach flop $new_flops {
+  set neighbour [dict get $neighbour_of [$flop getName]]
+  foreach pin {CLK SE} {
+    set iterm [$flop findITerm $pin]
+    set net [[$neighbour findITerm $pin] getNet]
+    if {[$iterm getNet] ne $net} {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+  }
+}
+
+# Placement
+# Fill goes only around the targets. Every start cell is locked, so that detailed placement
+# moves the new cells alone into free sites near their targets.
+lassign $::env(ERROR_LOG_DISPLACEMENT) displacement_x displacement_y
+set window_x [expr {int($displacement_x * $dbu)}]
+set window_y [expr {int($displacement_y * $dbu)}]
+set bin [expr {10 * $dbu}]
+set fill_bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+  lassign [$inst getLocation] x y
+  dict lappend fill_bins [expr {$x / $bin}],[expr {$y / $bin}] $inst
+}
+set fill_removed 0
+dict for {name place} $target {
+  lassign $place x y
+  for {set bin_x [expr {($x - $window_x) / $bin - 1}]} {$bin_x <= ($x + $window_x) / $bin + 1} {incr bin_x} {
+    for {set bin_y [expr {($y - $window_y) / $bin - 1}]} {$bin_y <= ($y + $window_y) / $bin + 1} {incr bin_y} {
+      if {![dict exists $fill_bins $bin_x,$bin_y]} continue
+      set kept {}
+      foreach fill [dict get $fill_bins $bin_x,$bin_y] {
+        lassign [$fill getLocation] fill_x fill_y
+        if {abs($fill_x - $x) <= $window_x && abs($fill_y - $y) <= $window_y} {
+          odb::dbInst_destroy $fill
+          incr fill_removed
+        } else {
+          lappend kept $fill
+        }
+      }
+      dict set fill_bins $bin_x,$bin_y $kept
+    }
+  }
+}
+utl::info FLW 729 "$fill_removed fill cells removed around [dict size $target] targets"
+
+foreach inst $new_cells {
+  $inst setLocation {*}[dict get $target [$inst getName]]
+  $inst setPlacementStatus PLACED
+}
+set statuses {}
+foreach inst [$block getInsts] {
+  if {[dict exists $target [$inst getName]]} continue
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement -max_displacement [list $displacement_x $displacement_y]
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
+step_done "placement"
+
+# Scan chains
+# The new flops of one neighbour join its chain in one piece, after it. The link that is
+# broken is the first net behind the neighbour's output from which the chain's buffers carry
+# nothing but the chain, so that no functional net and no port register's output changes.
+# Without one it is the net on the next flop's scan input. SDFH has only QN, so the chain inverts at each
+# flop, as in the base; the chains' flop counts are reported.
+source $::env(ERROR_LOG_SCAN_ORDER)
+proc chain_flops {} {
+  set chains {}
+  foreach index $::env(ERROR_LOG_CHAINS) {
+    dict set chains $index [scan_order::walk [$::block findNet scan_chain_${index}_in] \
+      [$::block findInst scan_out_${index}_buffer]]
+  }
+  return $chains
+}
+set chains_before [chain_flops]
+
+set groups {}
+foreach flop $new_flops {
+  dict lappend groups [[dict get $neighbour_of [$flop getName]] getName] $flop
+}
+set links {}
+dict for {neighbour_name flops} $groups {
+  set neighbour [$block findInst $neighbour_name]
+
+  # The chain's way from the neighbour to the next scan input
+  set way {}
+  set net [[$neighbour findITerm QN] getNet]
+  set link_load ""
+  for {set hop 0} {$hop < 40 && $link_load eq ""} {incr hop} {
+    set next ""
+    foreach iterm [loads_of $net] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set link_load $iterm
+        break
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+          && [scan_order::next_load [[$inst findITerm Y] getNet] ""] ne ""} {
+        set next $iterm
+      }
+    }
+    lappend way [list $net [expr {$link_load ne "" ? $link_load : $next}]]
+    if {$link_load eq ""} {
+      if {$next eq ""} {
+        utl::error FLW 730 "no scan link leaves $neighbour_name"
+      }
+      set net [[[$next getInst] findITerm Y] getNet]
+    }
+  }
+  set broken [lindex $way end]
+  foreach step [lreverse $way] {
+    lassign $step net load
+    if {[llength [loads_of $net]] != 1 || [llength [$net getBTerms]]} break
+    set broken $step
+  }
+  lassign $broken link_net link_load
+
+  # New flops in order of distance, nearest to the link's driver first
+  set place [center [[driver_of $link_net] getInst]]
+  set ordered {}
+  set left $flops
+  while {[llength $left]} {
+    set best [lindex $left 0]
+    foreach flop $left {
+      if {[distance [center $flop] $place] < [distance [center $best] $place]} {
+        set best $flop
+      }
+    }
+    lappend ordered $best
+    set place [center $best]
+    set left [lsearch -all -inline -not -exact $left $best]
+  }
+
+  $link_load disconnect
+  set net $link_net
+  foreach flop $ordered {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block ${prefix}scan_[string map {\\[ _ \\] _ . _ $ _} [$flop getName]]]
+      [$flop findITerm QN] connect $net
+    }
+  }
+  $link_load connect $net
+  lappend links [list $neighbour_name [$link_net getName] [[$link_load getInst] getName]/[[$link_load getMTerm] getName] \
+    [llength $ordered]]
+}
+set chains_after [chain_flops]
+set chain_lines {}
+dict for {index flops} $chains_after {
+  set before [llength [dict get $chains_before $index]]
+  lappend chain_lines [format "chain %s: %d flops before, %d after" $index $before [llength $flops]]
+}
+set stitched 0
+foreach flop $new_flops {
+  dict for {index flops} $chains_after {
+    if {$flop in $flops} {
+      incr stitched
+    }
+  }
+}
+if {$stitched != [llength $new_flops]} {
+  utl::error FLW 731 "$stitched of [llength $new_flops] new flops are in a scan chain"
+}
+step_done "clock, scan enable and scan chains"
+
+# Wires of changed nets
+# A net whose pins differ from the start loses its wire: new nets, broken chain links,
+# clock leaves, and the reset and scan enable nets that gained loads.
+set changed_nets {}
+dict for {name pins} [net_pins $block] {
+  if {[dict exists $base_pins $name] && [dict get $base_pins $name] eq $pins} continue
+  lappend changed_nets $name
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 732 "[llength $changed_nets] nets are routed again"
+global_route -end_incremental
+add_local_guides $changed_nets
+step_done "global route"
+
+write_db $current_db
+write_list $changed_file $changed_nets
+write_list $release_file {}
+
+# Notes for the report
+append_line $notes_file "Fill cells removed around the change: $fill_removed"
+append_line $notes_file "\nPath followed: $path_start_name to $path_end_name, [llength $repeaters] repeaters"
+append_line $notes_file [format "  %-24s %-22s %9s %9s" repeater master x y]
+foreach inst $repeaters {
+  lassign [$inst getLocation] x y
+  append_line $notes_file [format "  %-24s %-22s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+append_line $notes_file "New nets that follow it: [llength $followed]"
+foreach line $followed {
+  append_line $notes_file "  [lindex $line 0] from [lindex $line 1], [lindex $line 2] loads"
+}
+append_line $notes_file "\nNew flops, neighbour, clock net and place"
+foreach flop $new_flops {
+  lassign [$flop getLocation] x y
+  append_line $notes_file [format "  %-40s %-40s %-16s %9.3f %9.3f" [$flop getName] \
+    [[dict get $neighbour_of [$flop getName]] getName] [[[$flop findITerm CLK] getNet] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+append_line $notes_file "Broken scan links (neighbour, net, former load, flops inserted)"
+foreach link $links {
+  append_line $notes_file "  [join $link { }]"
+}
+foreach line $chain_lines {
+  append_line $notes_file "  $line"
+}
+append_line $notes_file "\nNets whose pins changed: [llength $changed_nets]"
+foreach name $changed_nets {
+  append_line $notes_file "  $name"
+}

@@ -1,0 +1,111 @@
+eco-1: error log ECO on release 1.1's routed top, first trial
+==============================================================
+
+The release 1.2 ECO was run stage by stage on the build of run clean-6 (release 1.1, commit
+b0299d9), whose top is the ECO's start. The stages ran from the working tree while they were
+written, each into a scratch folder of its own, and never into ``build/flow``. The scripts as
+they stood at the end are in the commit that adds this record. The ECO did not reach a routed
+database, so nothing of it was signed off.
+
+Function
+--------
+
+``signoff run signoff/llc_slice_eco1.toml --only lock,design,bench,coverage,mutants -j 3`` on
+the patched sources (``make eco-sources``) passed every check it ran::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        16 of 16 items passed, 87 s
+    PASS  coverage     3 of 3 items passed, 89 s
+    PASS  mutants      2 of 2 items passed, 684 s
+    figures: bench_read_gbps=70.41 ... bench_cycles=4901 bench_read_latency_cycles=8 bench_lookup_latency_cycles=9
+
+The patched bench fails on release 1.1's RTL (``read of register 86 answered with status
+02``) and on four broken copies of the patched RTL (clear wins in the clear cycle, overflow
+never set, counter clear wins, log not reset by a core reset), each in the run that should
+catch it.
+
+Synthesis and the netlist stage
+-------------------------------
+
+The patched RTL went through the base's synthesis in 40 s. On release 1.1's RTL the same
+stage gives the base's ``1_2_yosys.v`` again, apart from source path attributes. With the
+patch the netlist has 4,109 flops, 26 more, but synthesis restructured about 1,970 register
+cones that the patch does not touch, so a structural comparison alone would have copied most
+of the top. The netlist stage (``flow/eco/error_log_netlist.tcl`` with
+``flow/eco/error_log_cones.py``, 58 s) counts a cone as changed only when random patterns tell
+the two netlists apart or no proof of equality is found::
+
+    error_log_cones: 1967 restructured cones proved equal, 12 changed and 26 new registers, 158 cells to copy, 184 new nets
+    [INFO FLW-0706] 38 registers, 184 cells added, 85 removed, 184 nets created, 85 removed, 186 changed
+    error_log_cones check: 13812 of 13812 inputs of registers, macros and ports equal under 4096 random patterns
+    error_log_cones check: 38 of 38 register cones proved equal to the patched netlist
+
+The changed registers are the CSR's response (``rsp_done``, ``rsp_bad_address``,
+``rsp_rdata`` bits 0, 1 and 8 to 15) and the 26 new flops. Each ``data_err_tag`` copy hangs on
+exactly the net that drives its ``e_rd_tag`` register's D pin. The check failed as it must on
+``tests/cases/error_log_swapped_gate.tcl`` (one copied AND2 made an OR2): ``30 of 38 register
+cones proved equal ... check FAILED``.
+
+Two facts of the netlist differ from the plan. Release 1.1 has no ``data_err`` register,
+since synthesis folded it into ``e_rd_err`` (``missing_valid`` is constant with eight banks),
+so ``e_rd_err`` is the copies' neighbour. And with the keep attribute that saves the copy from
+being merged, the port register is named ``e_rd_tag[i]$_DFF_P_`` in the patched netlist, where
+the routed database keeps ``$_SDFF_PN0_``; the stage matches registers without the suffix.
+
+Placement and routing
+---------------------
+
+The routing stage (``flow/eco/error_log_route.tcl``) found the error event's route from
+``u_east_merge.e_rd_err`` to ``u_csr.event_pulse[1]``, 27 cells with 26 repeaters, and gave each
+of the eight tag copies a repeater beside each of them::
+
+    [INFO FLW-0726] path u_east_merge.e_rd_err to u_csr.event_pulse[1]: 27 cells, 26 repeaters
+    [INFO FLW-0727] 8 new nets follow the path, 208 repeaters added
+    [INFO FLW-0729] 5504 fill cells removed around 392 targets
+    [INFO FLW-0732] 581 nets are routed again
+
+To keep the router off every other net, the stage holds all other signal nets as special
+wiring and routes only the changed ones. With 32,691 nets held and 581 routed, the detailed
+router ended its passes with 273 violations, all in the CSR block at the west strip, where the
+copied cones' 158 gates and the ends of the 208 repeaters' nets crowd the existing wiring::
+
+    [INFO DRT-0199]   Number of violations = 1129.
+    [INFO DRT-0199]   Number of violations = 386.
+    ...
+    [INFO DRT-0199]   Number of violations = 273.
+    [INFO FLW-0736] route round 0: 273, 96 nets released
+
+The stage then releases the held nets that the violations name and routes again. In the tries
+of this session that second round reached 55 violations in one try and left nets unrouted
+(FLW-0733) in another, and one try stopped the router in ``updateDbAccessPoints`` (signal
+11). Each try took 11 to 15 minutes of detailed routing on six threads. The ceiling of 620
+nets routed again, set before the first routed run (commit 582f07e), allows 36 nets beyond the
+ones that the ECO itself changes, and the second round already routes 677.
+
+What is open
+------------
+
+- A routed and filled ECO database, and with it the final report, the GDS, the ECO's sign-off
+  (its ``frozen`` check with the ``except`` list of removed cells and added clock sinks, the
+  goals, equivalence against the patched netlist) and every own check on it.
+- The timing of the tag's paths (``doc/spec.rst``, Routed timing of the error log). Note that
+  the error event's own path, which the copies follow, is one of the top's closest: the flow
+  read +4.5 ps on it in top-route-6.
+- The cause of the flow-versus-sign-off hold difference at the east merge. Scratch timing
+  sessions with both corners loaded, on clean-6's database and the flow's own SPEF, read
+  +22.5 ps of hold at FF on the top-fix-1 path (``u_bank[1]/ret_out_data[267]`` to
+  ``u_east_merge.e_rd_data[267]``) with the SPEF read for each corner, and +26.9 ps with it
+  read once, so on this database the single read moved this path by 4.4 ps, not the 16 ps of
+  top-fix-1. The same session with sign-off's ``func`` constraints read +78.1 ps, because the
+  bank's clock-to-output came out 211.3 ps against 155.7 ps: the flow's early derate of 0.70
+  on the banks' clock-to-output arcs (run top-route-6) against sign-off's 0.95 is exactly that
+  ratio. These sessions were probes and their scripts are not committed. One-corner sessions
+  on sign-off's parasitics (``flow/eco/error_log_timing.tcl``) were not run to the end. The
+  cause for top-fix-1 is not settled.
+
+Stage times
+-----------
+
+Synthesis 0.7 minutes, netlist stage 1.0, placement with the repeaters and fill removal
+0.6, detailed routing 11 to 15 a try. The top's full flow took about 45 minutes in clean-6.

@@ -136,6 +136,14 @@ own instance power and activity, failing when its groups miss sign-off's total).
 sign-off and checks run beside the top's flow, and the top's own checks beside the top's
 sign-off (the timing ones once sign-off has extracted the top's parasitics, the IR share check
 and the power breakdown after it). It lists every miss at the end.
+Since release 1.2, `make signoff` also builds the error log ECO on the routed top once the
+top's sign-off has extracted its parasitics (`make eco-route`: synthesis of the patched RTL,
+the netlist stage, then placement, clocking, scan stitching and routing of the changed nets),
+signs it off with `signoff/llc_slice_eco1.toml` into `build/signoff/llc_slice_eco1_full`, and
+runs the top's own checks again on the ECO's database into `build/own_checks/eco1`. With
+`BASE_REFERENCE=<build folder>` it first compares release 1.1's top and bank databases with
+those of another build by checksum. The ECO's routing does not yet converge (run eco-1), so a
+`make signoff` now ends with the ECO's misses.
 `make handoff RUN_NAME=<run>`, after `make signoff`, collects the hand-off views in
 `build/handoff/` (`scripts/handoff.mk`): GDS, LEF, Liberty, netlist, SPEF and SDC of both
 levels, the clock table, the bank port budgets and a manifest with checksums.
@@ -174,6 +182,29 @@ round with new cells has yet been routed to the end (see Open items), so `make s
 not call it.
 
 Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `make top-place`.
+
+## Release 1.2, in progress
+
+Release 1.2 adds one register, `ERR_LOG` at ring address 0x86, which logs the tag of the first
+read with an uncorrectable error since the last clear and sets an overflow bit on any later one
+(`doc/interface.rst`, Error log). It is made as a functional ECO on release 1.1's routed top:
+release 1.1's RTL, bench, flow and sign-off inputs stay as they are, so `make` still builds
+release 1.1's top, and the change is two patches in `eco/` that `make eco-sources` applies to a
+copy, a script stage on the routed top (`flow/eco/error_log*`) and a sign-off configuration of
+its own (`signoff/llc_slice_eco1.toml`, with the top's limits, a `[frozen]` table and ceilings
+on cells added and nets routed again that were set before the first routed run).
+
+| Part | State | Where |
+|---|---|---|
+| Specification, reference model | done | `doc/interface.rst`, `doc/spec.rst`, `model/` |
+| RTL and bench patches | done; the patched bench passes on the patched RTL and fails on release 1.1's and on four broken copies | `eco/`, CI's `ci-eco` |
+| Function of the patched design | lock, design, bench, coverage and mutants pass | run eco-1 |
+| Synthesis and netlist stage | done: 38 changed registers, 184 cells added, 85 removed, every changed cone proved equal to the patched netlist | run eco-1 |
+| Placement, clocking, scan and routing | the router ends with violations in the CSR block | run eco-1 |
+| ECO sign-off and own checks on its database | not run | |
+| Release run, records, `--release`, hand-off | not run | |
+
+Release 1.2 is not signed off. Release 1.1 below is the signed-off release.
 
 ## Release 1.1
 
