@@ -355,6 +355,17 @@ placement parasitics, so they are estimates.
      - 0
      - 0 router violations; drc and lvs pass
      - 3,470 (top), 3,315 (bank)
+   * - `eco-1 <eco-1.rst>`_
+     - ``llc_slice_eco1``
+     - 2e14272 and the working tree
+     - error log ECO on clean-6's top, stage by stage: detailed route of the changed nets
+       with 38 violations left; frozen passes, 392 cells added, 773 nets routed again
+     - -59.2, sign-off ``--only timing``
+     - -66.5
+     - met, sign-off ``--only timing``
+     - not run
+     - 38 router violations; drc and lvs not run
+     - not recorded
 
 Run time
 --------

@@ -4,8 +4,8 @@ eco-1: error log ECO on release 1.1's routed top, first trial
 The release 1.2 ECO was run stage by stage on the build of run clean-6 (release 1.1, commit
 b0299d9), whose top is the ECO's start. The stages ran from the working tree while they were
 written, each into a scratch folder of its own, and never into ``build/flow``. The scripts as
-they stood at the end are in the commit that adds this record. The ECO did not reach a routed
-database, so nothing of it was signed off.
+they stood at the end are in the commit that adds this record. The ECO's last try wrote a routed
+database with 38 router violations left, which was judged in part and not signed off.
 
 Function
 --------
@@ -76,22 +76,71 @@ copied cones' 158 gates and the ends of the 208 repeaters' nets crowd the existi
     [INFO DRT-0199]   Number of violations = 273.
     [INFO FLW-0736] route round 0: 273, 96 nets released
 
-The stage then releases the held nets that the violations name and routes again. In the tries
-of this session that second round reached 55 violations in one try and left nets unrouted
-(FLW-0733) in another, and one try stopped the router in ``updateDbAccessPoints`` (signal
-11). Each try took 11 to 15 minutes of detailed routing on six threads. The ceiling of 620
-nets routed again, set before the first routed run (commit 582f07e), allows 36 nets beyond the
-ones that the ECO itself changes, and the second round already routes 677.
+The stage then releases the held nets that the violations name and routes again. Earlier
+tries of this session reached 55 violations and then left nets unrouted (FLW-0733), and one
+stopped the router in ``updateDbAccessPoints`` (signal 11). The last try released nets in
+four more rounds and wrote its database with 38 violations left, again in the CSR block::
+
+    [INFO DRT-0199]   Number of violations = 38.
+    [INFO FLW-0736] route: 4 nets released before it, 38, 2 nets to release
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO FLW-0734] error log route: 392 cells added, 775 nets with new wires, 0 antenna nets, 1953 s
+
+Partial sign-off of that database
+---------------------------------
+
+The routed and filled database was copied to the ECO's result folder as ``6_final.odb``
+without the final report or a GDS, and judged with ``--only`` in runs of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``frozen``
+     - ports, pins, pin order and outline unchanged; placement and clock tree pass with the
+       ``except`` list (85 swept gates, 26 new flops), and no start cell moved or was resized
+   * - ``cells_added``
+     - 392 against the ceiling of 420 (184 in the cones, 208 repeaters)
+   * - ``nets_rerouted``
+     - 773 against the ceiling of 620: **missed**
+   * - parasitics, electrical, corners
+     - pass
+   * - slack
+     - 35 of 36 items; setup at SS in ``func`` **missed** by 59.2 ps, hold met
+
+The nets routed again go past the ceiling by the 153 nets that the release rounds freed
+around the CSR block's violations, which the ceiling's reasoning did not foresee. The ceiling
+stays as it was set.
+
+Two tag copies miss setup at SS. The worst starts at ``u_east_merge.data_err_tag[6]``, whose
+QN drives two loads and 10.7 fF with 116 ps of slew, so its
+clock-to-output takes 113 ps, where ``data_err_tag[1]`` takes 74 ps. The 26 repeaters then take
+about 720 ps, and the path reaches the CSR 59 ps
+late::
+
+    0.5210 ^ u_east_merge.data_err_tag[6]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    0.6343 v u_east_merge.data_err_tag[6]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    0.6782 v eco1_follow_0_0/Y (BUFx3_ASAP7_75t_SL)
+    ...
+    1.3521 v eco1_follow_0_25/Y (BUFx6f_ASAP7_75t_SL)
+    1.3847 ^ u_csr.event_tag[6]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+    1.3255   data required time
+   -0.0592   slack (VIOLATED)
+
+The event's own path had only +4.5 ps in the flow of top-route-6, so a copy with no margin of
+its own over that path cannot close by following it. The next try should give each copy's QN its first repeater alone and close by, and find
+what its second load is and where it lies.
 
 What is open
 ------------
 
-- A routed and filled ECO database, and with it the final report, the GDS, the ECO's sign-off
-  (its ``frozen`` check with the ``except`` list of removed cells and added clock sinks, the
-  goals, equivalence against the patched netlist) and every own check on it.
-- The timing of the tag's paths (``doc/spec.rst``, Routed timing of the error log). Note that
-  the error event's own path, which the copies follow, is one of the top's closest: the flow
-  read +4.5 ps on it in top-route-6.
+- A routed ECO database without violations, and with it the final report, the GDS, the full
+  sign-off of the ECO (equivalence against the patched netlist among its checks) and every own
+  check on it.
+- The setup miss of the tag copies and the ceiling on nets routed again, both above.
+- The timing table of ``doc/spec.rst`` (Routed timing of the error log) waits for a routed
+  database that meets timing.
 - The cause of the flow-versus-sign-off hold difference at the east merge. Scratch timing
   sessions with both corners loaded, on clean-6's database and the flow's own SPEF, read
   +22.5 ps of hold at FF on the top-fix-1 path (``u_bank[1]/ret_out_data[267]`` to

@@ -87,9 +87,11 @@ error-log-clock-check-fails:
 	      ERROR_LOG_CLOCK_FAULT=$$fault > /dev/null 2>&1 ; then \
 	    echo "error-log-clock-check-fails: FAIL, the check passed with $$name" ; exit 1 ; \
 	  fi ; \
+	  log=$(ERROR_LOG_WORK)/logs/asap7/llc_slice/$(ERROR_LOG_VARIANT)/6_$$name.log ; \
+	  grep -q "FLW-0744" $$log || { echo "error-log-clock-check-fails: $$name stopped before the check"; tail -3 $$log; exit 1; } ; \
 	  echo "$$name:" ; \
-	  grep -m 3 "FLW-0742" $(ERROR_LOG_WORK)/logs/asap7/llc_slice/$(ERROR_LOG_VARIANT)/6_$$name.log ; \
-	  grep "FLW-0744" $(ERROR_LOG_WORK)/logs/asap7/llc_slice/$(ERROR_LOG_VARIANT)/6_$$name.log ; \
+	  grep -m 3 "FLW-0742" $$log ; \
+	  grep "FLW-0744" $$log ; \
 	done ; \
 	test -n "$(ERROR_LOG_CLOCK_FAULTS)" || { echo "error-log-clock-check-fails: no bad input"; exit 1; }
 

@@ -516,6 +516,7 @@ if {$step eq "finish"} {
       }
       continue
     }
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     lassign [dict get $base_cells $name] base_master base_x base_y
     if {$base_master ne $master} {
       lappend resized "$name $base_master $master"

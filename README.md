@@ -200,8 +200,9 @@ on cells added and nets routed again that were set before the first routed run).
 | RTL and bench patches | done; the patched bench passes on the patched RTL and fails on release 1.1's and on four broken copies | `eco/`, CI's `ci-eco` |
 | Function of the patched design | lock, design, bench, coverage and mutants pass | run eco-1 |
 | Synthesis and netlist stage | done: 38 changed registers, 184 cells added, 85 removed, every changed cone proved equal to the patched netlist | run eco-1 |
-| Placement, clocking, scan and routing | the router ends with violations in the CSR block | run eco-1 |
-| ECO sign-off and own checks on its database | not run | |
+| Placement, clocking, scan and routing | 392 cells added (ceiling 420); the router ends with 38 violations in the CSR block | run eco-1 |
+| ECO sign-off, in part (`--only`) | `frozen` passes with its `except` list; setup at SS misses by 59.2 ps on two tag copies; 773 nets routed again against the ceiling of 620 | run eco-1 |
+| Full ECO sign-off and own checks on its database | not run | |
 | Release run, records, `--release`, hand-off | not run | |
 
 Release 1.2 is not signed off. Release 1.1 below is the signed-off release.
