@@ -18,6 +18,14 @@ every SRAM clock, which brings the bench workload's power from 67.6 to 40.0 mW a
 565.7 to 333.2 mW for the slice (see Power). The figures below come from the routed databases
 of clean-6, unless they are marked as release 1.0's or name another run.
 
+Release 1.2 adds the register ``ERR_LOG`` at ring address 0x86 (``interface.rst``, Error log),
+which software reads to learn the tag of the first read with an uncorrectable error since the
+last clear. It is made as an ECO on release 1.1's routed top and changes no port, pin, pin
+order or outline: in run eco-1, sign-off's ``frozen`` check found all four equal to release
+1.1's. Software written for release 1.1 that probes 0x86 as a bad address sees ``ERR_LOG``
+instead. Release 1.2 is not yet signed off (its routing and one setup path are open, run
+eco-1), so the hand-off set below is still release 1.1's.
+
 Every power figure in this note is an estimate. Each SRAM's power rests on the kit's views,
 which charge every clock edge the same whether the macro is enabled or not. Sign-off also
 counts a fixed figure for each SRAM (3 mW for each 256x128, 2 mW for each 256x64 and 1 mW for
