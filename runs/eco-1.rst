@@ -86,6 +86,16 @@ four more rounds and wrote its database with 38 violations left, again in the CS
     [INFO ANT-0002] Found 0 net violations.
     [INFO FLW-0734] error log route: 392 cells added, 775 nets with new wires, 0 antenna nets, 1953 s
 
+The clock and chain check (``flow/eco/error_log_clock_check.tcl``) passed on that database
+and failed on each of its three bad inputs (a new flop on the hint table's gated branch, on a
+``ring_clk`` leaf, and in the ``ring_clk`` chain)::
+
+    [INFO FLW-0743] u_east_merge.data_err_tag\[6\]$_DFF_P_: leaf clk_group_72, 15 buffers from port clk, chain 8
+    [INFO FLW-0745] error log clock check: 26 new flops on ungated clk leaves of their neighbours and on clk chains
+    [ERROR FLW-0744] error log clock check: 2 misses on 26 new flops      (gated branch)
+    [ERROR FLW-0744] error log clock check: 29 misses on 26 new flops     (ring_clk leaf)
+    [ERROR FLW-0744] error log clock check: 1 misses on 26 new flops      (ring_clk chain)
+
 Partial sign-off of that database
 ---------------------------------
 
