@@ -155,7 +155,7 @@ signoff-top:
 
 # Release 1.1's top against a reference build, by checksum, so that a release run shows
 # that the ECO starts from the signed-off database:
-#   make signoff BASE_REFERENCE=/var/cache/itajai-tpf/build-c6
+#   make signoff BASE_REFERENCE=<folder of the reference build>
 # Without a reference nothing is compared. The layout is left out, since its file holds the
 # time at which it was written.
 BASE_REFERENCE ?=
