@@ -151,20 +151,36 @@ What is open
 - The setup miss of the tag copies and the ceiling on nets routed again, both above.
 - The timing table of ``doc/spec.rst`` (Routed timing of the error log) waits for a routed
   database that meets timing.
-- The cause of the flow-versus-sign-off hold difference at the east merge. Scratch timing
-  sessions with both corners loaded, on clean-6's database and the flow's own SPEF, read
-  +22.5 ps of hold at FF on the top-fix-1 path (``u_bank[1]/ret_out_data[267]`` to
-  ``u_east_merge.e_rd_data[267]``) with the SPEF read for each corner, and +26.9 ps with it
-  read once, so on this database the single read moved this path by 4.4 ps, not the 16 ps of
-  top-fix-1. The same session with sign-off's ``func`` constraints read +78.1 ps, because the
-  bank's clock-to-output came out 211.3 ps against 155.7 ps: the flow's early derate of 0.70
-  on the banks' clock-to-output arcs (run top-route-6) against sign-off's 0.95 is exactly that
-  ratio. These sessions were probes and their scripts are not committed. One-corner sessions
-  on sign-off's parasitics (``flow/eco/error_log_timing.tcl``) were not run to the end. The
-  cause for top-fix-1 is not settled.
+
+Flow against sign-off on hold at the east merge
+-----------------------------------------------
+
+The flow's ``6_final.spef`` is the same file as sign-off's ``SS.spef``, ``TT.spef`` and
+``FF.spef`` apart from its date line, and the flow's threshold-voltage swap, which gave the
+-8.0 ps of top-fix-1, already reads it once for each corner. So the parasitics do not cause
+the difference. The cause is the flow's own early derate on the banks' clock-to-output arcs
+(run top-route-6), which the top's SDC sets only outside sign-off's modes and which the
+flow's final SDC carries::
+
+    set_timing_derate -cell_delay -early 0.7000 [get_lib_cells {llc_bank_slow/llc_bank}]
+
+On clean-6's database at FF the path ``u_bank[1]/ret_out_data[267]`` to
+``u_east_merge.e_rd_data[267]`` reads +22.5 ps with the flow's constraints (bank arc
+155.7 ps) and +78.1 ps with sign-off's ``func`` constraints (211.3 ps), and 155.7 / 211.3 is
+0.70 / 0.95. Read once with both corners loaded, as the stock final report does, the SPEF
+moved that path by 4.4 ps only (+26.9 ps). In top-fix-1 the flow's -8.0 ps had the derated
+arc (157.9 ps), so sign-off's figure at that endpoint would be about +48 ps, and its +7.9 ps
+was the worst hold elsewhere. The top-fix-1 database no longer exists, so its two figures
+were not read again directly. The difference is the intended margin of the flow, and the base
+flow is left as it is.
 
 Stage times
 -----------
 
-Synthesis 0.7 minutes, netlist stage 1.0, placement with the repeaters and fill removal
-0.6, detailed routing 11 to 15 a try. The top's full flow took about 45 minutes in clean-6.
+Synthesis 0.7 minutes and the netlist stage 1.0. The routing stage of the last try took
+32.6 minutes on six threads (four routes of 670, 561, 364 and 272 s, each in a session of its
+own), and its final report and GDS 6.9 minutes, with the threshold-voltage swap kept off (its
+database equals the filled one by digest: 219,250 cells and 34,451 nets unchanged). The ECO
+thus took about 41 minutes, against about 44 for the top's full flow on twelve threads in
+clean-6. That try started from the netlist stage's database as it stood at 17:29, before the
+stage's last changes, so the stage must run again from the final one.

@@ -304,11 +304,10 @@ The hand-off set (not committed; `doc/integration.rst` describes it):
   stages already shared a clock group, and the ring synchronizers' first stages reach their
   second stages through more than one cell, so the join leaves them (FLW-0097). The hold miss
   of clean-4 did not come back in those runs.
-- The flow's own final timing and sign-off differ on hold at the east merge: in top-fix-1 the
-  flow read -8.0 ps at FF from `u_bank[1]/ret_out_data[267]` to `u_east_merge.e_rd_data[267]`,
-  where sign-off read +7.9 ps of hold at FF on the same database. The cause was not isolated.
-  A candidate, not tried: the stock final report loads the extracted parasitics once with
-  several corners in the session, which can leave the fast corner's hold a few ps off.
+- The flow's own final timing and sign-off differ on hold at the east merge (-8.0 against
+  +7.9 ps in top-fix-1). The cause is the flow's own early derate of 0.70 on the banks'
+  clock-to-output arcs (run top-route-6), which sign-off's modes leave out; the extracted
+  parasitics are the same file in both (run eco-1). It is a margin of the flow and stays.
 - The router guard (`flow/common/route_guard.tcl`) has not met a violation in a full run (clean-6
   routed both levels to 0 violations on the router's own passes); its
   second route and its stop were seen only with a stand-in router (`make -f
