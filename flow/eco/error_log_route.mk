@@ -30,6 +30,12 @@ ERROR_LOG_ROUTE_PATH ?= u_east_merge.e_rd_err u_csr.event_pulse[1]
 ERROR_LOG_NEAR ?= 20
 ERROR_LOG_DISPLACEMENT ?= 10 2
 
+# Master of a new flop that starts a net along the path
+ERROR_LOG_FOLLOW_FLOP ?= SDFHx4_ASAP7_75t_SL
+
+# Free sites on either side of each new cell, for the router's access to its pins
+ERROR_LOG_CELL_PADDING ?= 1
+
 # Passes of each detailed route, and routes again with the held nets that the router names
 # in its violations
 ERROR_LOG_ROUTE_PASSES ?= 5
@@ -50,6 +56,7 @@ error-log-route:
 	  ERROR_LOG_SDC=$(ERROR_LOG_BASE_DIR)/6_final.sdc ERROR_LOG_PREFIX=$(ERROR_LOG_PREFIX) \
 	  ERROR_LOG_NEIGHBOURS="$(ERROR_LOG_NEIGHBOURS)" ERROR_LOG_ROUTE_PATH="$(ERROR_LOG_ROUTE_PATH)" \
 	  ERROR_LOG_NEAR=$(ERROR_LOG_NEAR) ERROR_LOG_DISPLACEMENT="$(ERROR_LOG_DISPLACEMENT)" \
+	  ERROR_LOG_CELL_PADDING=$(ERROR_LOG_CELL_PADDING) ERROR_LOG_FOLLOW_FLOP=$(ERROR_LOG_FOLLOW_FLOP) \
 	  ERROR_LOG_ROUTE_PASSES=$(ERROR_LOG_ROUTE_PASSES) ERROR_LOG_RELEASE_ROUNDS=$(ERROR_LOG_RELEASE_ROUNDS) \
 	  ERROR_LOG_SCAN_ORDER=$(ERROR_LOG_ROUTE_ROOT)/flow/top/scan_order.tcl ERROR_LOG_CHAINS="8 9" \
 	  ERROR_LOG_OUTPUT_DIR=$(ERROR_LOG_VARIANT_DIR) ERROR_LOG_ROUTE_REPORT=$(ERROR_LOG_VARIANT_REPORTS)/6_error_log_route.rpt

@@ -652,6 +652,7 @@ set near [expr {$::env(ERROR_LOG_NEAR) * $dbu}]
 set start_place [center $path_start]
 set end_place [center $path_end]
 set followed {}
+set chain_taps {}
 set target {}
 foreach inst $new_cells {
   dict set target [$inst getName] [$inst getLocation]
@@ -668,6 +669,14 @@ foreach net [$block getNets] {
   }
   if {![llength $far_loads]} continue
   set number [llength $followed]
+
+  # A new flop that starts such a net gets a stronger, faster master than its neighbour's
+  # SDFHx1. The event's own path has about 30 ps to spare at SS, and in run eco-1 an extra
+  # 9 fF on a copy's QN cost it 60 ps.
+  set driver_inst [$driver getInst]
+  if {[lsearch -exact $new_cells $driver_inst] >= 0 && [is_register $driver_inst]} {
+    $driver_inst swapMaster [$db findMaster $::env(ERROR_LOG_FOLLOW_FLOP)]
+  }
   set input $net
   foreach load $far_loads {
     $load disconnect
@@ -682,6 +691,9 @@ foreach net [$block getNets] {
     [signal_pin $inst input] connect $input
     set input [odb::dbNet_create $block ${prefix}follow_${number}_${index}_net]
     [signal_pin $inst output] connect $input
+    if {$index == 0} {
+      dict set chain_taps [$net getName] $input
+    }
     incr index
   }
   foreach load $far_loads {
@@ -777,9 +789,12 @@ foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Each new cell keeps a free site on either side. Its neighbours' wiring is held during the
+# route, and in run eco-1 the router could not reach the pins of new cells packed into the
+# CSR block.
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst $::env(ERROR_LOG_CELL_PADDING) $::env(ERROR_LOG_CELL_PADDING)
+}
 detailed_placement -max_displacement [list $displacement_x $displacement_y]
 dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
@@ -866,6 +881,11 @@ dict for {neighbour_name flops} $groups {
   foreach flop $ordered {
     [$flop findITerm SI] connect $net
     set net [[$flop findITerm QN] getNet]
+    # A copy that follows the event's path hands the chain on behind its first repeater, so
+    # that its QN drives that repeater alone, as the event's register does (run eco-1).
+    if {$net ne "NULL" && [dict exists $chain_taps [$net getName]]} {
+      set net [dict get $chain_taps [$net getName]]
+    }
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block ${prefix}scan_[string map {\\[ _ \\] _ . _ $ _} [$flop getName]]]
       [$flop findITerm QN] connect $net
