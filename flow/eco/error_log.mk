@@ -26,6 +26,10 @@ ERROR_LOG_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_VARIANT=$(ERROR_LOG_VARIANT) NUM_CORES=$(ERROR_LOG_CORES) DONT_USE_CELLS="$(ASAP7_DONT_USE)" \
   BANK_VIEWS=$(ERROR_LOG_BANK_VIEWS) VERILOG_FILES="$(ERROR_LOG_VERILOG)"
 
+# Goals run in the order given, also under a parent's -j: in run clean-7 the final report
+# started beside the route and found no filled database.
+.NOTPARALLEL:
+
 .PHONY: error-log-synth error-log-netlist error-log-netlist-fails
 
 # Patched RTL through the base's synthesis

@@ -46,6 +46,10 @@ ERROR_LOG_ROUTE_ORFS = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-
   FLOW_VARIANT=$(ERROR_LOG_VARIANT) NUM_CORES=$(ERROR_LOG_ROUTE_CORES) DONT_USE_CELLS="$(ASAP7_DONT_USE)" \
   BANK_VIEWS=$(ERROR_LOG_BANK_VIEWS) BANK_GDS=$(ERROR_LOG_BANK_GDS)
 
+# Goals run in the order given, also under a parent's -j: in run clean-7 the final report
+# started beside the route and found no filled database.
+.NOTPARALLEL:
+
 .PHONY: error-log-route error-log-final error-log-swap-check error-log-clock-check error-log-clock-check-fails \
   error-log-timing error-log-timing-base
 

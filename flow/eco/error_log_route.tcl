@@ -64,6 +64,9 @@ if {![info exists ::env(ERROR_LOG_STEP)]} {
     run_step route
     if {![llength [read_list $release_file]] || $round >= $::env(ERROR_LOG_RELEASE_ROUNDS)} break
   }
+  if {[read_list $violations_file] ne "0"} {
+    run_step repair
+  }
   for {set round 1} {1} {incr round} {
     set ::env(ERROR_LOG_REPAIR) [expr {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)}]
     run_step antennas
@@ -454,6 +457,39 @@ if {$step eq "route"} {
   exit
 }
 
+# Repair session
+# Violations that the held routes leave are between a changed net and held wiring that
+# it cannot move. The router's own repair passes, with every net free, rip up only the
+# nets in the tiles around those violations (in run eco-3, 18 violations cleared in one
+# pass that gave 22 nets new wires).
+if {$step eq "repair"} {
+  set wires_before [net_wires $block]
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  detailed_route -single_step_dr {*}$::route_args
+  for {set pass 0} {$pass < $::env(ERROR_LOG_ROUTE_PASSES)} {incr pass} {
+    drt::step_dr 7 [expr {-((2 * $pass) % 7)}] 8 8 32 8 0.95 0 1
+    if {[drt::detailed_route_num_drvs] == 0} break
+  }
+  drt::step_end
+  set violations [drt::detailed_route_num_drvs]
+  set repaired {}
+  dict for {name entries} [net_wires $block] {
+    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $entries} {
+      lappend repaired $name
+    }
+  }
+  write_db $current_db
+  write_list $violations_file $violations
+  write_list $changed_file [lsort -unique [concat [read_list $changed_file] $repaired]]
+  append_line $notes_file "repair: [expr {$pass + 1}] passes with every net free, $violations violations left,\
+    [llength $repaired] nets with new wires"
+  utl::info FLW 738 "repair route: $violations violations, [llength $repaired] nets with new wires"
+  step_done "repair route"
+  exit
+}
+
 # Antenna session
 # Long rerouted nets can break the rule again. The nets that a repair changes are routed
 # again and checked anew.
@@ -588,6 +624,22 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 722 "[llength $new_cells] cells added by the logical half"
+
+# Cone gates in SLVT
+# Synthesis maps to RVT, where the base's repair and threshold-voltage swap had made the
+# CSR's read path SLVT. In run eco-3 the copied read multiplexer missed setup by 8.6 ps in
+# RVT. The flavors share one footprint.
+set swapped 0
+foreach inst $new_cells {
+  set master [[$inst getMaster] getName]
+  if {[is_register $inst] || [string match TIE* $master] || ![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> cell]} continue
+  set fast_master [$db findMaster ${cell}_ASAP7_75t_SL]
+  if {$fast_master ne "NULL"} {
+    $inst swapMaster $fast_master
+    incr swapped
+  }
+}
+utl::info FLW 739 "$swapped cone gates swapped to SLVT"
 
 # Incremental global route
 # The logical half changed its nets in another session, so each of them is touched here.
