@@ -120,7 +120,7 @@ signoff:
 	$(MAKE) base-compare || echo base-compare >> $(MISSES)
 	touch $(TOP_SIGNOFF_START)
 	$(MAKE) -j3 signoff-top-beside top-checks-beside signoff-eco
-	for check in $(TOP_AFTER) ; do \
+	for check in $(TOP_AFTER) base-figures base-figures-fails ; do \
 	  $(MAKE) $$check || echo $$check >> $(MISSES) ; \
 	done
 	@echo "signoff: $$(( ($$(date +%s) - $$(cat build/signoff_start.txt)) / 60 )) minutes"
@@ -174,6 +174,23 @@ base-compare:
 	  else echo "base-compare: differs $$file (here $${ours:-missing}, reference $${theirs:-missing})" ; differ=1 ; fi ; \
 	done ; \
 	exit $$differ
+
+# Release 1.1's levels rebuilt: every figure recorded for them in runs/signoff.csv against
+# this build's sign-off, for builds whose reference folder is gone
+BASE_REPORTS := llc_bank=build/signoff/llc_bank_full/report.json llc_slice=build/signoff/llc_slice_full/report.json
+BASE_FIGURES_BAD := build/own_checks/base_figures/moved.csv
+.PHONY: base-figures base-figures-fails
+
+base-figures:
+	python3 scripts/base_compare.py $(BASE_REPORTS)
+
+# The comparison must fail when one recorded figure of the top moves by 1%.
+base-figures-fails:
+	mkdir -p $(dir $(BASE_FIGURES_BAD))
+	awk -F, -v OFS=, '$$1 == "llc_slice" && !moved { $$3 = $$3 * 1.01 ; moved = 1 } 1' runs/signoff.csv > $(BASE_FIGURES_BAD)
+	@if python3 scripts/base_compare.py --recorded $(BASE_FIGURES_BAD) $(BASE_REPORTS) ; then \
+	  echo "base-figures-fails: FAIL, a moved figure passed" ; exit 1 ; \
+	else echo "base-figures-fails: the moved figure failed as it must" ; fi
 
 # Release 1.2 ECO sign-off
 # It starts once the top's sign-off has extracted release 1.1's parasitics. Each own check of
