@@ -50,7 +50,7 @@ ERROR_LOG_ROUTE_ORFS = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-
 # started beside the route and found no filled database.
 .NOTPARALLEL:
 
-.PHONY: error-log-route error-log-final error-log-swap-check error-log-clock-check error-log-clock-check-fails \
+.PHONY: error-log-route error-log-final error-log-image error-log-swap-check error-log-clock-check error-log-clock-check-fails \
   error-log-timing error-log-timing-base
 
 # Placement, clock, scan and incremental route of the new cells, then fill
@@ -78,6 +78,15 @@ error-log-swap-check:
 	$(MAKE) --no-print-directory -f $(ERROR_LOG_ROUTE_DIR)/eco.mk bank-eco-compare \
 	  ECO_COMPARE_INPUT=$(ERROR_LOG_VARIANT_DIR)/6_1_fill.odb ECO_COMPARE_OUTPUT=$(ERROR_LOG_VARIANT_DIR)/6_final.odb \
 	  ECO_COMPARE_DIR=$(ERROR_LOG_WORK)/$(ERROR_LOG_VARIANT)_final_check
+
+# Pictures of the die and of the CSR block, new cells and nets highlighted
+ERROR_LOG_IMAGE_AREA ?= 0 170 70 270
+
+error-log-image:
+	QT_QPA_PLATFORM=offscreen ERROR_LOG_IMAGE_DB=$(ERROR_LOG_VARIANT_DIR)/6_final.odb \
+	  ERROR_LOG_BASE_DB=$(ERROR_LOG_BASE_DIR)/6_final.odb ERROR_LOG_IMAGE_AREA="$(ERROR_LOG_IMAGE_AREA)" \
+	  ERROR_LOG_IMAGE=$(ERROR_LOG_VARIANT_REPORTS)/error_log \
+	  openroad -no_init -no_splash -exit $(ERROR_LOG_ROUTE_DIR)/error_log_image.tcl
 
 # Clock and chain of every new flop, and the same check on a database with one new flop
 # moved to a gated leaf, which must fail
