@@ -64,9 +64,7 @@ if {![info exists ::env(ERROR_LOG_STEP)]} {
     run_step route
     if {![llength [read_list $release_file]] || $round >= $::env(ERROR_LOG_RELEASE_ROUNDS)} break
   }
-  if {[read_list $violations_file] ne "0"} {
-    run_step repair
-  }
+  run_step repair
   for {set round 1} {1} {incr round} {
     set ::env(ERROR_LOG_REPAIR) [expr {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)}]
     run_step antennas
@@ -461,7 +459,8 @@ if {$step eq "route"} {
 # Violations that the held routes leave are between a changed net and held wiring that
 # it cannot move. The router's own repair passes, with every net free, rip up only the
 # nets in the tiles around those violations (in run eco-3, 18 violations cleared in one
-# pass that gave 22 nets new wires).
+# pass that gave 22 nets new wires). It runs also after a clean held route, because the
+# router does not check corner spacing against held special wiring (run bank-eco-3).
 if {$step eq "repair"} {
   set wires_before [net_wires $block]
   foreach point [$block getAccessPoints] {
