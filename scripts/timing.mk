@@ -38,9 +38,11 @@ SESSIONS := func_SS func_FF shift_SS shift_FF
 
 # Given PARASITICS_AFTER (a file that make signoff touches as the top's sign-off starts),
 # the checks first wait up to an hour for that sign-off to extract the top's parasitics.
-# A sign-off that has written its report by then will write none.
+# A sign-off that has written its report by then will write none. The report's path is
+# made from the text of the parasitics folder, which a sign-off that failed early never
+# creates (in run clean-7 each ECO check then waited its full hour).
 PARASITICS_AFTER ?=
-TOP_SIGNOFF_REPORT ?= $(TOP_SPEF_DIR)/../report.json
+TOP_SIGNOFF_REPORT ?= $(dir $(TOP_SPEF_DIR:%/=%))report.json
 
 parasitics-wait:
 	@if [ -n "$(PARASITICS_AFTER)" ]; then \
