@@ -977,6 +977,94 @@ dict for {name pins} [net_pins $block] {
     odb::dbWire_destroy $wire
   }
 }
+
+# Held wiring over new cells
+# A new cell can land under wiring that keeps its route. Flops carry M2 and V1 obstructions
+# and every cell has M1 pins, and the router never checks held wiring against cells, so each
+# such net loses its wire and is routed again (run eco-5: 22 shorts at sign-off's lvs).
+set bin [expr {10 * $dbu}]
+set cell_bins {}
+foreach inst $new_cells {
+  set master [$inst getMaster]
+  set layers {}
+  foreach shape [$master getObstructions] {
+    if {[$shape getTechLayer] ne "NULL"} {
+      lappend layers [[$shape getTechLayer] getName]
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne "NULL"} {
+          lappend layers [[$shape getTechLayer] getName]
+        }
+      }
+    }
+  }
+  set box [$inst getBBox]
+  foreach layer [lsort -unique $layers] {
+    for {set bin_x [expr {[$box xMin] / $bin}]} {$bin_x <= [$box xMax] / $bin} {incr bin_x} {
+      for {set bin_y [expr {[$box yMin] / $bin}]} {$bin_y <= [$box yMax] / $bin} {incr bin_y} {
+        dict lappend cell_bins $layer,$bin_x,$bin_y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+proc covers_new_cell {layer x0 y0 x1 y1} {
+  for {set bin_x [expr {$x0 / $::bin}]} {$bin_x <= $x1 / $::bin} {incr bin_x} {
+    for {set bin_y [expr {$y0 / $::bin}]} {$bin_y <= $y1 / $::bin} {incr bin_y} {
+      if {![dict exists $::cell_bins $layer,$bin_x,$bin_y]} continue
+      foreach box [dict get $::cell_bins $layer,$bin_x,$bin_y] {
+        lassign $box a0 b0 a1 b1
+        if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set changed_set {}
+foreach name $changed_nets {
+  dict set changed_set $name 1
+}
+set covering {}
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $changed_set [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set hit 0
+  $path_iterator begin $wire
+  while {!$hit && [$path_iterator getNextPath $path]} {
+    while {!$hit && [$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      foreach layer $layers {
+        if {[covers_new_cell $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          set hit 1
+        }
+      }
+    }
+  }
+  if {$hit} {
+    lappend covering [$net getName]
+    lappend changed_nets [$net getName]
+    odb::dbWire_destroy $wire
+    touch $net
+  }
+}
+utl::info FLW 746 "[llength $covering] held nets cross new cells and are routed again"
 utl::info FLW 732 "[llength $changed_nets] nets are routed again"
 global_route -end_incremental
 add_local_guides $changed_nets
@@ -1013,7 +1101,11 @@ foreach link $links {
 foreach line $chain_lines {
   append_line $notes_file "  $line"
 }
-append_line $notes_file "\nNets whose pins changed: [llength $changed_nets]"
+append_line $notes_file "\nNets whose wiring crosses a new cell: [llength $covering]"
+foreach name $covering {
+  append_line $notes_file "  $name"
+}
+append_line $notes_file "\nNets whose pins changed or whose wiring crosses a new cell: [llength $changed_nets]"
 foreach name $changed_nets {
   append_line $notes_file "  $name"
 }
