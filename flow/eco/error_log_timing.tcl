@@ -142,4 +142,32 @@ foreach side {max min} {
     -format end -digits 1 >> $report_file
 }
 
+# Error log paths
+# Worst slack of each group of the specification's table: setup in a slow session, hold in
+# a fast one.
+set side [expr {$corner eq "FF" ? "min" : "max"}]
+proc register_pins {prefix pin} {
+  set pins {}
+  foreach cell [registers_of $prefix] {
+    lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == $pin"]
+  }
+  return $pins
+}
+proc worst_slack {args} {
+  set path [lindex [find_timing_paths -path_delay $::side {*}$args] 0]
+  if {$path eq ""} {
+    return "no path"
+  }
+  return [format "%+.1f ps" [get_property $path slack]]
+}
+set tag_copies [registers_of u_east_merge.data_err_tag]
+set registered_tags [registers_of u_csr.event_tag]
+note "\nerror log paths, $side"
+note "  return chain to tag copy: [worst_slack -through [get_pins u_bank*/ret_out_tag*] \
+  -to [register_pins u_east_merge.data_err_tag D]]"
+note "  tag across the die: [worst_slack -from $tag_copies -to [register_pins u_csr.event_tag D]]"
+note "  error event: [worst_slack -from [register_cell u_east_merge.e_rd_err] -to $event_pin]"
+note "  log write: [worst_slack -from [concat $registered_tags [list $event_register]] \
+  -to [register_pins u_csr.error_log_ D]]"
+
 note "\nsession [expr {[clock seconds] - $session_start}] s"
