@@ -366,6 +366,49 @@ placement parasitics, so they are estimates.
      - not run
      - 38 router violations; drc and lvs not run
      - not recorded
+   * - `clean-7 <clean-7.rst>`_
+     - ``llc_bank``, ``llc_slice``, ``llc_slice_eco1``
+     - 6efaa1a
+     - make signoff from an empty build on a new machine: release 1.1 rebuilt and signed off
+       with every recorded figure equal to clean-6's; the ECO stopped on a makefile fault
+     - +7.3 (top), +6.0 (bank)
+     - 0
+     - +5.8 (top), +4.4 (bank)
+     - 0
+     - pass at both levels; the ECO's not reached
+     - 3,470 (top), 3,315 (bank)
+   * - `eco-3 <eco-3.rst>`_
+     - ``llc_slice_eco1``
+     - d08308e
+     - ECO routing stage with SDFHx4 SLVT tag copies and the scan chain behind their first
+       repeater, on clean-7's netlist stage, in a scratch folder
+     - -8.6 (flow timing, sign-off's constraints)
+     - -17.8
+     - +5.2
+     - not run
+     - 18 router violations; 774 nets with new wires
+     - not recorded
+   * - `eco-4 <eco-4.rst>`_
+     - ``llc_slice_eco1``
+     - d08308e, with padding 8 and a 30 x 4 um window
+     - the same with the new cells spread out and up to eight release rounds
+     - -78.7 (flow timing)
+     - -320.4
+     - -0.2
+     - not run
+     - 0 router violations; 799 nets with new wires
+     - not recorded
+   * - `eco-5 <eco-5.rst>`_
+     - ``llc_slice_eco1``
+     - bc51576
+     - eco-3 with SLVT cone gates and a repair route with every net free, then the ECO's
+       full sign-off and own checks
+     - +4.9 (flow timing)
+     - 0
+     - +5.4
+     - not run
+     - 0 router violations; sign-off lvs found 22 shorts
+     - not recorded
 
 Run time
 --------
