@@ -18,6 +18,11 @@ ECO_CORES ?= 12
 ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 0
 
+# Passes of each route of the changed nets, and routes again with the held nets that the
+# router names in its violations
+ECO_ROUTE_PASSES ?= 10
+ECO_RELEASE_ROUNDS ?= 3
+
 # The top reads the bank's views and layout as the top's own flow passes them.
 ECO_BANK_VIEWS ?= $(if $(BANK_VIEWS),$(BANK_VIEWS),$(ECO_BANK_WORK)/views)
 ECO_BANK_GDS ?= $(if $(BANK_GDS),$(BANK_GDS),$(ECO_BANK_WORK)/results/asap7/llc_bank/base/6_final.gds)
@@ -30,7 +35,8 @@ ECO_ORFS = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -C
 # Repair and route, from the base variant into another: design, work folder,
 # variant, extra variables, design name
 ECO_ROUND = $(call ECO_ORFS,$(1),$(2),$(3),$(4)) run RUN_SCRIPT=$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-  ECO_SOURCE_DIR=$(2)/results/asap7/$(5)/base
+  ECO_SOURCE_DIR=$(2)/results/asap7/$(5)/base ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
+  ECO_RELEASE_ROUNDS=$(ECO_RELEASE_ROUNDS)
 
 # Repair, fill, the final report and the GDS
 ECO_STAGE = \

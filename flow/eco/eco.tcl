@@ -1,27 +1,104 @@
-# ECO round on a routed database: slew, load, setup and hold repair
+# ECO round on a routed database: slew, load, setup and hold repair, and a route of the changed nets
 
-set stage_start [clock seconds]
+set script [file normalize [info script]]
+set state_dir $::env(OBJECTS_DIR)/eco_round
+set current_db $state_dir/current.odb
+set changed_file $state_dir/changed.txt
+set release_file $state_dir/release.txt
+set repair_file $state_dir/repair.txt
+set notes_file $state_dir/notes.txt
+set times_file $state_dir/times.txt
+set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+
+proc write_list {file items} {
+  set channel [open $file w]
+  puts $channel $items
+  close $channel
+}
+
+proc read_list {file} {
+  if {![file exists $file]} {
+    return {}
+  }
+  set channel [open $file]
+  set items [string trim [read $channel]]
+  close $channel
+  return $items
+}
+
+proc append_line {file line} {
+  set channel [open $file a]
+  puts $channel $line
+  close $channel
+}
+
+# Sessions
+# The router keeps its own copy of the design from one run to the next in a session, and a
+# net that was held in one run and is routed in the next stops it (DRT-0218). The round
+# therefore starts this script again: once to repair, once for each route and each antenna
+# check, and once to fill and write the result. The sessions hand on the database and the
+# lists of changed nets in the objects folder.
+if {![info exists ::env(ECO_STEP)]} {
+  set openroad [info nameofexecutable]
+  if {[info exists ::env(OPENROAD_EXE)]} {
+    set openroad $::env(OPENROAD_EXE)
+  }
+  file delete -force $state_dir
+  file mkdir $state_dir
+  proc run_step {step} {
+    set ::env(ECO_STEP) $step
+    set start [clock seconds]
+    exec $::openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $::script >@ stdout 2>@ stderr
+    append_line $::times_file [list $step [expr {[clock seconds] - $start}]]
+  }
+
+  run_step repair
+  if {[llength [read_list $changed_file]]} {
+    for {set round 0} {1} {incr round} {
+      run_step route
+      if {![llength [read_list $release_file]] || $round >= $::env(ECO_RELEASE_ROUNDS)} break
+    }
+    set antenna_repairs $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
+    if {$::env(SKIP_ANTENNA_REPAIR_POST_DRT) || $antenna_repairs eq ""} {
+      set antenna_repairs 0
+    }
+    for {set round 1} {1} {incr round} {
+      set ::env(ECO_ANTENNA_REPAIR) [expr {$round <= $antenna_repairs}]
+      run_step antennas
+      if {![llength [read_list $release_file]]} break
+      run_step route
+    }
+  }
+  run_step finish
+  exit
+}
+set step $::env(ECO_STEP)
+set step_start [clock seconds]
+
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-
-# Routed database, its constraints and extracted parasitics
-# The source is the base variant. Each corner reads the same SPEF, since the
-# flow extracts one.
 set source_dir $::env(ECO_SOURCE_DIR)
-read_db {*}[hier_options] $source_dir/6_final.odb
-read_sdc $source_dir/6_final.sdc
-if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
-  source $::env(LAYER_PARASITICS_FILE)
+if {$step eq "repair"} {
+  read_db {*}[hier_options] $source_dir/6_final.odb
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_db $current_db
 }
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $source_dir/6_final.spef
-}
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-
 set block [ord::get_db_block]
+source [file join [file dirname $script] held_route.tcl]
+
+# Constraints
+# The source is the base variant. Each corner reads the same SPEF, since the flow extracts
+# one.
+if {$step in {repair finish}} {
+  read_sdc $source_dir/6_final.sdc
+  if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
 # Worst setup and hold slack at each corner, in ps
 proc slack_figures {} {
@@ -32,16 +109,6 @@ proc slack_figures {} {
     }
   }
   return $figures
-}
-
-# Cells by name, with master and location, without fill
-proc placed_cells {block} {
-  set cells {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  return $cells
 }
 
 # Pins of each signal net, with their cells' masters and locations
@@ -62,117 +129,198 @@ proc net_pins {block} {
   return $nets
 }
 
-# Clock network
-# Repair times the clock but never buffers or sizes the tree. We set the
-# clock nets dont_touch as well, and clear that again before the database is
-# written. Their cells stay free, since a dont_touch cell's pins take no
-# buffer (RSZ-3006, ODB-0370 at a clock gate's enable).
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
-  set_dont_touch [get_nets [$net getName]]
-  lappend clock_nets $net
-}
-utl::info FLW 70 "[llength $clock_nets] clock nets are dont_touch"
-
-# Repair
-# Nets that repair changes have no parasitics until they are routed, so they
-# are timed with wire load models (EST-0027) while the rest keep the SPEF.
-set figures_before [slack_figures]
-set cells_before [placed_cells $block]
-set pins_before [net_pins $block]
-global_route -start_incremental
-set repairs {design setup hold}
-if {[info exists ::env(ECO_REPAIRS)]} {
-  set repairs $::env(ECO_REPAIRS)
-}
-if {"design" in $repairs} {
-  repair_design_helper
-}
-foreach check {setup hold} {
-  if {$check in $repairs} {
-    repair_timing_helper -$check
+# Nets named in the router's marker report
+proc report_nets {file_name} {
+  if {![file exists $file_name]} {
+    return {}
   }
-}
-set figures_repaired [slack_figures]
-
-# Cells added, resized and removed by repair
-set cells_repaired [placed_cells $block]
-set added 0
-set resized 0
-dict for {name cell} $cells_repaired {
-  if {![dict exists $cells_before $name]} {
-    incr added
-  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $cell 0]} {
-    incr resized
+  set file [open $file_name]
+  set names {}
+  foreach {-> name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    lappend names $name
   }
-}
-set removed 0
-foreach name [dict keys $cells_before] {
-  if {![dict exists $cells_repaired $name]} {
-    incr removed
-  }
-}
-set cells_changed [expr {$added + $resized + $removed}]
-
-# Legalization of new and resized cells
-# Fill stays in place until repair has changed a cell, so that a round with
-# nothing to repair writes the database that it read. Every other placed cell
-# is locked, so that detailed placement moves only the cells that repair added
-# or resized.
-if {$cells_changed} {
-  remove_fillers
-  set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  # New cells stay within 20 um of where repair put them.
-  detailed_placement -max_displacement {20 5}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  close $file
+  return [lsort -unique $names]
 }
 
-# Cells moved by legalization
-set moved 0
-dict for {name cell} [placed_cells $block] {
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [lindex $cell 0]
-      && [dict get $cells_before $name] ne $cell} {
-    incr moved
+# Guides of every net
+# The incremental router rewrites the guides of every net, once when it reads them and again
+# at its end, so a round keeps them and puts them back on each net that it does not route.
+proc saved_guides {block} {
+  set saved {}
+  foreach net [$block getNets] {
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    if {[llength $guides]} {
+      dict set saved [$net getName] $guides
+    }
+  }
+  return $saved
+}
+
+proc restore_guides {block saved routed} {
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $routed $name]} continue
+    $net clearGuides
+    if {![dict exists $saved $name]} continue
+    foreach guide [dict get $saved $name] {
+      lassign $guide layer via_layer box congested connected jumper
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored setIsConnectedToTerm $connected
+      $restored setIsJumper $jumper
+    }
   }
 }
 
-# Wires of changed nets
-# A net whose pins changed or moved loses its wire and is routed again.
-set pins_after [net_pins $block]
-set rerouted 0
-set clocks_rerouted 0
-dict for {name pins} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Repair session
+if {$step eq "repair"} {
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $source_dir/6_final.spef
   }
-  incr rerouted
-  if {[$net getSigType] eq "CLOCK"} {
-    incr clocks_rerouted
-  }
-}
-utl::info FLW 71 "$rerouted nets are routed again, $clocks_rerouted of them clock nets"
-global_route -end_incremental
 
-# Repaired database before detailed route, to route again alone
-if {$rerouted} {
-  write_db $::env(OBJECTS_DIR)/6_eco_repaired.odb
+  # Cells by name, with master and location, without fill
+  proc placed_cells {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+      dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $cells
+  }
+
+  # Clock network
+  # Repair times the clock but never buffers or sizes the tree. We set the clock nets
+  # dont_touch as well, and clear that again before the database is written. Their cells
+  # stay free, since a dont_touch cell's pins take no buffer (RSZ-3006, ODB-0370 at a clock
+  # gate's enable).
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+    set_dont_touch [get_nets [$net getName]]
+    lappend clock_nets $net
+  }
+  utl::info FLW 750 "[llength $clock_nets] clock nets are dont_touch"
+
+  # Repair
+  # Nets that repair changes have no parasitics until they are routed, so they are timed
+  # with wire load models (EST-0027) while the rest keep the SPEF. The incremental global
+  # router starts from the database's own guides.
+  set figures_before [slack_figures]
+  set cells_before [placed_cells $block]
+  set pins_before [net_pins $block]
+  set guides_before [saved_guides $block]
+  read_database_guides
+  global_route -start_incremental
+  set repairs {design setup hold}
+  if {[info exists ::env(ECO_REPAIRS)]} {
+    set repairs $::env(ECO_REPAIRS)
+  }
+  if {"design" in $repairs} {
+    repair_design_helper
+  }
+  foreach check {setup hold} {
+    if {$check in $repairs} {
+      repair_timing_helper -$check
+    }
+  }
+  set figures_repaired [slack_figures]
+
+  # Cells added, resized and removed by repair
+  set cells_repaired [placed_cells $block]
+  set added 0
+  set resized 0
+  dict for {name cell} $cells_repaired {
+    if {![dict exists $cells_before $name]} {
+      incr added
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $cell 0]} {
+      incr resized
+    }
+  }
+  set removed 0
+  foreach name [dict keys $cells_before] {
+    if {![dict exists $cells_repaired $name]} {
+      incr removed
+    }
+  }
+  set cells_changed [expr {$added + $resized + $removed}]
+
+  # Legalization of new and resized cells
+  # Fill stays in place until repair has changed a cell, so that a round with nothing to
+  # repair writes the database that it read. Every other placed cell is locked, so that
+  # detailed placement moves only the cells that repair added or resized.
+  if {$cells_changed} {
+    remove_fillers
+    set_placement_padding -global \
+      -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+      -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+      if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    # New cells stay within 20 um of where repair put them.
+    detailed_placement -max_displacement {20 5}
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+  }
+
+  # Cells moved by legalization
+  set moved 0
+  dict for {name cell} [placed_cells $block] {
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [lindex $cell 0]
+        && [dict get $cells_before $name] ne $cell} {
+      incr moved
+    }
+  }
+
+  # Wires of changed nets
+  # A net whose pins changed, or whose cells moved or were resized, loses its wire and its
+  # guides and gets new guides from the incremental router.
+  set changed_nets {}
+  set changed {}
+  set clocks_changed 0
+  dict for {name pins} [net_pins $block] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    dict set changed $name 1
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    $net clearGuides
+    touch $net
+    lappend changed_nets $name
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clocks_changed
+    }
+  }
+  utl::info FLW 751 "[llength $changed_nets] nets are routed again, $clocks_changed of them clock nets"
+  global_route -end_incremental
+  restore_guides $block $guides_before $changed
+  add_local_guides $changed_nets
+
+  foreach net $clock_nets {
+    unset_dont_touch [get_nets [$net getName]]
+  }
+  write_db $current_db
+  if {[llength $changed_nets]} {
+    write_db $::env(OBJECTS_DIR)/6_eco_repaired.odb
+  }
+  write_list $changed_file $changed_nets
+  write_list $release_file {}
+  write_list $repair_file [dict create figures_before $figures_before figures_repaired $figures_repaired \
+    added $added resized $resized moved $moved removed $removed cells_changed $cells_changed \
+    rerouted [llength $changed_nets] clocks_rerouted $clocks_changed]
+  exit
 }
 
 # Detailed route, with the flow's settings
@@ -185,100 +333,146 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 lappend route_args -verbose 1
-set route_args [concat [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt] $route_args]
-set route_passes 30
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  set route_passes $::env(DETAILED_ROUTE_END_ITERATION)
-}
+set route_args [concat [list -output_drc $drc_report] $route_args]
 
-# The router rips up and routes again every regular net in each tile of a pass
-# that covers the die, with or without a guide and in ripup modes 1, 3 and 4
-# alike. On the bank one such pass takes 40 to 50 minutes on 4 threads however
-# little changed, and the stock schedule makes three of them. We make one, then
-# passes in mode 2, which visit only the tiles around the remaining violations.
-proc route_passes {route_args passes} {
-  detailed_route -single_step_dr {*}$route_args
-  drt::step_dr 7 0 3 8 32 8 1.0 1 1
-  set pass 1
-  while {[drt::detailed_route_num_drvs] > 0 && $pass < $passes} {
-    drt::step_dr 7 [expr {-((2 * $pass) % 7)}] 8 8 32 8 0.95 2 1
-    incr pass
+# Route session
+# The first route takes every changed net. A held net that a route names in its violations,
+# or at a pin without access, is released: it joins the changed nets, loses its wire and
+# guides, and the incremental router gives it new ones. The next route then takes the
+# released nets and the changed nets that the last route named, and holds the other changed
+# nets with their new wires.
+if {$step eq "route"} {
+  set changed {}
+  foreach name [read_list $changed_file] {
+    dict set changed $name 1
   }
-  drt::step_end
-  utl::info FLW 73 "detailed route: $pass passes, [drt::detailed_route_num_drvs] violations"
-}
-
-# A pin without an access point (DRT-1231) stops the router, also on nets
-# that repair did not touch. We destroy those nets' wires as well and route
-# again, up to three times.
-proc route_detailed {block route_args passes} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {route_passes $route_args $passes} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} return
-    if {$attempt > 3 || ![string match *DRT-1231* "$message $output"]} {
-      error $message
-    }
-    set nets {}
-    foreach line [split $output \n] {
-      if {![string match *DRT-1231* $line]} continue
-      foreach word [regexp -all -inline {[^\s()']+} [string map {\\ {}} $line]] {
-        set net [$block findNet $word]
-        if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-          set inst [$block findInst $inst_name]
-          if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
-            set net [[$inst findITerm $pin_name] getNet]
-          }
-        }
-        if {$net ne "NULL" && $net ni $nets} {
-          lappend nets $net
-        }
+  set release [read_list $release_file]
+  set route_set $changed
+  if {[llength $release]} {
+    set route_set {}
+    foreach name [concat $release [report_nets $drc_report]] {
+      if {$name in $release || [dict exists $changed $name]} {
+        dict set route_set $name 1
       }
     }
-    if {![llength $nets]} {
-      error "DRT-1231 names no net: $message"
-    }
-    foreach net $nets {
+    set guides_before [saved_guides $block]
+    read_database_guides
+    global_route -start_incremental
+    set released {}
+    foreach name $release {
+      set net [$block findNet $name]
+      dict set changed $name 1
+      dict set released $name 1
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
+      $net clearGuides
+      touch $net
     }
-    utl::warn FLW 72 "DRT-1231: routing [llength $nets] more nets again"
+    global_route -end_incremental
+    restore_guides $block $guides_before $released
+    add_local_guides $release
   }
+
+  set result [route_changed $route_set $::env(ECO_ROUTE_PASSES)]
+  write_db $current_db
+  write_list $changed_file [dict keys $changed]
+
+  set names $result
+  if {[string is integer -strict $result]} {
+    set names [report_nets $drc_report]
+    if {!$result} {
+      set names {}
+    }
+  }
+  set next {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $changed $name]} continue
+    lappend next $name
+  }
+  write_list $release_file $next
+  if {![string is integer -strict $result]} {
+    set result "pins without access on [llength $result] nets"
+  }
+  set line "route: [dict size $route_set] nets routed, [llength $release] released before it,\
+    violations $result, [llength $next] held nets to release"
+  utl::info FLW 752 $line
+  append_line $notes_file $line
+  exit
 }
 
-if {$rerouted} {
-  route_detailed $block $route_args $route_passes
-  if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-    set antenna_rounds 0
-    while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-      repair_antennas
-      route_detailed $block $route_args $route_passes
-      incr antenna_rounds
+# Antenna session
+# Long rerouted nets can break the rule again. The nets that a repair changes are routed
+# again and checked anew.
+if {$step eq "antennas"} {
+  set violations [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
+  set repaired {}
+  if {$violations && $::env(ECO_ANTENNA_REPAIR)} {
+    set pins_before [net_pins $block]
+    repair_antennas
+    dict for {name pins} [net_pins $block] {
+      if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        lappend repaired $name
+      }
     }
+    write_db $current_db
   }
-  set router_violations [drt::detailed_route_num_drvs]
-} else {
-  set router_violations "none, not run"
+  write_list $release_file $repaired
+  append_line $notes_file "antennas: $violations nets over the rule, [llength $repaired] nets repaired"
+  exit
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# Final session: fill, supplies and the report
 if {![design_is_routed]} {
-  error "ECO left nets unrouted"
+  utl::error FLW 753 "the ECO round left nets unrouted"
 }
-
-# Fill and supplies
-if {$cells_changed} {
+set repair [read_list $repair_file]
+if {[dict get $repair cells_changed]} {
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
 }
-foreach net $clock_nets {
-  unset_dont_touch [get_nets [$net getName]]
-}
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
+
+# Wires against the source
+# Every net whose wire encoding differs from the routed source should be one that the round
+# routed. Extraction reorders the wires in memory, so the comparison comes before it.
+proc net_wires {block} {
+  set wires {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set entries {}
+    set count [$wire count]
+    for {set i 0} {$i < $count} {incr i} {
+      lappend entries [$wire getOpcode $i] [$wire getData $i]
+    }
+    dict set wires [$net getName] $entries
+  }
+  return $wires
+}
+set source_db [odb::dbDatabase_create]
+odb::read_db $source_db $source_dir/6_final.odb
+set source_wires [net_wires [[$source_db getChip] getBlock]]
+odb::dbDatabase_destroy $source_db
+set final_wires [net_wires $block]
+set routed [read_list $changed_file]
+set rewired 0
+set outside {}
+foreach name [lsort -unique [concat [dict keys $source_wires] [dict keys $final_wires]]] {
+  set before [expr {[dict exists $source_wires $name] ? [dict get $source_wires $name] : ""}]
+  set after [expr {[dict exists $final_wires $name] ? [dict get $final_wires $name] : ""}]
+  if {$before eq $after} continue
+  incr rewired
+  if {$name ni $routed} {
+    lappend outside $name
+  }
+}
 
 # Slack on the extracted layout
 define_process_corner -ext_model_index 0 X
@@ -294,17 +488,39 @@ set lines {}
 foreach scene [sta::scenes] {
   foreach check {setup hold} {
     lappend lines [format "%-5s %-5s worst slack %8.1f before, %8.1f after repair, %8.1f routed" $check $scene \
-      [dict get $figures_before $scene $check] [dict get $figures_repaired $scene $check] \
+      [dict get $repair figures_before $scene $check] [dict get $repair figures_repaired $scene $check] \
       [dict get $figures_after $scene $check]]
   }
 }
-lappend lines "cells added $added resized $resized moved $moved removed $removed"
-lappend lines "nets routed again $rerouted, clock nets $clocks_rerouted"
-lappend lines "router violations $router_violations"
-lappend lines "run time [expr {[clock seconds] - $stage_start}] s"
+lappend lines "cells added [dict get $repair added] resized [dict get $repair resized]\
+  moved [dict get $repair moved] removed [dict get $repair removed]"
+lappend lines "nets routed again [dict get $repair rerouted], clock nets [dict get $repair clocks_rerouted],\
+  [llength $routed] with released nets"
+foreach line [split [read_list $notes_file] \n] {
+  if {$line ne ""} {
+    lappend lines $line
+  }
+}
+lappend lines "nets whose wires differ from the source: $rewired, [llength $outside] of them not routed by the round"
+foreach name $outside {
+  lappend lines "  $name"
+}
+lappend lines "nets over the antenna rule: $antenna_nets"
+set total [expr {[clock seconds] - $step_start}]
+foreach entry [concat [split [read_list $times_file] \n] [list [list finish $total]]] {
+  if {[llength $entry] != 2} continue
+  lassign $entry name seconds
+  lappend lines [format "run time %-8s %6d s" $name $seconds]
+  if {$name ne "finish"} {
+    incr total $seconds
+  }
+}
+lappend lines [format "run time %-8s %6d s" total $total]
 set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
 foreach line $lines {
   puts $report $line
   puts $line
 }
 close $report
+utl::info FLW 754 "ECO round: [dict get $repair added] cells added, [dict get $repair resized] resized,\
+  $rewired nets with new wires, $antenna_nets antenna nets, $total s"
