@@ -7,6 +7,7 @@ set changed_file $state_dir/changed.txt
 set release_file $state_dir/release.txt
 set repair_file $state_dir/repair.txt
 set notes_file $state_dir/notes.txt
+set check_file $state_dir/check.txt
 set times_file $state_dir/times.txt
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
 
@@ -52,12 +53,22 @@ if {![info exists ::env(ECO_STEP)]} {
     append_line $::times_file [list $step [expr {[clock seconds] - $start}]]
   }
 
-  run_step repair
-  if {[llength [read_list $changed_file]]} {
+  # Routes, each followed by more routes while the router names held nets, then checks
+  proc route_and_check {} {
     for {set round 0} {1} {incr round} {
       run_step route
-      if {![llength [read_list $release_file]] || $round >= $::env(ECO_RELEASE_ROUNDS)} break
+      if {![llength [read_list $::release_file]] || $round >= $::env(ECO_RELEASE_ROUNDS)} break
     }
+    for {set round 0} {1} {incr round} {
+      run_step check
+      if {![read_list $::check_file] || $round >= $::env(ECO_RELEASE_ROUNDS)} break
+      run_step route
+    }
+  }
+
+  run_step repair
+  if {[llength [read_list $changed_file]]} {
+    route_and_check
     set antenna_repairs $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
     if {$::env(SKIP_ANTENNA_REPAIR_POST_DRT) || $antenna_repairs eq ""} {
       set antenna_repairs 0
@@ -66,7 +77,7 @@ if {![info exists ::env(ECO_STEP)]} {
       set ::env(ECO_ANTENNA_REPAIR) [expr {$round <= $antenna_repairs}]
       run_step antennas
       if {![llength [read_list $release_file]]} break
-      run_step route
+      route_and_check
     }
   }
   run_step finish
@@ -399,6 +410,92 @@ if {$step eq "route"} {
   set line "route: [dict size $route_set] nets routed, [llength $release] released before it,\
     violations $result, [llength $next] held nets to release"
   utl::info FLW 752 $line
+  append_line $notes_file $line
+  exit
+}
+
+# Check session
+# The router does not see corner spacing between a routed net and the special wiring of a
+# held net (run bank-eco-3: 12 markers at sign-off, none in the router's count). The check
+# runs the router's rule check with every net in place, on 20 um tiles around the routed
+# wires. Over the whole die it took 20 GB and was stopped for lack of memory, and a tile
+# takes about 3 GB. Each marker on a routed net counts, and the held nets that it names are
+# released. Markers that touch no routed net are left alone: the routed bank has about 200
+# of them, which sign-off, with its own preparation of the layout, does not report.
+if {$step eq "check"} {
+  set changed {}
+  foreach name [read_list $changed_file] {
+    dict set changed $name 1
+  }
+
+  # Tiles around the routed wires
+  set dbu [$block getDbUnitsPerMicron]
+  set tile [expr {20 * $dbu}]
+  set tiles {}
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach name [dict keys $changed] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} continue
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        for {set x [expr {max(0, [$shape xMin] - $dbu) / $tile}]} {$x <= ([$shape xMax] + $dbu) / $tile} {incr x} {
+          for {set y [expr {max(0, [$shape yMin] - $dbu) / $tile}]} {$y <= ([$shape yMax] + $dbu) / $tile} {incr y} {
+            dict set tiles $x,$y 1
+          }
+        }
+      }
+    }
+  }
+
+  set markers {}
+  set index 0
+  foreach key [lsort [dict keys $tiles]] {
+    lassign [split $key ,] x y
+    set box [list [expr {$x * $tile - $dbu}] [expr {$y * $tile - $dbu}] \
+      [expr {($x + 1) * $tile + $dbu}] [expr {($y + 1) * $tile + $dbu}]]
+    set report $state_dir/check_$index.rpt
+    drt::check_drc -box $box -output_file $report -marker_name eco_check_$index
+    set file [open $report]
+    foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*} [read $file]] {
+      dict set markers $marker 1
+    }
+    close $file
+    incr index
+  }
+
+  set count 0
+  set release {}
+  set lines {}
+  foreach marker [dict keys $markers] {
+    set names {}
+    set routed 0
+    foreach source [regexp -all -inline {net:\S+} $marker] {
+      set name [string range $source 4 end]
+      lappend names $name
+      if {[dict exists $changed $name]} {
+        set routed 1
+      }
+    }
+    if {!$routed} continue
+    incr count
+    lappend lines $marker
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $changed $name]} continue
+      lappend release $name
+    }
+  }
+  set release [lsort -unique $release]
+  write_list $drc_report [join $lines \n]
+  write_list $check_file $count
+  write_list $release_file $release
+  set line "check: [dict size $tiles] tiles, $count markers on routed nets of [dict size $markers],\
+    [llength $release] held nets to release"
+  utl::info FLW 755 $line
   append_line $notes_file $line
   exit
 }
