@@ -366,6 +366,19 @@ placement parasitics, so they are estimates.
      - not run
      - 38 router violations; drc and lvs not run
      - not recorded
+   * - `bank-eco-3 <bank-eco-3.rst>`_
+     - ``llc_bank``
+     - 4dc3b8a and cf99461
+     - ECO round on the routed bank of a build at 6efaa1a (4 threads), changed nets routed with
+       every other net held: 22 cells added, 5 resized, 81 nets routed; sign-off
+       ``--only timing,layout`` (SIGNOFF FAIL on routing)
+     - +12.5 (sign-off)
+     - 0 (sign-off)
+     - +8.2 (sign-off)
+     - not run
+     - 0 router violations; 1 corner spacing marker at sign-off (12 before the rule check);
+       drc and lvs not run
+     - 3,317 (sign-off)
 
 Run time
 --------

@@ -175,11 +175,26 @@ nothing).
 
 The ECO stage that repairs by new cells runs on a routed level by itself (`make -f
 flow/eco/eco.mk bank-eco` or `top-eco`) and writes the ORFS variant `eco`; `make -f
-flow/bank/bank.mk bank-signoff SIGNOFF_ARGS="-D variant=eco"` signs that variant off. `make -f
-flow/eco/eco.mk bank-eco-idle-check` checks that a round with nothing to repair writes the
-database it read, and `bank-eco-compare-fails` that the comparison fails on a changed one. No
-round with new cells has yet been routed to the end (see Open items), so `make signoff` does
-not call it.
+flow/bank/bank.mk bank-signoff SIGNOFF_ARGS="-D variant=eco"` signs that variant off. A round
+repairs slew, load, setup and hold on the routed database with its extracted parasitics, and
+legalizes only the cells that repair added or resized. Every net whose pins changed, or whose
+cells moved or were resized, loses its wire and gets new guides from the incremental global
+router. The detailed router then routes those nets alone, with every other signal net held
+as special wiring that it sees but cannot change (`flow/eco/held_route.tcl`, the same route
+as the release 1.2 stage's). Held nets that the router names in its violations are released
+and routed again. The router does not see corner spacing against held wiring, so its rule
+check then runs with every net in place on tiles around the routed wires, and the held nets
+that share a marker with a routed net are released in the same way, for up to three rounds.
+Antenna repair, fill and the supply connections follow. Each route and check runs in an
+OpenROAD session of its own, since the router keeps state between runs in one session.
+
+In run bank-eco-3 a round of 22 new and 5 resized cells on the routed bank changed the wires
+of 79 nets and no others, in 39 minutes on 4 threads, where one router pass over the whole
+die takes about 40 minutes on 4 threads (run bank-eco-2). Sign-off passed its timing and layout groups
+but routing, where one corner spacing marker was left. `make -f flow/eco/eco.mk
+bank-eco-idle-check` checks that a round with nothing to repair writes the database it read,
+and `bank-eco-compare-fails` that the comparison fails on a changed one. `make signoff` does
+not call the stage.
 
 Other targets: `make model` (Murphi models, outside CI), `make bank-place`, `make top-place`.
 
@@ -338,10 +353,13 @@ The hand-off set (not committed; `doc/integration.rst` describes it):
 - The kit gives one set of extraction rules, so the SPEF that sign-off writes at SS, TT and FF is
   the same file for each level (equal checksums in the hand-off manifest).
 - The ECO stage (`flow/eco`) is not part of `make signoff`, since the bank passes without
-  it. An idle round leaves the database unchanged (run bank-eco-2), but every router pass
-  over the die reroutes every net, so a round with changes still takes a full detailed
-  route; a round that routes only the changed nets is not yet written. On the top, a round's
-  first pass reached 10% in 14.6 minutes on 4 threads with 11,786 violations (run top-route-6).
+  it. Its repair round routes only the changed nets (run bank-eco-3), but its rule check
+  left one corner spacing marker after three rounds, so no round has yet passed sign-off's
+  routing check, and drc and lvs have not been run on a round's result. The release 1.2
+  stage shares the held route but has no rule check yet. On the top, a round's first pass
+  over the die reached 10% in 14.6 minutes on 4 threads with 11,786 violations (run
+  top-route-6), before the round routed only the changed nets; `top-eco` has not been run
+  since.
 - Six-bank behaviour is checked only in the reference model. The RTL accepts `NUM_BANKS` of
   6 or 8 and is frozen at 8, and sign-off lets no bench override a parameter, so every RTL and
   gate-level run, the coverage and the mutant scores are for eight banks. The model's
