@@ -19,7 +19,7 @@ ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 0
 
 # Passes of each route of the changed nets, and routes again with the held nets that the
-# router names in its violations
+# router or its rule check names
 ECO_ROUTE_PASSES ?= 10
 ECO_RELEASE_ROUNDS ?= 3
 

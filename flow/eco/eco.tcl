@@ -36,8 +36,8 @@ proc append_line {file line} {
 # Sessions
 # The router keeps its own copy of the design from one run to the next in a session, and a
 # net that was held in one run and is routed in the next stops it (DRT-0218). The round
-# therefore starts this script again: once to repair, once for each route and each antenna
-# check, and once to fill and write the result. The sessions hand on the database and the
+# therefore starts this script again: once to repair, once for each route, rule check and
+# antenna check, and once to fill and write the result. The sessions hand on the database and the
 # lists of changed nets in the objects folder.
 if {![info exists ::env(ECO_STEP)]} {
   set openroad [info nameofexecutable]

@@ -14,6 +14,8 @@
 # With the other nets held, a pass over the die takes about 20 s, so every pass rips up and
 # routes all changed nets, not only those around violations (ripup mode 2).
 # The result is the number of violations, or the nets of pins without access (DRT-1231).
+# The router does not see corner spacing against the held wiring (run bank-eco-3), so a
+# result of 0 still wants a rule check with every net in place.
 # The callers share the globals block, route_args and state_dir. Passes default to the
 # error log's setting.
 proc route_changed {changed {passes ""}} {
