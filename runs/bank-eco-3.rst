@@ -170,8 +170,11 @@ Results
 Not checked
 -----------
 
-The round's last marker is not mended: a fourth check round or a wider release around each
-marker may do it, and neither was tried. Sign-off ran only its timing and layout groups, so
+The round's last marker is not mended. A third try with five check rounds
+(``ECO_RELEASE_ROUNDS=5``, same repair and routes) released the held net of that marker,
+routed it and its routed neighbour clean, and its next check found two new markers (12, 8,
+2, 1, then 2), so more rounds of the same release do not converge. A wider release around each marker was not
+tried, and the third try was not signed off. Sign-off ran only its timing and layout groups, so
 drc, lvs and the other groups were not run on either try. The release 1.2 stage
 (``flow/eco/error_log_route.tcl``), which now sources the shared route, was not run again,
 and its routes do not have the rule check, so its held nets may hide the same markers.
