@@ -354,8 +354,8 @@ The hand-off set (not committed; `doc/integration.rst` describes it):
   the same file for each level (equal checksums in the hand-off manifest).
 - The ECO stage (`flow/eco`) is not part of `make signoff`, since the bank passes without
   it. Its repair round routes only the changed nets (run bank-eco-3), but its rule check
-  left one corner spacing marker after three rounds, and more rounds made new ones, so no
-  round has yet passed sign-off's
+  left one corner spacing marker after three rounds. A try with five rounds ended with none
+  on the check but was not signed off, so no round has yet passed sign-off's
   routing check, and drc and lvs have not been run on a round's result. The release 1.2
   stage shares the held route but has no rule check yet. On the top, a round's first pass
   over the die reached 10% in 14.6 minutes on 4 threads with 11,786 violations (run
