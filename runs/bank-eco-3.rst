@@ -172,8 +172,8 @@ Not checked
 
 A third try with five check rounds (``ECO_RELEASE_ROUNDS=5``, same repair and routes)
 went past the second try's last marker. Its checks found 12, 8, 2, 1, 2 and then 0 markers
-on routed nets, and the round ended with 81 nets with new wires, none outside the routed
-ones, in 52 minutes::
+on routed nets, and the round routed 83 nets, of which 81 have new wires, and changed no
+other wire, in 52 minutes::
 
     [INFO FLW-0755] check: 41 tiles, 0 markers on routed nets of 194, 0 held nets to release
     [INFO FLW-0754] ECO round: 22 cells added, 5 resized, 81 nets with new wires, 0 antenna nets, 3147 s
