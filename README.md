@@ -142,8 +142,10 @@ the netlist stage, then placement, clocking, scan stitching and routing of the c
 signs it off with `signoff/llc_slice_eco1.toml` into `build/signoff/llc_slice_eco1_full`, and
 runs the top's own checks again on the ECO's database into `build/own_checks/eco1`. With
 `BASE_REFERENCE=<build folder>` it first compares release 1.1's top and bank databases with
-those of another build by checksum. The ECO's routing does not yet converge (run eco-1), so a
-`make signoff` now ends with the ECO's misses.
+those of another build by checksum, and at its end it compares every figure that
+`runs/signoff.csv` holds for `llc_bank` and `llc_slice` with this build's sign-off
+(`base-figures`, which must fail when one recorded figure moves by 1%). The ECO is not yet
+signed off (see Release 1.2), so a `make signoff` now ends with the ECO's misses.
 `make handoff RUN_NAME=<run>`, after `make signoff`, collects the hand-off views in
 `build/handoff/` (`scripts/handoff.mk`): GDS, LEF, Liberty, netlist, SPEF and SDC of both
 levels, the clock table, the bank port budgets and a manifest with checksums.
