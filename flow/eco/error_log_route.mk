@@ -41,6 +41,9 @@ ERROR_LOG_CELL_PADDING ?= 1
 ERROR_LOG_ROUTE_PASSES ?= 5
 ERROR_LOG_RELEASE_ROUNDS ?= 3
 
+# Rule checks around the changed wires, each followed by a route of the nets it names
+ERROR_LOG_CHECK_ROUNDS ?= 3
+
 ERROR_LOG_ROUTE_ORFS = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ERROR_LOG_ROUTE_ROOT)/flow/top/config.mk WORK_HOME=$(ERROR_LOG_WORK) FLOW_HOME=$(FLOW_HOME) \
   FLOW_VARIANT=$(ERROR_LOG_VARIANT) NUM_CORES=$(ERROR_LOG_ROUTE_CORES) DONT_USE_CELLS="$(ASAP7_DONT_USE)" \
@@ -62,6 +65,7 @@ error-log-route:
 	  ERROR_LOG_NEAR=$(ERROR_LOG_NEAR) ERROR_LOG_DISPLACEMENT="$(ERROR_LOG_DISPLACEMENT)" \
 	  ERROR_LOG_CELL_PADDING=$(ERROR_LOG_CELL_PADDING) ERROR_LOG_FOLLOW_FLOP=$(ERROR_LOG_FOLLOW_FLOP) \
 	  ERROR_LOG_ROUTE_PASSES=$(ERROR_LOG_ROUTE_PASSES) ERROR_LOG_RELEASE_ROUNDS=$(ERROR_LOG_RELEASE_ROUNDS) \
+	  ERROR_LOG_CHECK_ROUNDS=$(ERROR_LOG_CHECK_ROUNDS) \
 	  ERROR_LOG_SCAN_ORDER=$(ERROR_LOG_ROUTE_ROOT)/flow/top/scan_order.tcl ERROR_LOG_CHAINS="8 9" \
 	  ERROR_LOG_OUTPUT_DIR=$(ERROR_LOG_VARIANT_DIR) ERROR_LOG_ROUTE_REPORT=$(ERROR_LOG_VARIANT_REPORTS)/6_error_log_route.rpt
 

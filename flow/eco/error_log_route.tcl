@@ -64,7 +64,11 @@ if {![info exists ::env(ERROR_LOG_STEP)]} {
     run_step route
     if {![llength [read_list $release_file]] || $round >= $::env(ERROR_LOG_RELEASE_ROUNDS)} break
   }
-  run_step repair
+  for {set round 1} {$round <= $::env(ERROR_LOG_CHECK_ROUNDS)} {incr round} {
+    run_step check
+    if {![llength [read_list $release_file]]} break
+    run_step route
+  }
   for {set round 1} {1} {incr round} {
     set ::env(ERROR_LOG_REPAIR) [expr {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)}]
     run_step antennas
@@ -282,37 +286,79 @@ if {$step eq "route"} {
   exit
 }
 
-# Repair session
-# Violations that the held routes leave are between a changed net and held wiring that
-# it cannot move. The router's own repair passes, with every net free, rip up only the
-# nets in the tiles around those violations (in run eco-3, 18 violations cleared in one
-# pass that gave 22 nets new wires). It runs also after a clean held route, because the
-# router does not check corner spacing against held special wiring (run bank-eco-3).
-if {$step eq "repair"} {
-  set wires_before [net_wires $block]
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
+# Rule check session
+# The router checks neither corner spacing nor end-of-line rules against held wiring (run
+# eco-5: 141 corner spacing markers at sign-off and none in the router's count). Its rule
+# check runs with every net in place, on 50 um tiles around the changed wires, and every net
+# of a marker that touches a changed net is routed again. A 20 um tile took 12 to 19 s, and a
+# box over the whole die ran out of memory (run bank-eco-3), so the tiles stay small.
+if {$step eq "check"} {
+  set changed {}
+  foreach name [read_list $changed_file] {
+    dict set changed $name 1
   }
-  detailed_route -single_step_dr {*}$::route_args
-  for {set pass 0} {$pass < $::env(ERROR_LOG_ROUTE_PASSES)} {incr pass} {
-    drt::step_dr 7 [expr {-((2 * $pass) % 7)}] 8 8 32 8 0.95 0 1
-    if {[drt::detailed_route_num_drvs] == 0} break
-  }
-  drt::step_end
-  set violations [drt::detailed_route_num_drvs]
-  set repaired {}
-  dict for {name entries} [net_wires $block] {
-    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $entries} {
-      lappend repaired $name
+  set tile [expr {50 * $dbu}]
+  set tiles {}
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    $path_iterator begin [$net getWire]
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        for {set x [expr {max(0, [$shape xMin] - $dbu) / $tile}]} {$x <= ([$shape xMax] + $dbu) / $tile} {incr x} {
+          for {set y [expr {max(0, [$shape yMin] - $dbu) / $tile}]} {$y <= ([$shape yMax] + $dbu) / $tile} {incr y} {
+            dict set tiles $x,$y 1
+          }
+        }
+      }
     }
   }
-  write_db $current_db
-  write_list $violations_file $violations
-  write_list $changed_file [lsort -unique [concat [read_list $changed_file] $repaired]]
-  append_line $notes_file "repair: [expr {$pass + 1}] passes with every net free, $violations violations left,\
-    [llength $repaired] nets with new wires"
-  utl::info FLW 738 "repair route: $violations violations, [llength $repaired] nets with new wires"
-  step_done "repair route"
+
+  set markers {}
+  set index 0
+  foreach key [lsort [dict keys $tiles]] {
+    lassign [split $key ,] x y
+    set report $state_dir/check_$index.rpt
+    drt::check_drc -box [list [expr {$x * $tile - $dbu}] [expr {$y * $tile - $dbu}] \
+      [expr {($x + 1) * $tile + $dbu}] [expr {($y + 1) * $tile + $dbu}]] \
+      -output_file $report -marker_name error_log_check_$index
+    set file [open $report]
+    foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*} [read $file]] {
+      dict set markers $marker 1
+    }
+    close $file
+    incr index
+  }
+
+  set count 0
+  set release {}
+  foreach marker [dict keys $markers] {
+    set names [lmap source [regexp -all -inline {net:\S+} $marker] {string range $source 4 end}]
+    set touches 0
+    foreach name $names {
+      if {[dict exists $changed $name]} {
+        set touches 1
+      }
+    }
+    if {!$touches} continue
+    incr count
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        lappend release $name
+      }
+    }
+  }
+  write_list $release_file [lsort -unique $release]
+  write_list $violations_file $count
+  append_line $notes_file "check: [dict size $tiles] tiles, $count markers on changed nets of\
+    [dict size $markers], [llength [lsort -unique $release]] nets to route again"
+  utl::info FLW 738 "rule check: $count markers on changed nets in [dict size $tiles] tiles"
+  step_done "rule check"
   exit
 }
 
