@@ -455,12 +455,13 @@ Routed timing of the error log
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tag's paths are judged on the routed ECO database and not from a wire estimate, since
-they follow routes that release 1.1 already closes. The slacks below are taken from run
-eco-1. Slack at SS is the worst setup slack and slack at FF the worst hold slack. A one-cycle
+they follow routes that release 1.1 already closes. The slacks below are from run eco-6, one
+corner to a timing session with sign-off's ``func`` constraints on the routed parasitics.
+Slack at SS is the worst setup slack and slack at FF the worst hold slack. A one-cycle
 budget is the 909 ps period less 27 ps of setup uncertainty, and the return chain's is its
 share outside the bank (Clock tree and budgets).
 
-.. list-table:: Error log paths, routed (run eco-1)
+.. list-table:: Error log paths, routed (run eco-6)
    :header-rows: 1
 
    * - Path
@@ -473,26 +474,26 @@ share outside the bank (Clock tree and budgets).
      - ``ret_out_tag`` of banks 0 and 1
      - Tag copy
      - 545 ps (60%)
-     - (from run eco-1)
-     - (from run eco-1)
+     - +146.7 ps
+     - +123.5 ps
    * - Tag across the die
      - Tag copy
      - Registered tag
      - 882 ps
-     - (from run eco-1)
-     - (from run eco-1)
+     - +27.0 ps
+     - +326.8 ps
    * - Error event, as in release 1.1
      - ``data_err``
      - Event pulse of ``CNT_DATA_ERR``
      - 882 ps
-     - (from run eco-1)
-     - (from run eco-1)
+     - +25.7 ps
+     - +348.5 ps
    * - Log write
      - Registered tag and event pulse
      - ``ERR_LOG``
      - 882 ps
-     - (from run eco-1)
-     - (from run eco-1)
+     - +561.8 ps
+     - +21.4 ps
 
 Sizes
 -----
@@ -530,7 +531,7 @@ clean-3 and clean-6, and the slice adds eight banks to the top. A placed count t
 standard cell of the final database except taps and fill, so it includes the clock tree, the
 repair and hold buffers and, at the top, the tie cells (1,245 in clean-3). The SRAM clock
 gates of release 1.1 are in its counts. Release 1.2 changes only the top logic, by the error
-log's 26 flops and their repeaters, and its placed top count is (from run eco-1).
+log's 26 flops and their repeaters, and its placed top count is 25,016 cells (run eco-5).
 
 ``NUM_BANKS`` is set to 6 or 8, whichever brings the slice nearer 192,000 cells at the first
 synthesis, and the bank outline follows that choice.

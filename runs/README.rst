@@ -402,12 +402,12 @@ placement parasitics, so they are estimates.
      - ``llc_slice_eco1``
      - bc51576
      - eco-3 with SLVT cone gates and a repair route with every net free, then the ECO's
-       full sign-off and own checks
-     - +4.9 (flow timing)
+       full sign-off and own checks (all own checks pass)
+     - +4.9 (sign-off)
      - 0
-     - +5.4
+     - +5.4 (sign-off)
      - not run
-     - 0 router violations; sign-off lvs found 22 shorts
+     - sign-off: 22 lvs shorts, 141 corner spacing markers, drc 135; 787 nets routed again
      - not recorded
    * - `bank-eco-3 <bank-eco-3.rst>`_
      - ``llc_bank``

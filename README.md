@@ -213,14 +213,22 @@ on cells added and nets routed again that were set before the first routed run).
 
 | Part | State | Where |
 |---|---|---|
-| Specification, reference model | done | `doc/interface.rst`, `doc/spec.rst`, `model/` |
+| Specification, reference model | done; the routed timing table of `doc/spec.rst` is from run eco-6 | `doc/interface.rst`, `doc/spec.rst`, `model/` |
 | RTL and bench patches | done; the patched bench passes on the patched RTL and fails on release 1.1's and on four broken copies | `eco/`, CI's `ci-eco` |
-| Function of the patched design | lock, design, bench, coverage and mutants pass | run eco-1 |
-| Synthesis and netlist stage | done: 38 changed registers, 184 cells added, 85 removed, every changed cone proved equal to the patched netlist | run eco-1 |
-| Placement, clocking, scan and routing | 392 cells added (ceiling 420); the router ends with 38 violations in the CSR block | run eco-1 |
-| ECO sign-off, in part (`--only`) | `frozen` passes with its `except` list; setup at SS misses by 59.2 ps on two tag copies; 773 nets routed again against the ceiling of 620 | run eco-1 |
-| Full ECO sign-off and own checks on its database | not run | |
+| Function of the patched design | lock, design, bench, coverage and mutants pass | runs eco-1, clean-7, eco-5 |
+| Synthesis and netlist stage | done: 38 changed registers, 184 cells added, 85 removed, every changed cone proved equal to the patched netlist | runs eco-1, clean-7 |
+| Placement, clocking, scan and routing | 392 cells added (ceiling 420), none of release 1.1's moved or resized; the tag copies start on SDFHx4 SLVT flops and the copied gates are SLVT; held nets under new cells are routed again | runs eco-3 to eco-6 |
+| Timing | met at sign-off in eco-5: setup +4.9 ps at SS (release 1.1: +7.3), hold +5.4 ps at FF (+5.8); the tag copies +25.7 ps at SS where eco-1 missed by 59.2 | runs eco-5, eco-6 |
+| Equivalence, `frozen`, every other function, timing and power check of the ECO's sign-off | pass | run eco-5 |
+| Own checks on the ECO's database | all pass, each with its bad input | run eco-5 |
+| Routing rules | ECO6_RULES | runs eco-5, eco-6 |
+| Nets routed again | missed: 773, 799 and 787 against the ceiling of 620 in three attempts; ECO6_NETS | `signoff/pending` |
 | Release run, records, `--release`, hand-off | not run | |
+
+The ECO takes about 36 minutes on six threads from the netlist stage's database (35.1 in
+eco-5, 37.6 in eco-6, with other work on the machine), against 44 to 55 minutes for the top's
+full flow (clean-6, clean-7). The base top rebuilt from an empty `build/` in clean-7 equals
+release 1.1 in every figure recorded for it.
 
 Release 1.2 is not signed off. Release 1.1 below is the signed-off release.
 
@@ -359,7 +367,8 @@ The hand-off set (not committed; `doc/integration.rst` describes it):
   left one corner spacing marker after three rounds. A try with five rounds ended with none
   on the check but was not signed off, so no round has yet passed sign-off's
   routing check, and drc and lvs have not been run on a round's result. The release 1.2
-  stage shares the held route but has no rule check yet. On the top, a round's first pass
+  stage shares the held route, and its own rule check (run eco-7) has not been signed off.
+  On the top, a round's first pass
   over the die reached 10% in 14.6 minutes on 4 threads with 11,786 violations (run
   top-route-6), before the round routed only the changed nets; `top-eco` has not been run
   since.
