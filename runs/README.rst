@@ -409,6 +409,28 @@ placement parasitics, so they are estimates.
      - not run
      - sign-off: 22 lvs shorts, 141 corner spacing markers, drc 135; 787 nets routed again
      - not recorded
+   * - `eco-6 <eco-6.rst>`_
+     - ``llc_slice_eco1``
+     - 35e3f54
+     - eco-5 with the held nets that cross new cells routed again; full sign-off and own
+       checks (all own checks pass)
+     - +5.5 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - not run
+     - sign-off: 2 lvs shorts, 178 corner spacing markers, drc 169; 850 nets routed again
+     - not recorded
+   * - `eco-7 <eco-7.rst>`_
+     - ``llc_slice_eco1``
+     - b6c6370
+     - eco-6 with a rule check after the held routes; stopped in its first route after the
+       first check
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - 258 markers on changed nets at the first check, 310 nets to route again
+     - not recorded
    * - `bank-eco-3 <bank-eco-3.rst>`_
      - ``llc_bank``
      - 4dc3b8a and cf99461

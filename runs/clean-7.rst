@@ -26,12 +26,14 @@ Release 1.1 rebuilt
      - 18 of 18 equal
    * - ``llc_slice``
      - SIGNOFF PASS, 30 passed
-     - flat timing, clock table, port timing, physical targets and scan shift (10 chains)
-       pass and fail on their bad inputs; IR shares and power breakdown: see below
+     - flat timing, clock table, port timing, physical targets, scan shift (10 chains), IR
+       shares (VDD 1.91% of 3%) and power breakdown pass, each also failed on its bad input;
+       the last two were run by hand after the stop
      - 19 of 19 equal (setup +7.26 ps, hold +5.83 ps, 333.168 mW, 434,875 um of wire)
 
 The comparison was made with ``scripts/base_compare.py``, written after this run, since the
-build of clean-6 is gone with its machine. SHA-256 of this build's results, for later runs to
+build of clean-6 is gone with its machine (``make base-figures`` on this build passes, and
+fails on a copy of the records with one figure moved by 1%). SHA-256 of this build's results, for later runs to
 compare with ``make base-compare BASE_REFERENCE=...`` or by hand::
 
     2854345ff7a429ac...  flow/llc_slice/results/asap7/llc_slice/base/6_final.odb

@@ -221,8 +221,8 @@ on cells added and nets routed again that were set before the first routed run).
 | Timing | met at sign-off in eco-5: setup +4.9 ps at SS (release 1.1: +7.3), hold +5.4 ps at FF (+5.8); the tag copies +25.7 ps at SS where eco-1 missed by 59.2 | runs eco-5, eco-6 |
 | Equivalence, `frozen`, every other function, timing and power check of the ECO's sign-off | pass | run eco-5 |
 | Own checks on the ECO's database | all pass, each with its bad input | run eco-5 |
-| Routing rules | ECO6_RULES | runs eco-5, eco-6 |
-| Nets routed again | missed: 773, 799 and 787 against the ceiling of 620 in three attempts; ECO6_NETS | `signoff/pending` |
+| Routing rules | missed: corner and end-of-line spacing between routed and held wiring in the CSR block (141 corner spacing markers in eco-5, 178 in eco-6), which the router does not check against held wiring; lvs shorts 22 in eco-5 and 2 in eco-6, after held nets under new cells were routed again; a rule check in the stage (eco-7) is not yet signed off | runs eco-5 to eco-7 |
+| Nets routed again | missed in three attempts against the ceiling of 620: 773 (eco-1), 799 by the stage's count (eco-4) and 787 (eco-5) | `signoff/pending` |
 | Release run, records, `--release`, hand-off | not run | |
 
 The ECO takes about 36 minutes on six threads from the netlist stage's database (35.1 in
