@@ -2,18 +2,34 @@
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
+FLOW_HOME ?= /opt/orfs/flow
 
 SIGNOFF_OUT := build/signoff
 LEVELS := llc_bank llc_slice
 
-.PHONY: ci ci-function ci-eco ci-model ci-flow ci-early model bank-place top-place signoff signoff-bank \
+.PHONY: ci ci-function ci-eco ci-model ci-views ci-flow ci-early model bank-place top-place signoff signoff-bank \
   signoff-top handoff clean
 
 # Checks of every landing, in the order that fails fastest
-ci: ci-model ci-function ci-eco ci-flow ci-early
+ci: ci-model ci-views ci-function ci-eco ci-flow ci-early
 
 ci-model:
 	python3 -m pytest -q model/test_llc_model.py
+
+# The views check on a view of three flops: it passes when every input keeps its checks
+# and fails when a setup false path has dropped one, as the bank's flow constraints did.
+CI_VIEWS := build/ci_views
+ci-views:
+	mkdir -p $(CI_VIEWS)
+	for false_setup in 0 1 ; do \
+	  FLOW_HOME=$(FLOW_HOME) VIEWS_FALSE_SETUP=$$false_setup VIEWS_OUT=$(CI_VIEWS)/false_setup_$$false_setup.lib \
+	    sta -no_splash -exit tests/cases/views_one_flop.tcl > $(CI_VIEWS)/false_setup_$$false_setup.log 2>&1 || exit 1 ; \
+	done
+	python3 scripts/views_check.py $(CI_VIEWS)/false_setup_0.lib --setup-only rst
+	python3 scripts/views_check.py $(CI_VIEWS)/false_setup_1.lib --setup-only rst > $(CI_VIEWS)/false_setup_1.txt ; \
+	[ $$? -eq 1 ] && grep -q "^FAIL .* se: no setup check" $(CI_VIEWS)/false_setup_1.txt || \
+	  { echo "ci-views: FAIL, the view without se's setup check passed"; cat $(CI_VIEWS)/false_setup_1.txt; exit 1; }
+	@echo "ci-views: the view without se's setup check failed as it must"
 
 ci-function:
 	signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants
@@ -92,15 +108,15 @@ error-log-clock-check error-log-clock-check-fails:
 # Both levels from the checkout to GDS, bank first, then sign-off of each level and the
 # project's own checks, each followed by its run on a bad input. The bank's sign-off and
 # checks run beside the top's flow, on three threads, since the top's detailed route keeps
-# only about seven of its twelve busy. The release 1.2 ECO is then built on the routed top
-# and signed off beside the top's sign-off (signoff-eco). Every check runs even when an
-# earlier one fails; the list of misses comes at the end.
-BANK_CHECKS := signoff-bank bank-port-skew bank-port-skew-fails physical-bank physical-bank-fails \
-  scan-shift-bank scan-shift-bank-fails xcheck xcheck-fails
+# only about seven of its twelve busy. Every check runs even when an earlier one fails; the
+# list of misses comes at the end. The release 1.2 ECO is not part of it: make signoff-eco,
+# on a build that make signoff has finished, builds and signs it off.
+BANK_CHECKS := signoff-bank views-bank views-bank-fails bank-port-skew bank-port-skew-fails \
+  physical-bank physical-bank-fails scan-shift-bank scan-shift-bank-fails xcheck xcheck-fails
 TOP_BESIDE := flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fails \
   port-timing port-timing-fails physical-top physical-top-fails scan-shift-top scan-shift-top-fails
 TOP_AFTER := physical-ir physical-ir-fails power-breakdown power-breakdown-fails
-OWN_CHECKS := $(filter-out signoff-%,$(BANK_CHECKS)) $(TOP_BESIDE) $(TOP_AFTER)
+OWN_CHECKS := $(filter-out signoff-% views-%,$(BANK_CHECKS)) $(TOP_BESIDE) $(TOP_AFTER)
 MISSES := build/own_checks/misses.txt
 TOP_SIGNOFF_START := build/signoff_top_start.stamp
 .PHONY: $(OWN_CHECKS) signoff-top-flow signoff-bank-checks signoff-top-beside top-checks-beside
@@ -117,10 +133,9 @@ signoff:
 	mkdir -p build/own_checks
 	rm -f $(MISSES)
 	$(MAKE) -j2 signoff-top-flow signoff-bank-checks
-	$(MAKE) base-compare || echo base-compare >> $(MISSES)
 	touch $(TOP_SIGNOFF_START)
-	$(MAKE) -j3 signoff-top-beside top-checks-beside signoff-eco
-	for check in $(TOP_AFTER) base-figures base-figures-fails ; do \
+	$(MAKE) -j2 signoff-top-beside top-checks-beside
+	for check in $(TOP_AFTER) ; do \
 	  $(MAKE) $$check || echo $$check >> $(MISSES) ; \
 	done
 	@echo "signoff: $$(( ($$(date +%s) - $$(cat build/signoff_start.txt)) / 60 )) minutes"
@@ -132,8 +147,7 @@ signoff-top-flow:
 	$(MAKE) -j1 -f flow/top/top.mk top-route $(SIGNOFF_BANK)
 
 # The top's sign-off spends most of its time in drc, so the own checks that need only its
-# parasitics, or nothing of it, run beside it, and so does the ECO once those parasitics
-# are written. The top keeps eight threads, the ECO's flow takes six and its sign-off four.
+# parasitics, or nothing of it, run beside it. The top keeps eight threads.
 signoff-top-beside:
 	$(MAKE) signoff-top SIGNOFF_ARGS="-j 8" || echo signoff-top >> $(MISSES)
 
@@ -150,12 +164,31 @@ signoff-bank-checks:
 signoff-bank:
 	$(MAKE) -f flow/bank/bank.mk bank-signoff
 
+# The bank's views: every input with its setup and hold checks, at each corner, so that the
+# top's sign-off times every path into a bank in both modes. The bad input is the slow view
+# without scan_en's setup check.
+VIEWS_CHECK := build/own_checks/views
+.PHONY: views-bank views-bank-fails
+
+views-bank:
+	mkdir -p $(VIEWS_CHECK)
+	python3 scripts/views_check.py $(foreach corner,slow typical fast,$(ROUTED_BANK_VIEWS)/llc_bank_$(corner).lib) \
+	  --report $(VIEWS_CHECK)/llc_bank.txt
+
+views-bank-fails:
+	mkdir -p $(VIEWS_CHECK)/bad
+	python3 tests/cases/views_drop_arc.py $(ROUTED_BANK_VIEWS)/llc_bank_slow.lib $(VIEWS_CHECK)/bad/llc_bank_slow.lib scan_en
+	python3 scripts/views_check.py $(VIEWS_CHECK)/bad/llc_bank_slow.lib > $(VIEWS_CHECK)/bad/llc_bank.txt ; \
+	[ $$? -eq 1 ] && grep -q "^FAIL .* scan_en: no setup check" $(VIEWS_CHECK)/bad/llc_bank.txt || \
+	  { echo "views-bank-fails: FAIL, the view without scan_en's setup check passed"; exit 1; }
+	@echo "views-bank-fails: the view without scan_en's setup check failed as it must"
+
 signoff-top:
 	$(MAKE) -f flow/top/top.mk top-signoff $(SIGNOFF_BANK)
 
-# Release 1.1's top against a reference build, by checksum, so that a release run shows
-# that the ECO starts from the signed-off database:
-#   make signoff BASE_REFERENCE=<folder of the reference build>
+# The top against a reference build, by checksum, so that an ECO run shows that it starts
+# from the signed-off database:
+#   make base-compare BASE_REFERENCE=<folder of the reference build>
 # Without a reference nothing is compared. The layout is left out, since its file holds the
 # time at which it was written.
 BASE_REFERENCE ?=
@@ -175,8 +208,8 @@ base-compare:
 	done ; \
 	exit $$differ
 
-# Release 1.1's levels rebuilt: every figure recorded for them in runs/signoff.csv against
-# this build's sign-off, for builds whose reference folder is gone
+# The levels rebuilt: every figure recorded for them in runs/signoff.csv against this
+# build's sign-off, for builds whose reference folder is gone, before an ECO run
 BASE_REPORTS := llc_bank=build/signoff/llc_bank_full/report.json llc_slice=build/signoff/llc_slice_full/report.json
 BASE_FIGURES_BAD := build/own_checks/base_figures/moved.csv
 .PHONY: base-figures base-figures-fails
@@ -192,11 +225,13 @@ base-figures-fails:
 	  echo "base-figures-fails: FAIL, a moved figure passed" ; exit 1 ; \
 	else echo "base-figures-fails: the moved figure failed as it must" ; fi
 
-# Release 1.2 ECO sign-off
-# It starts once the top's sign-off has extracted release 1.1's parasitics. Each own check of
-# the top runs again on the ECO's database, netlist, parasitics and configuration, with its
-# run on a bad input, into build/own_checks/eco1, after the ECO stage's own checks. The
-# bank's own checks read only the bank, which the ECO leaves as it is, so they run once.
+# Release 1.2 ECO sign-off, on a build that make signoff has finished
+# The levels' figures must first equal those recorded in runs/signoff.csv, so that the ECO
+# starts from the signed-off design. Each own check of the top runs again on the ECO's
+# database, netlist, parasitics and configuration, with its run on a bad input, into
+# build/own_checks/eco1, after the ECO stage's own checks. The bank's own checks read only
+# the bank, which the ECO leaves as it is, so they are not run again. Its misses are listed
+# in build/own_checks/eco1_misses.txt.
 ECO_SIGNOFF ?= build/signoff/llc_slice_eco1_full
 ECO_OWN_CHECKS ?= build/own_checks/eco1
 ECO_SIGNOFF_START := build/signoff_eco1_start.stamp
@@ -207,17 +242,26 @@ ECO_CHECK_VARS = OWN_CHECKS=$(ECO_OWN_CHECKS) TOP_NETLIST=$(ECO_SIGNOFF)/layout/
 ECO_OWN_BESIDE := $(addprefix eco1-,$(TOP_BESIDE) xcheck xcheck-fails)
 ECO_BESIDE := $(ECO_STAGE_CHECKS) $(ECO_OWN_BESIDE)
 ECO_AFTER := $(addprefix eco1-,$(TOP_AFTER))
-.PHONY: signoff-eco signoff-eco-beside eco-checks-beside signoff-eco-top $(ECO_OWN_BESIDE) $(ECO_AFTER)
+.PHONY: signoff-eco signoff-eco-run signoff-eco-beside eco-checks-beside signoff-eco-top $(ECO_OWN_BESIDE) $(ECO_AFTER)
 
 signoff-eco:
+	$(MAKE) signoff-eco-run MISSES=$(CURDIR)/build/own_checks/eco1_misses.txt
+
+signoff-eco-run:
+	mkdir -p build/own_checks
+	rm -f $(MISSES)
+	for check in base-figures base-figures-fails ; do \
+	  $(MAKE) $$check || echo $$check >> $(MISSES) ; \
+	done
 	$(MAKE) -f scripts/timing.mk parasitics-wait PARASITICS_AFTER=$(CURDIR)/$(TOP_SIGNOFF_START) || \
-	  echo "signoff-eco: the ECO starts without release 1.1's parasitics"
+	  echo "signoff-eco: the ECO starts without the top's parasitics"
 	$(MAKE) eco-route || echo eco-route >> $(MISSES)
 	touch $(ECO_SIGNOFF_START)
 	$(MAKE) -j2 signoff-eco-beside eco-checks-beside
 	for check in $(ECO_AFTER) ; do \
 	  $(MAKE) $$check || echo $$check >> $(MISSES) ; \
 	done
+	if [ -s $(MISSES) ] ; then echo "signoff-eco: misses:" ; cat $(MISSES) ; exit 1 ; fi
 
 signoff-eco-beside:
 	$(MAKE) signoff-eco-top SIGNOFF_ARGS="-j 4" || echo signoff-eco-top >> $(MISSES)

@@ -58,8 +58,11 @@ verdict.
    * - ``llc_slice/llc_slice.lef``
      - Abstract: outline, signal and supply pins, obstructions
    * - ``llc_slice/llc_slice_{slow,typical,fast}.lib``
-     - Timing model at SS, TT and FF, written under the flow's constraints (``func``, with
-       the scan ports at their shift budgets)
+     - Timing model at SS, TT and FF, written under sign-off's ``shift`` constraints, so
+       that every input carries a setup and a hold check (``rst_n`` and ``ring_rst_n`` a
+       setup check alone), ``scan_en`` among them. ``func`` differs only by holding the scan
+       ports still, which the chip's own ``func`` constraints do by case analysis. The bank's
+       views are written the same way, and the hand-off stops if a view lacks a check
    * - ``llc_slice/llc_slice.v``
      - Routed netlist, with ``llc_bank`` as a cell
    * - ``llc_slice/llc_slice_{SS,TT,FF}.spef``
@@ -467,8 +470,10 @@ the top's registers, at SS in ``func`` mode:
 
 The minimum delay is 0 at every port, so the slice is timed for hold with no delay outside
 it, and any delay on the chip's side adds to the hold margin. ``rst_n`` and ``ring_rst_n``
-have no hold check, and their paths are bounded to one core period after the launching
-edge.
+have no hold check. They take the budgets of their clocks' ports (``rst_n`` the ``w_*``
+budget against ``clk``, ``ring_rst_n`` the ``ring_*`` budget against ``ring_clk``), and each
+reset's path is bounded to one period of its own clock after the launching edge: 909 ps for
+``rst_n``, 4 ns for ``ring_rst_n`` in ``func``.
 
 The bank partition is budgeted the same way, as the share of the period that each port
 spends outside the bank (``spec.rst``, Clock tree and budgets). ``timing/port_budgets.rst``

@@ -38,13 +38,14 @@ INPUTS = $(BANK_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)
   $(foreach session,$(SESSIONS),$(FLAT)/$(session)/figures.tsv) $(FLAT)/budgets/func.sdc $(FLAT)/budgets/shift.sdc \
   $(BANK_SDC) $(TOP_SDC) $(CLOCK_LIMITS)
 
-.PHONY: handoff inputs signoff-match views mode-sdc collect gds-check timing-tables manifest handoff-fails FORCE
+.PHONY: handoff inputs signoff-match views views-check mode-sdc collect gds-check timing-tables manifest handoff-fails FORCE
 
 handoff:
 	@[ -n "$(RUN_NAME)" ] || { echo "handoff: FAIL, name the run that made the databases (RUN_NAME=...)"; exit 1; }
 	$(MAKE) -f scripts/handoff.mk inputs
 	$(MAKE) -f scripts/handoff.mk signoff-match
 	$(MAKE) -f scripts/handoff.mk views mode-sdc
+	$(MAKE) -f scripts/handoff.mk views-check
 	rm -rf $(HANDOFF)
 	$(MAKE) -f scripts/handoff.mk collect gds-check timing-tables
 	$(MAKE) -f scripts/handoff.mk manifest
@@ -89,7 +90,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 $(TOP_VIEWS)/llc_slice_%.lib: $(HANDOFF_WORK)/llc_slice_views.sources flow/common/views.tcl flow/common/stage_report.tcl
 	rm -f $@
 	start=$$(date +%s); \
-	VIEW_CORNER=$* VIEW_DIR=$(abspath $(TOP_VIEWS)) VIEW_SDC=$(abspath $(TOP_SDC)) \
+	VIEW_MODE=shift VIEW_CORNER=$* VIEW_DIR=$(abspath $(TOP_VIEWS)) VIEW_SDC=$(abspath $(TOP_SDC)) \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$* > /dev/null; \
 	status=$$?; echo "handoff: llc_slice $* views took $$(( $$(date +%s) - start )) s, status $$status"; \
 	[ $$status -eq 0 ] && [ -s $@ ] || { echo "handoff: FAIL, no $@, see $(TOP_WORK)/logs"; rm -f $@; exit 1; }
@@ -98,6 +99,14 @@ $(TOP_VIEWS)/llc_slice.lef: $(TOP_VIEWS)/llc_slice_typical.lib
 	@[ -s $@ ] || { echo "handoff: FAIL, the typical session wrote no $@"; exit 1; }
 
 views: $(foreach corner,$(CORNERS),$(TOP_VIEWS)/llc_slice_$(corner).lib) $(TOP_VIEWS)/llc_slice.lef
+
+# Every input of both levels' views with its setup and hold checks; the two resets, whose
+# hold is no path, with their setup check
+views-check:
+	python3 scripts/views_check.py $(foreach corner,$(CORNERS),$(BANK_VIEWS)/llc_bank_$(corner).lib) \
+	  --report $(HANDOFF_WORK)/views_llc_bank.txt
+	python3 scripts/views_check.py $(foreach corner,$(CORNERS),$(TOP_VIEWS)/llc_slice_$(corner).lib) \
+	  --setup-only rst_n ring_rst_n --report $(HANDOFF_WORK)/views_llc_slice.txt
 
 # Constraints of each mode, written out by the timer on the routed netlist at SS
 # The SDC files of the flow are scripts that pick the mode and find their reference
@@ -179,4 +188,8 @@ handoff-fails:
 	python3 $(SCRIPTS)/timing_tables.py --flat $(FAILS)/stale --limits $(CLOCK_LIMITS) --budgets $(BANK_VIEWS) --out $(FAILS)/timing \
 	  --inputs $(BANK_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v | tee $(FAILS)/stale.log ; \
 	grep -q "is older than" $(FAILS)/stale.log || { echo "handoff-fails: FAIL, stale sessions passed"; exit 1; }
+	python3 tests/cases/views_drop_arc.py $(TOP_VIEWS)/llc_slice_slow.lib $(FAILS)/llc_slice_slow.lib scan_en
+	python3 scripts/views_check.py $(FAILS)/llc_slice_slow.lib --setup-only rst_n ring_rst_n > $(FAILS)/views.log ; \
+	[ $$? -eq 1 ] && grep -q "^FAIL .* scan_en: no setup check" $(FAILS)/views.log || \
+	  { echo "handoff-fails: FAIL, a view without scan_en's setup check passed"; exit 1; }
 	@echo "handoff-fails: every bad input stopped the hand-off as it must"

@@ -82,7 +82,7 @@ bank-route-report:
 # Liberty at each corner, each in a session of its own, and the abstract LEF
 bank-views:
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(BANK_VIEWS) VIEW_SDC=$(BANK_FLOW_DIR)/llc_bank.sdc $(BANK_ORFS) run \
+	  VIEW_MODE=shift VIEW_CORNER=$$corner VIEW_DIR=$(BANK_VIEWS) VIEW_SDC=$(BANK_FLOW_DIR)/llc_bank.sdc $(BANK_ORFS) run \
 	    RUN_SCRIPT=$(BANK_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 

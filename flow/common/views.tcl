@@ -3,12 +3,24 @@
 # VIEW_CORNER names the corner. Each corner needs a session of its own: with
 # several loaded, write_timing_model gives every view the slow corner's
 # clock-to-output, which would hide hold misses a level up.
+#
+# VIEW_MODE names the sign-off mode whose constraints the views are written
+# under, shift for both levels: it times every port, the scan enable for setup
+# too, while func differs only by holding the scan ports still, which the level
+# above does by its own case analysis. The flow's constraints (no mode) must not
+# reach a view: their exceptions (the bank's scan enable without setup, the
+# top's early derate on the banks and its bound on the scan ports) are there
+# for repair alone, and write_timing_model drops or keeps arcs by them.
 
 set design $::env(DESIGN_NAME)
 set view_corner $::env(VIEW_CORNER)
 set libraries [dict get {slow SLOW_LIB_FILES typical TYPICAL_LIB_FILES fast FAST_LIB_FILES} $view_corner]
 set views $::env(VIEW_DIR)
 file mkdir $views
+if {![info exists ::env(VIEW_MODE)] || $::env(VIEW_MODE) ni {func shift}} {
+  utl::error FLW 756 "VIEW_MODE must name a sign-off mode (func or shift)"
+}
+set ::SIGNOFF_MODE $::env(VIEW_MODE)
 
 source $::env(PLATFORM_TCL)
 foreach library $::env($libraries) {

@@ -127,11 +127,11 @@ if {$scan_free} {
 
 # Asynchronous resets
 # Each reset pin is asserted and released asynchronously and reaches only the first stage
-# of a two-flop synchronizer. It gets the port budget against its own clock so that the
-# timer starts paths there, and a bound of one core period from the clock edge instead of
-# a clocked check. The pin's delay counts from the registers' mean clock arrival, which
-# the bound does not ignore, so the bound adds that arrival (its latest corner in a
-# session with several).
+# of a two-flop synchronizer. It gets the port budget of its own clock's ports (rst_n the
+# west ports', ring_rst_n the ring's) so that the timer starts paths there, and a bound of
+# one period of that clock from the clock edge instead of a clocked check. The pin's delay
+# counts from the registers' mean clock arrival, which the bound does not ignore, so the
+# bound adds that arrival (its latest corner in a session with several).
 proc latest_mean_arrival {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   if {![dict size $means]} { return 0.0 }
@@ -143,11 +143,10 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] \
   [expr {$core_period + [latest_mean_arrival clk]}]
 # An asynchronous input has no hold check.
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay {*}$ring_clock -max $west_budget [get_ports ring_rst_n]
+set_input_delay {*}$ring_clock -max $ring_budget [get_ports ring_rst_n]
 set_input_delay {*}$ring_clock -min 0 [get_ports ring_rst_n]
-# The ring reset is bounded like the core reset.
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] \
-  [expr {$core_period + [latest_mean_arrival ring_clk]}]
+  [expr {$ring_period + [latest_mean_arrival ring_clk]}]
 # An asynchronous input has no hold check.
 set_false_path -hold -from [get_ports ring_rst_n]
 

@@ -85,7 +85,7 @@ HANDOFF := $(REPO_ROOT)/build/handoff/llc_slice
 
 top-views:
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) VIEW_SDC=$(TOP_FLOW)/llc_slice.sdc $(ORFS) run \
+	  VIEW_MODE=shift VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) VIEW_SDC=$(TOP_FLOW)/llc_slice.sdc $(ORFS) run \
 	    RUN_SCRIPT=$(REPO_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
