@@ -387,8 +387,10 @@ edge.
    * - 5
      - The banks' registers hold their reset values
 
-Release takes the same counts, and ``w_cmd_ready`` rises at the edge at which the banks
-leave reset. A read in flight may still leave east after edge 3, with correct data. The
+On release, counting the first ``clk`` edge that samples ``rst_n`` high as edge 1,
+``w_cmd_ready`` is high after edge 4, when the top's registers run, and the banks' registers
+run from edge 5, so a command taken in the first cycle that it is high reaches its bank at
+edge 6. A read in flight may still leave east after edge 3, with correct data. The
 chip needs no order between the two resets. A ring reset alone leaves the core and its
 registers untouched. A core reset alone answers the frames for this slice as not done while
 it lasts, and the core then waits 32 cycles before it carries out a ring access. The tag
@@ -438,9 +440,11 @@ The slice is one stop on the byte-wide register ring: ``ring_in_valid`` and
 ``ring_in_data`` enter west and ``ring_out_valid`` and ``ring_out_data`` leave east, so the
 chip chains the slices' ring ports from one slice's east edge to the next one's west edge.
 Frames, hop counts, the register map and what each reset does to a frame are specified in
-``interface.rst`` (Register ring, Ring reset and core reset, Registers). Two figures matter
-for the chip: a passing frame leaves 15 ring cycles after its first byte arrived, and the
-ring master must leave at least 24 idle cycles between frames. The ring ports have 2.0 ns of
+``interface.rst`` (Register ring, Ring reset and core reset, Registers). Three figures matter
+for the chip: a passing frame leaves 15 ring cycles after its first byte arrived, the ring
+master must leave at least 24 idle cycles between frames, and ``ring_in_valid`` must be low
+at the first three ``ring_clk`` edges that sample ``ring_rst_n`` high (two synchronizer
+stages and the idle cycle), since a frame that starts earlier is discarded whole. The ring ports have 2.0 ns of
 the 4 ns period outside the slice.
 
 Port budgets

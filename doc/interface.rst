@@ -60,9 +60,10 @@ has two stages. Counting the first ``clk`` edge that samples ``rst_n`` low as ed
 ``w_cmd_ready`` is low after edge 3, the top's registers load their reset values at edge 4
 (so every top output has its reset value after edge 4) and the banks' registers at edge 5.
 A read in flight may therefore still leave east after edge 3, with correct data, and none
-leaves after edge 4. On release the same counts apply, and ``w_cmd_ready`` rises at the edge
-at which the banks leave reset, so a command in the first cycle that it is high is taken by
-logic that is already running.
+leaves after edge 4. On release, counting the first ``clk`` edge that samples ``rst_n`` high
+as edge 1, ``w_cmd_ready`` is high after edge 4, when the top's registers run. The banks'
+registers run from edge 5, so a command taken in the first cycle that it is high reaches its
+bank at edge 6.
 
 West port: commands
 -------------------
@@ -78,7 +79,7 @@ West port: commands
      - out
      - 1
      - High when the block takes commands. Low from the cycle in which the synchronized core
-       reset takes effect until every bank has left reset, high otherwise.
+       reset takes effect until the top's registers have left reset, high otherwise.
    * - ``w_cmd_valid``
      - in
      - 1
@@ -219,9 +220,9 @@ Borrow and return handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block raises ``w_bank_req`` with ``w_bank_borrow`` and ``w_bank_id``. The tag pipeline
-answers with a one-cycle ``w_bank_ack``. The block lowers ``w_bank_req`` in the cycle after
-the edge that samples the acknowledge and holds it low for at least two cycles before the
-next request. The tag pipeline takes a request only after it has seen ``w_bank_req`` low
+answers with a one-cycle ``w_bank_ack``. ``w_bank_req`` is low after the edge that samples
+the acknowledge, and the block holds it low for at least two cycles before the next
+request. The tag pipeline takes a request only after it has seen ``w_bank_req`` low
 since its last acknowledge, so a request that is still high in the cycle after an
 acknowledge is never taken twice. An acknowledge while ``w_bank_req`` is low is ignored.
 
@@ -337,7 +338,7 @@ between frames keep that from happening.
 Addresses 0x87 and 0x90 to 0xFF are bad addresses, and in release 1.1 so is 0x86. A write
 to a read-only register is done and changes nothing, and its response carries the current
 value. The response of a write carries the written value with unimplemented bits as zero. A
-response that is not done has a status byte of zero.
+response that is not done for a core reset has a status byte of zero.
 
 Ring reset and core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -356,11 +357,15 @@ the core domain. After its reset the core waits 32 cycles before it carries out 
 access, so that a request raised before the ring side saw the reset is answered not done.
 Not done after a core reset means not confirmed: a hint word written just before the reset
 may hold the new value, and every other register has been reset anyway. An access whose
-frame ends after the core reset has ended is carried out normally.
+frame ends after the core reset has ended is carried out normally. A frame for this slice
+that ends less than four ring cycles before a core reset begins, or less than four ring
+cycles before ``w_cmd_ready`` rises at its end, is either answered not done or carried out
+once after the reset.
 
 A ring reset during an access lets an access that the core has already taken complete, and
-only its response is lost. One that the core has not seen is dropped. The idle cycle that the
-stop needs after a ring reset may be the first cycle after the reset ends.
+only its response is lost. One that the core has not seen is dropped. ``ring_in_valid`` must
+be low at the first three ``ring_clk`` edges that sample ``ring_rst_n`` high (two synchronizer
+stages and the idle cycle). A frame that starts earlier is discarded whole.
 
 Registers
 ---------
@@ -382,7 +387,7 @@ read-only register has no effect except where the table says so.
      - rw
      - none
      - Hints of PCs with ``pc[10:4]`` = n. Hint ``i`` (``pc[3:0]`` = i) is bits
-       ``4i+3:4i``: bit 3 insert, bit 2 reserved, bits 1:0 priority.
+       ``4i+3:4i``: bit 3 insert, bit 2 reserved, stored and read back, bits 1:0 priority.
    * - 0x80
      - ``CTRL``
      - rw
@@ -403,7 +408,9 @@ read-only register has no effect except where the table says so.
      - ro
      - 0
      - Bits 2:0 borrowed banks ``K``, bit 3 borrow or return in progress, bit 4
-       ``w_cmd_ready``.
+       ``w_cmd_ready``. ``K`` counts a bank from the end of its borrow's slot moves until the
+       acknowledge of its return. Bit 3 is set from the decision to borrow or return until
+       then.
    * - 0x84
      - ``SLOTS``
      - ro
@@ -479,7 +486,8 @@ inverted after encoding (bits 0 and 1 with bit 2 set), and bit 0 clears. With bi
 next metadata update that is issued to a bank gets the same change in its write-back (never a
 lookup or a clear), and bit 1 clears. Bit 2 is not an armed bit and stays as written. A single error is corrected on every read of
 the line. A double error is reported: a data read returns ``e_rd_err``, and a metadata line
-answers miss, is written back empty and is counted in ``CNT_META_ERR``.
+answers miss, is written back empty and is counted in ``CNT_META_ERR``. A write dropped at a
+missing way leaves bit 0 armed.
 
 Error log
 ~~~~~~~~~
@@ -565,8 +573,9 @@ bits) to the candidate FIFO and, when ``d`` is below 4, queues a lookup of the s
 depth ``d + 1``. A miss ends the chain. The lookahead queue and the update queue hold 8
 entries each. Lookups are issued ahead of updates, oldest first. A deeper lookup is queued
 ahead of a new one in the same cycle, and it is queued even when its candidate was dropped.
-A queue or FIFO counts as full when it holds eight entries at the start of the cycle, and
-the candidate FIFO's eight include the address on ``w_pf_addr``.
+A queue or FIFO counts as full when it holds eight entries at the start of the cycle that
+ends with the edge that would write the new entry, so a take at that edge makes no room. The
+candidate FIFO's eight include the address on ``w_pf_addr``.
 
 Without contention a lookup of an op 2 or 3 presented at edge 0 reaches ``w_pf_addr`` after
 edge 9. The limit is 10.
@@ -601,8 +610,11 @@ whose line address falls in a sampled set (line address bits 7:0 taken as the se
 one data reuse when the entry holds the same address bits, and then stores the address. The
 metadata sampler has 64 entries indexed by ``f[9:4]`` of the trigger hash, holding a valid
 bit and 27 bits of the address of a lookup that missed. An update whose trigger matches the
-entry counts one metadata reuse and clears it. Each sampler takes at most one access every
-second cycle and skips what comes in between. Both samplers are emptied by the reset sweep
+entry counts one metadata reuse and clears it. With no borrowed bank, every lookup that the
+hint allows counts as a lookup that missed, and every training pair as an update. The data
+sampler stores line address bits 34:8 and the metadata sampler bits 26:0. A sampler skips
+any access in the cycle after one that it took. The data sampler takes every op 3 of a
+sampled set, whatever its hint. Both samplers are emptied by the reset sweep
 after a core reset and take no access until it ends.
 
 At the end of each epoch, with ``auto_borrow`` set, the block borrows one bank when the
@@ -629,6 +641,8 @@ Rows that name ``ERR_LOG`` apply from release 1.2.
      - Executed in issue order. The second is held until the first has written back.
    * - Update and lookup of one trigger in one cycle
      - The lookup is issued first, so it sees the line before the update.
+   * - Training update of an op 3 and a lookup of its own chain on one line
+     - The order is free, and each sees the line whole.
    * - Line command to a borrowed bank
      - Executed as a line command. A metadata operation in the bank in that cycle is lost.
    * - Borrow or return with commands in flight
@@ -648,7 +662,10 @@ Rows that name ``ERR_LOG`` apply from release 1.2.
    * - ``w_pf_ready`` low
      - Candidates wait in the FIFO. When it is full new ones are dropped and counted.
    * - Core reset in mid-traffic
-     - Commands and metadata in flight are lost, reads in flight never return. ``K``
+     - Commands and metadata in flight are lost. Counting the first ``clk`` edge that
+       samples ``rst_n`` low as edge 1, reads due after edge 4 never return. A write taken at
+       edge ``4 - C`` or later (``C`` columns) may be lost, never in part, and an earlier one
+       is stored. ``K``
        becomes 0, queues, FIFOs and the training window's valid bits clear, counters,
        ``ERR_LOG``, ``CTRL``, ``EPOCH`` and ``INJECT`` return to reset values. Line data and
        the hint table are kept.
@@ -666,9 +683,12 @@ Rows that name ``ERR_LOG`` apply from release 1.2.
      - Carried out once the core has waited its 32 cycles. It returns zero unless a read has
        been counted since the reset.
    * - Ring reset in mid-frame
-     - The frame is lost, no fragment leaves east, nothing is written.
+     - A frame being received is lost and nothing is written. A frame being sent is cut off,
+       and the next stop discards the short run.
    * - First frame after a ring reset
-     - Taken if it starts after at least one idle cycle that followed the reset.
+     - ``ring_in_valid`` must be low at the first three ``ring_clk`` edges that sample
+       ``ring_rst_n`` high (two synchronizer stages and the idle cycle). A frame that starts
+       earlier is discarded whole.
    * - ``ERR_LOG`` and a ring reset alone
      - ``ERR_LOG`` is in the ``clk`` domain and keeps its value and its logging. A clearing
        write that the core has already taken completes, and only its response is lost. One
@@ -676,8 +696,10 @@ Rows that name ``ERR_LOG`` apply from release 1.2.
    * - Counted read in the first cycle after a ring reset
      - Logged as at any other time, since the core does not see the ring reset.
    * - Ring read of ``ERR_LOG`` right after a ring reset
-     - Taken if its frame starts after at least one idle cycle that followed the reset. It
-       returns the value kept through the reset.
+     - ``ring_in_valid`` must be low at the first three ``ring_clk`` edges that sample
+       ``ring_rst_n`` high (two synchronizer stages and the idle cycle). A frame that starts
+       earlier is discarded whole. A frame taken returns the value kept through the
+       reset.
 
 Bank partition ports
 --------------------

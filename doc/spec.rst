@@ -209,8 +209,8 @@ Resets
 scan flops have no asynchronous reset, so every flop has a synchronous reset or none. The
 synchronized core reset reaches the banks through a pipeline register with one copy for each
 column of banks, which drives the column's two banks, and all copies release at the same edge.
-``w_cmd_ready`` stays low until the last stage has released. Line data and the hint table are
-never reset. A core reset alone ends borrowing, in the block and in the tag pipeline, which
+``w_cmd_ready`` rises with the top's registers, one edge before the banks' registers run
+(``interface.rst``, Clocks, resets and test). Line data and the hint table are never reset. A core reset alone ends borrowing, in the block and in the tag pipeline, which
 shares that reset. A ring reset alone leaves the core untouched.
 
 Floorplan

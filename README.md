@@ -381,10 +381,10 @@ The hand-off set (not committed; `doc/integration.rst` describes it):
 - The bench replays the reference model's vectors (`tests/cases/meta_chain.hex`, 193 lookup
   and training commands, 377 candidates) in its `meta` run and requires the model's
   candidates in order, the first 9 cycles after each command. In 11 chains the RTL sends a
-  later candidate 8 cycles after the one before, where the model's generator describes 7:
-  the RTL issues a command's training update two cycles later than the model, and when that
-  update meets the bank of the next lookup, the bank's spacing rule delays the lookup by one
-  cycle. The specification fixes neither, and the bench does not compare that spacing. The
+  later candidate 8 cycles after the one before, where the model's generator describes 7,
+  because the RTL issues a command's training update two cycles later and the bank's spacing
+  rule then delays the next lookup by one cycle. The specification leaves that order free,
+  and the bench does not compare the spacing. The
   bench's own SystemVerilog model gives one candidate for record 0x1450 where the Python
   model and the RTL agree on four; during the replay it is kept in step and not compared.
 - The bench stores bit errors in every word of every bank through its own SRAM models
