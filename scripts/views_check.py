@@ -4,10 +4,12 @@
 Every input pin that is not a clock must carry a setup and a hold check against a
 clock, so that the level above times every path into the block in every mode. A pin
 named under --setup-only (an asynchronous reset, which has no hold check) needs the
-setup check alone. A view written under constraints that drop one of the checks (the
+setup check alone. write_timing_model writes the supply ports as inputs without arcs;
+the pins named under --supply (VDD and VSS unless given) are left out, and one that is
+there must have no arc. A view written under constraints that drop one of the checks (the
 flow's false path on the bank's scan enable dropped its setup arc) fails here.
 
-  views_check.py VIEW.lib [VIEW.lib ...] [--setup-only PIN ...] [--report FILE]
+  views_check.py VIEW.lib [VIEW.lib ...] [--setup-only PIN ...] [--supply PIN ...] [--report FILE]
 
 Exit 0 when every view passes, 1 when a pin misses a check, 2 when a view cannot be
 read (missing, empty, or with no cell or no input pin).
@@ -76,13 +78,17 @@ def port_name(pin):
     return pin.split("[")[0]
 
 
-def check(path, setup_only):
+def check(path, setup_only, supplies):
     lines = []
     misses = 0
     pins = read_pins(path)
+    for name in sorted(supplies):
+        if name in pins and pins[name]["checks"]:
+            misses += 1
+            lines.append(f"FAIL {path} {name}: a supply pin with arcs ({', '.join(sorted(pins[name]['checks']))})")
     for name in sorted(pins):
         pin = pins[name]
-        if pin["direction"] != "input" or pin["clock"]:
+        if pin["direction"] != "input" or pin["clock"] or name in supplies:
             continue
         wanted = ["setup"] if port_name(name) in setup_only else ["setup", "hold"]
         found = {"setup": bool(pin["checks"] & SETUP), "hold": bool(pin["checks"] & HOLD)}
@@ -91,7 +97,8 @@ def check(path, setup_only):
             misses += 1
             lines.append(f"FAIL {path} {name}: no {' and no '.join(missing)} check "
                          f"(arcs: {', '.join(sorted(pin['checks'])) or 'none'})")
-    inputs = sum(1 for pin in pins.values() if pin["direction"] == "input" and not pin["clock"])
+    inputs = sum(1 for name, pin in pins.items()
+                 if pin["direction"] == "input" and not pin["clock"] and name not in supplies)
     lines.append(f"{'FAIL' if misses else 'PASS'} {path}: {inputs} input pins, {misses} without their checks")
     return misses, lines
 
@@ -100,13 +107,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("views", nargs="+")
     parser.add_argument("--setup-only", nargs="*", default=[], help="ports with no hold check")
+    parser.add_argument("--supply", nargs="*", default=["VDD", "VSS"], help="supply ports, without arcs")
     parser.add_argument("--report")
     args = parser.parse_args()
     report = []
     status = 0
     for path in args.views:
         try:
-            misses, lines = check(path, set(args.setup_only))
+            misses, lines = check(path, set(args.setup_only), set(args.supply))
         except Unreadable as error:
             report.append(f"FAIL {path}: cannot be read: {error}")
             status = 2

@@ -109,7 +109,9 @@ also needs `rumur` (Debian package of the same name).
 make ci
 ```
 
-It runs the reference model's self-tests, `signoff run --only lock,design,bench,coverage,mutants` on
+It runs the reference model's self-tests, the views check on a view of three flops written by
+`sta` (`ci-views`: it must pass with every input's setup and hold checks and fail when a setup
+false path has dropped one), `signoff run --only lock,design,bench,coverage,mutants` on
 the top and `--only lock,design` on the bank (the bank is tested where it stands, by the
 top-level bench), `--only lock,design,bench` on the release 1.2 ECO's configuration (the
 patched bench on the patched RTL, from `make eco-sources`), the bank flow through global placement with its checks for unconstrained
@@ -124,8 +126,11 @@ make signoff
 ```
 
 It builds the bank from the checkout to GDS and its views (each corner in a session of its
-own), then the top on those views to GDS, runs `signoff run` on both levels (both modes, both
-corners), and then the project's own checks, each followed by its run on a bad input: flat
+own, under sign-off's `shift` constraints), then the top on those views to GDS, runs `signoff
+run` on both levels (both modes, both corners), and then the project's own checks, each
+followed by its run on a bad input: the views check (every input of the bank's views with its
+setup and hold checks; `make views-bank`, whose bad input is the slow view without `scan_en`'s
+setup check), flat
 timing across both levels (`scripts/timing.mk`), the clock table and the partition port
 checks, the bank's port registers against the specification's 30 ps from their mean (`make
 bank-port-skew`, from the bank's sign-off parasitics), the physical targets (utilization,
@@ -136,19 +141,21 @@ own instance power and activity, failing when its groups miss sign-off's total).
 sign-off and checks run beside the top's flow, and the top's own checks beside the top's
 sign-off (the timing ones once sign-off has extracted the top's parasitics, the IR share check
 and the power breakdown after it). It lists every miss at the end.
-Since release 1.2, `make signoff` also builds the error log ECO on the routed top once the
-top's sign-off has extracted its parasitics (`make eco-route`: synthesis of the patched RTL,
-the netlist stage, then placement, clocking, scan stitching and routing of the changed nets),
-signs it off with `signoff/llc_slice_eco1.toml` into `build/signoff/llc_slice_eco1_full`, and
-runs the top's own checks again on the ECO's database into `build/own_checks/eco1`. With
-`BASE_REFERENCE=<build folder>` it first compares release 1.1's top and bank databases with
-those of another build by checksum, and at its end it compares every figure that
-`runs/signoff.csv` holds for `llc_bank` and `llc_slice` with this build's sign-off
-(`base-figures`, which must fail when one recorded figure moves by 1%). The ECO is not yet
-signed off (see Release 1.2), so a `make signoff` now ends with the ECO's misses.
+`make signoff-eco`, on a build that `make signoff` has finished, builds the release 1.2 error
+log ECO on the routed top (see Release 1.2, in progress). It first compares every figure
+that `runs/signoff.csv` holds for `llc_bank` and `llc_slice` with this build's sign-off
+(`base-figures`, which must fail when one recorded figure moves by 1%), then runs `make
+eco-route` (synthesis of the patched RTL, the netlist stage, then placement, clocking, scan
+stitching and routing of the changed nets), signs the ECO off with
+`signoff/llc_slice_eco1.toml` into `build/signoff/llc_slice_eco1_full`, and runs the top's own
+checks again on the ECO's database into `build/own_checks/eco1`; its misses are listed in
+`build/own_checks/eco1_misses.txt`. `make base-compare BASE_REFERENCE=<build folder>`
+compares the top and bank databases with those of another build by checksum.
 `make handoff RUN_NAME=<run>`, after `make signoff`, collects the hand-off views in
 `build/handoff/` (`scripts/handoff.mk`): GDS, LEF, Liberty, netlist, SPEF and SDC of both
-levels, the clock table, the bank port budgets and a manifest with checksums.
+levels, the clock table, the bank port budgets and a manifest with checksums. It writes the
+top's views under sign-off's `shift` constraints and stops when a view of either level lacks
+an input's setup or hold check.
 `doc/integration.rst` describes them for the slice integrator. Each flow stage is built again only when
 the content of its inputs has changed.
 
