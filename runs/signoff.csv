@@ -29,7 +29,7 @@ llc_slice,die_area_um2,298896
 llc_slice,excepted_endpoints,1022
 llc_slice,exceptions,11
 llc_slice,hold_slack_ns,0.00583
-llc_slice,max_delays_ns,34.713
+llc_slice,max_delays_ns,37.804
 llc_slice,period_ns,0.909
 llc_slice,power_mw,333.168
 llc_slice,setup_slack_ns,0.00726
