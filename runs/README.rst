@@ -444,6 +444,18 @@ placement parasitics, so they are estimates.
      - 0 router violations; 1 corner spacing marker at sign-off (12 before the rule check);
        drc and lvs not run
      - 3,317 (sign-off)
+   * - `clean-8 <clean-8.rst>`_
+     - ``llc_bank``, ``llc_slice``
+     - a355b6f (views check from 415eca0)
+     - make signoff from an empty build on a new machine with the ring reset's budget and bound
+       mended and the views written under ``shift``: the same bank database, netlist, layout
+       and timing as clean-6; the top failed only the record check
+     - +7.3 (top), +6.0 (bank)
+     - 0
+     - +5.8 (top), +4.4 (bank)
+     - 0
+     - pass at both levels
+     - 3,470 (top), 3,315 (bank)
 
 Run time
 --------
@@ -579,3 +591,7 @@ from their logs: bank synthesis 0.8, floorplan 0.8, placement 3.0, clock tree 2.
 (global and detailed), final report 2.0; top synthesis 0.6, floorplan 1.2, placement 3.5, clock
 tree 4.2, routing 28.4, fill, final report and the threshold-voltage swap 6.4. The bank's drc
 took 22.9 minutes and the top's 39.7.
+
+Run clean-8 (164 minutes in all, on a new machine): bank flow 47 minutes, its views 4, top
+flow 50; the bank's sign-off ended 31 minutes after its views and the top's 62 minutes after
+its flow (drc 56 minutes, mutants 31, with the own checks beside it).
