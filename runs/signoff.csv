@@ -34,5 +34,5 @@ llc_slice,period_ns,0.909
 llc_slice,power_mw,333.168
 llc_slice,setup_slack_ns,0.00726
 llc_slice,synth_cells,18030
-llc_slice,timed_endpoints,37743
+llc_slice,timed_endpoints,37751
 llc_slice,wire_length_um,434875
