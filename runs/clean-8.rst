@@ -125,6 +125,26 @@ with the old constraints, found no such path::
 The bank's 1.19 ns setup on ``scan_en`` is its fanout to every scan flop's SE and the SRAM clock
 gates' test enables; it counts only in ``shift``, at 10 ns.
 
+After the run, on its build
+---------------------------
+
+Each in a run of its own, from 20:03:
+
+- ``signoff run signoff/llc_slice.toml --record --only exceptions`` (``exceptions``,
+  ``excepted_endpoints``, ``max_delays_ns`` = 37.804) and ``--record --only constrained``
+  (``timed_endpoints`` = 37,751) into ``runs/signoff.csv``; the other rows of both levels are
+  clean-6's, which clean-8's reports equal.
+- ``signoff run signoff/llc_bank.toml --release``: SIGNOFF PASS, 29 passed.
+- ``signoff run signoff/llc_slice.toml --release`` (20:21 to 21:13): SIGNOFF PASS, 30 passed.
+- ``make flat-timing TOP_SPEF_DIR=build/signoff/llc_slice_release/parasitics``, since the
+  hand-off refused flat timing sessions older than the release run's parasitics (which equal
+  ``make signoff``'s but for the SPEF's date line); the same figures.
+- ``make handoff RUN_NAME=clean-8 TOP_SIGNOFF=build/signoff/llc_slice_release``: 26 files;
+  views check PASS on the bank's three views (1,107 inputs) and the slice's (615 inputs, the
+  two resets with their setup check alone); every bad input of ``handoff-fails`` stopped it.
+  A first try with ``BANK_SIGNOFF`` at the bank's ``--release`` folder stopped, as it must,
+  because the top's sign-off judged the bank by ``make signoff``'s bank report.
+
 What failed or was not checked
 ------------------------------
 

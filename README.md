@@ -15,7 +15,7 @@ a355b6f, with the views check of 415eca0, 164 minutes): release 1.1's design wit
 reset's constraints and both levels' timing views mended. `llc_bank` gave SIGNOFF PASS (29
 checks); `llc_slice` passed 29 checks and failed only the record check, on the sum of its
 bounds, which the mended ring reset bound moved by 3.091 ns; recorded again from the same
-build, its `--release` run RELEASE_TOP. Every own check passed, 40.0 mW a bank and 333.2 mW for
+build, its `--release` run gave SIGNOFF PASS (30 checks). Every own check passed, 40.0 mW a bank and 333.2 mW for
 the slice on the bench workload. The release 1.1.1 section below has the details.
 
 ## Targets and results
@@ -57,7 +57,7 @@ clean-4's.
 | Top SLVT share | at most 28% | 14.28% of the cells, 11.80% of the area | clean-8 |
 | Top static IR drop | at most 2% | 1.559% on VDD, 1.050% on VSS; 1.910% with the bank's share | clean-8 |
 | Top routing, lvs, drc | no violation | none; the router ended with 0 violations | clean-8 |
-| Top sign-off | SIGNOFF PASS | in `make signoff` 29 checks passed and `record` failed (`max_delays_ns` 37.804 against clean-6's 34.713, the mended ring reset bound); recorded again on the same build, `--release` RELEASE_TOP | clean-8 |
+| Top sign-off | SIGNOFF PASS | in `make signoff` 29 checks passed and `record` failed (`max_delays_ns` 37.804 against clean-6's 34.713, the mended ring reset bound); recorded again on the same build, `--release` SIGNOFF PASS (30 checks) | clean-8 |
 | Bank views, every input with its setup and hold checks | own check | pass: 1,107 inputs at each corner, `scan_en` among them (setup 1,191.8 ps at SS) | clean-8 (`make views-bank`) |
 | Setup to a bank's `scan_en` in the top's `shift` sign-off | at least 0 | +4,088.8 ps at SS (`u_bank[0]`); no such path was timed before release 1.1.1 | clean-8 |
 | Bank size | 22,000 cells planned | 18,831 synthesized, 25,657 placed (19,060 and 25,800 in clean-3) | clean-8 |
@@ -285,8 +285,15 @@ touch only `runs/`, documents and the README.
   --record --only exceptions` and `--only constrained` renewed the top's exception and
   endpoint figures in `runs/signoff.csv` (the other rows of both levels are clean-6's and
   equal clean-8's); `signoff run signoff/llc_bank.toml --release`: SIGNOFF PASS (29 checks); `signoff run
-  signoff/llc_slice.toml --release`: RELEASE_TOP.
-- HANDOFF_LINE
+  signoff/llc_slice.toml --release`: SIGNOFF PASS (30 checks).
+- `make handoff RUN_NAME=clean-8 TOP_SIGNOFF=build/signoff/llc_slice_release`: 26 files and
+  `manifest.txt` in `build/handoff/`, with the `--release` run's verdict and parasitics for the
+  top and `make signoff`'s for the bank (the top's configuration names that report); the views
+  check passed on both levels' views (1,107 and 615 inputs at each corner), the layout check on
+  both GDS files, and every bad input of `handoff-fails` stopped it. The hand-off's timing
+  tables refuse flat timing sessions older than the top's parasitics, so `make flat-timing
+  TOP_SPEF_DIR=build/signoff/llc_slice_release/parasitics` ran first; the release run's SPEF
+  equals `make signoff`'s but for its date line, and the flat figures were the same.
 
 Signed off: both levels against every limit of the specification that `signoff` judges, with
 the power goals, and the own checks. Open: the rows of `signoff/pending` for `llc_slice`
