@@ -270,9 +270,11 @@ with the tool's lines before and after).
 It is the build of run clean-8: `make signoff` from an empty `build/` at commit **a355b6f**,
 started at 17:08 and ended after 164 minutes, with `scripts/views_check.py` from commit
 415eca0, which changed only that script before the check first ran (at a355b6f the check
-failed on the views' supply pins, which carry no arcs). Rebuild release 1.1.1 from commit
-415eca0 or later, up to the commit that landed this section, since the commits after 415eca0
-touch only `runs/`, documents and the README.
+failed on the views' supply pins, which carry no arcs). To rebuild release 1.1.1, run `make
+signoff` from an empty `build/` at commit **5929648**: its flow, constraints and checks are
+those that clean-8 ran (the commits after 415eca0 touch only `runs/`, documents and the
+README), and its `runs/signoff.csv` holds the figures renewed from clean-8, against which the
+top's record check passes.
 
 - `llc_bank`: SIGNOFF PASS (29 checks), its database byte for byte clean-6's (and clean-7's).
 - `llc_slice`: 29 checks passed and `record` failed: the sum of the top's bounds,
