@@ -108,9 +108,10 @@ error-log-clock-check error-log-clock-check-fails:
 # Both levels from the checkout to GDS, bank first, then sign-off of each level and the
 # project's own checks, each followed by its run on a bad input. The bank's sign-off and
 # checks run beside the top's flow, on three threads, since the top's detailed route keeps
-# only about seven of its twelve busy. Every check runs even when an earlier one fails; the
-# list of misses comes at the end. The release 1.2 ECO is not part of it: make signoff-eco,
-# on a build that make signoff has finished, builds and signs it off.
+# only about seven of its twelve busy. The release 1.2 ECO is then built on the routed top
+# and signed off beside the top's sign-off (signoff-eco), and the levels' figures are compared
+# with those recorded in runs/signoff.csv (base-figures). Every check runs even when an
+# earlier one fails; the list of misses, the ECO's among them, comes at the end.
 BANK_CHECKS := signoff-bank views-bank views-bank-fails bank-port-skew bank-port-skew-fails \
   physical-bank physical-bank-fails scan-shift-bank scan-shift-bank-fails xcheck xcheck-fails
 TOP_BESIDE := flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fails \
@@ -133,9 +134,10 @@ signoff:
 	mkdir -p build/own_checks
 	rm -f $(MISSES)
 	$(MAKE) -j2 signoff-top-flow signoff-bank-checks
+	$(MAKE) base-compare || echo base-compare >> $(MISSES)
 	touch $(TOP_SIGNOFF_START)
-	$(MAKE) -j2 signoff-top-beside top-checks-beside
-	for check in $(TOP_AFTER) ; do \
+	$(MAKE) -j3 signoff-top-beside top-checks-beside signoff-eco
+	for check in $(TOP_AFTER) base-figures base-figures-fails ; do \
 	  $(MAKE) $$check || echo $$check >> $(MISSES) ; \
 	done
 	@echo "signoff: $$(( ($$(date +%s) - $$(cat build/signoff_start.txt)) / 60 )) minutes"
@@ -147,7 +149,8 @@ signoff-top-flow:
 	$(MAKE) -j1 -f flow/top/top.mk top-route $(SIGNOFF_BANK)
 
 # The top's sign-off spends most of its time in drc, so the own checks that need only its
-# parasitics, or nothing of it, run beside it. The top keeps eight threads.
+# parasitics, or nothing of it, run beside it, and so does the ECO once those parasitics
+# are written. The top keeps eight threads, the ECO's flow takes six and its sign-off four.
 signoff-top-beside:
 	$(MAKE) signoff-top SIGNOFF_ARGS="-j 8" || echo signoff-top >> $(MISSES)
 
@@ -186,9 +189,9 @@ views-bank-fails:
 signoff-top:
 	$(MAKE) -f flow/top/top.mk top-signoff $(SIGNOFF_BANK)
 
-# The top against a reference build, by checksum, so that an ECO run shows that it starts
+# The top against a reference build, by checksum, so that a run shows that the ECO starts
 # from the signed-off database:
-#   make base-compare BASE_REFERENCE=<folder of the reference build>
+#   make signoff BASE_REFERENCE=<folder of the reference build>
 # Without a reference nothing is compared. The layout is left out, since its file holds the
 # time at which it was written.
 BASE_REFERENCE ?=
@@ -209,7 +212,7 @@ base-compare:
 	exit $$differ
 
 # The levels rebuilt: every figure recorded for them in runs/signoff.csv against this
-# build's sign-off, for builds whose reference folder is gone, before an ECO run
+# build's sign-off, for builds whose reference folder is gone
 BASE_REPORTS := llc_bank=build/signoff/llc_bank_full/report.json llc_slice=build/signoff/llc_slice_full/report.json
 BASE_FIGURES_BAD := build/own_checks/base_figures/moved.csv
 .PHONY: base-figures base-figures-fails
@@ -225,13 +228,11 @@ base-figures-fails:
 	  echo "base-figures-fails: FAIL, a moved figure passed" ; exit 1 ; \
 	else echo "base-figures-fails: the moved figure failed as it must" ; fi
 
-# Release 1.2 ECO sign-off, on a build that make signoff has finished
-# The levels' figures must first equal those recorded in runs/signoff.csv, so that the ECO
-# starts from the signed-off design. Each own check of the top runs again on the ECO's
-# database, netlist, parasitics and configuration, with its run on a bad input, into
-# build/own_checks/eco1, after the ECO stage's own checks. The bank's own checks read only
-# the bank, which the ECO leaves as it is, so they are not run again. Its misses are listed
-# in build/own_checks/eco1_misses.txt.
+# Release 1.2 ECO sign-off
+# It starts once the top's sign-off has extracted the top's parasitics. Each own check of
+# the top runs again on the ECO's database, netlist, parasitics and configuration, with its
+# run on a bad input, into build/own_checks/eco1, after the ECO stage's own checks. The
+# bank's own checks read only the bank, which the ECO leaves as it is, so they run once.
 ECO_SIGNOFF ?= build/signoff/llc_slice_eco1_full
 ECO_OWN_CHECKS ?= build/own_checks/eco1
 ECO_SIGNOFF_START := build/signoff_eco1_start.stamp
@@ -242,17 +243,9 @@ ECO_CHECK_VARS = OWN_CHECKS=$(ECO_OWN_CHECKS) TOP_NETLIST=$(ECO_SIGNOFF)/layout/
 ECO_OWN_BESIDE := $(addprefix eco1-,$(TOP_BESIDE) xcheck xcheck-fails)
 ECO_BESIDE := $(ECO_STAGE_CHECKS) $(ECO_OWN_BESIDE)
 ECO_AFTER := $(addprefix eco1-,$(TOP_AFTER))
-.PHONY: signoff-eco signoff-eco-run signoff-eco-beside eco-checks-beside signoff-eco-top $(ECO_OWN_BESIDE) $(ECO_AFTER)
+.PHONY: signoff-eco signoff-eco-beside eco-checks-beside signoff-eco-top $(ECO_OWN_BESIDE) $(ECO_AFTER)
 
 signoff-eco:
-	$(MAKE) signoff-eco-run MISSES=$(CURDIR)/build/own_checks/eco1_misses.txt
-
-signoff-eco-run:
-	mkdir -p build/own_checks
-	rm -f $(MISSES)
-	for check in base-figures base-figures-fails ; do \
-	  $(MAKE) $$check || echo $$check >> $(MISSES) ; \
-	done
 	$(MAKE) -f scripts/timing.mk parasitics-wait PARASITICS_AFTER=$(CURDIR)/$(TOP_SIGNOFF_START) || \
 	  echo "signoff-eco: the ECO starts without the top's parasitics"
 	$(MAKE) eco-route || echo eco-route >> $(MISSES)
@@ -261,7 +254,6 @@ signoff-eco-run:
 	for check in $(ECO_AFTER) ; do \
 	  $(MAKE) $$check || echo $$check >> $(MISSES) ; \
 	done
-	if [ -s $(MISSES) ] ; then echo "signoff-eco: misses:" ; cat $(MISSES) ; exit 1 ; fi
 
 signoff-eco-beside:
 	$(MAKE) signoff-eco-top SIGNOFF_ARGS="-j 4" || echo signoff-eco-top >> $(MISSES)

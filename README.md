@@ -148,15 +148,15 @@ own instance power and activity, failing when its groups miss sign-off's total).
 sign-off and checks run beside the top's flow, and the top's own checks beside the top's
 sign-off (the timing ones once sign-off has extracted the top's parasitics, the IR share check
 and the power breakdown after it). It lists every miss at the end.
-`make signoff-eco`, on a build that `make signoff` has finished, builds the release 1.2 error
-log ECO on the routed top (see Release 1.2, in progress). It first compares every figure
-that `runs/signoff.csv` holds for `llc_bank` and `llc_slice` with this build's sign-off
-(`base-figures`, which must fail when one recorded figure moves by 1%), then runs `make
-eco-route` (synthesis of the patched RTL, the netlist stage, then placement, clocking, scan
-stitching and routing of the changed nets), signs the ECO off with
-`signoff/llc_slice_eco1.toml` into `build/signoff/llc_slice_eco1_full`, and runs the top's own
-checks again on the ECO's database into `build/own_checks/eco1`; its misses are listed in
-`build/own_checks/eco1_misses.txt`. `make base-compare BASE_REFERENCE=<build folder>`
+Beside the top's sign-off, once it has extracted the top's parasitics, `make signoff` builds
+the release 1.2 error log ECO on the routed top (`make eco-route`: synthesis of the patched
+RTL, the netlist stage, then placement, clocking, scan stitching and routing of the changed
+nets; see Release 1.2, in progress), signs it off with `signoff/llc_slice_eco1.toml` into
+`build/signoff/llc_slice_eco1_full`, and runs the top's own checks again on the ECO's
+database into `build/own_checks/eco1`. After the top's sign-off it compares every figure that
+`runs/signoff.csv` holds for `llc_bank` and `llc_slice` with this build's sign-off
+(`base-figures`, which must fail when one recorded figure moves by 1%). The ECO's misses are
+listed with the others at the end. `make signoff BASE_REFERENCE=<build folder>` also
 compares the top and bank databases with those of another build by checksum.
 `make handoff RUN_NAME=<run>`, after `make signoff`, collects the hand-off views in
 `build/handoff/` (`scripts/handoff.mk`): GDS, LEF, Liberty, netlist, SPEF and SDC of both
@@ -243,8 +243,8 @@ The ECO takes about 36 minutes on six threads from the netlist stage's database 
 eco-5, 37.6 in eco-6, with other work on the machine), against 44 to 55 minutes for the top's
 full flow (clean-6, clean-7). The base top rebuilt from an empty `build/` in clean-7 equals
 release 1.1 in every figure recorded for it. The ECO's runs eco-1 to eco-7 were made on
-release 1.1's constraints and views; since release 1.1.1 `make signoff` no longer builds the
-ECO, and `make signoff-eco` builds it on a finished build.
+release 1.1's constraints and views; `make signoff` builds and signs off the ECO beside the
+top's sign-off.
 
 Release 1.2 is not signed off. Release 1.1.1 below is the signed-off release.
 
