@@ -233,6 +233,8 @@ base-figures-fails:
 # the top runs again on the ECO's database, netlist, parasitics and configuration, with its
 # run on a bad input, into build/own_checks/eco1, after the ECO stage's own checks. The
 # bank's own checks read only the bank, which the ECO leaves as it is, so they run once.
+# The ECO's flow takes its steps one at a time: under the parent's jobs the flow's make
+# wrote the GDS beside the final report, before the DEF that the GDS is made from existed.
 ECO_SIGNOFF ?= build/signoff/llc_slice_eco1_full
 ECO_OWN_CHECKS ?= build/own_checks/eco1
 ECO_SIGNOFF_START := build/signoff_eco1_start.stamp
@@ -248,7 +250,7 @@ ECO_AFTER := $(addprefix eco1-,$(TOP_AFTER))
 signoff-eco:
 	$(MAKE) -f scripts/timing.mk parasitics-wait PARASITICS_AFTER=$(CURDIR)/$(TOP_SIGNOFF_START) || \
 	  echo "signoff-eco: the ECO starts without the top's parasitics"
-	$(MAKE) eco-route || echo eco-route >> $(MISSES)
+	$(MAKE) -j1 eco-route || echo eco-route >> $(MISSES)
 	touch $(ECO_SIGNOFF_START)
 	$(MAKE) -j2 signoff-eco-beside eco-checks-beside
 	for check in $(ECO_AFTER) ; do \

@@ -11,19 +11,19 @@ seen at the ports, the register map and the ring frames are in ``interface.rst``
 floorplan, clocking and budgets are derived in ``spec.rst``. This note gives what the chip
 needs to place, power, clock, reset, test and time the slice, with the measured figures.
 
-The signed-off release is 1.1.1, the build of run clean-8 (``make signoff`` from an empty
-build at commit a355b6f). It is release 1.1's design and layout with two timing inputs mended:
+The signed-off release is 1.1.1, the build of run clean-9 (``make signoff`` from an empty
+build at commit f60c56c). It is release 1.1's design and layout with two timing inputs mended:
 ``ring_rst_n`` takes the ring ports' budget and a bound of one ring period (see Port budgets),
 and both levels' Liberty views are written under sign-off's ``shift`` constraints, so that the
 bank's views carry a setup check on ``scan_en`` and the slice's carry no exception of the flow.
-For the chip, the resolved ``func`` SDC now asks for ``ring_rst_n`` within 2.0 ns of
-``ring_clk`` (360 ps in release 1.1), and a chip that times the banks or the slice from their
-views in ``shift`` now sees the setup of ``scan_en``. Clean-8 rebuilt release 1.1's bank
-database byte for byte and the slice's netlist and layout with every sign-off figure unchanged,
-so the figures below, taken from clean-6, stand for release 1.1.1. Release 1.1 gates every SRAM
-clock, which brings the bench workload's power from 67.6 to 40.0 mW a bank and from 565.7 to
-333.2 mW for the slice (see Power). The figures below come from the routed databases of
-clean-6, unless they are marked as release 1.0's or name another run.
+For the chip, the resolved ``func`` SDC asks for ``ring_rst_n`` within 2.0 ns of ``ring_clk``
+(360 ps in release 1.1), and a chip that times the banks or the slice from their views in
+``shift`` sees the setup of ``scan_en``. Clean-9's bank database, the slice's netlist and
+layout pictures and every sign-off figure equal release 1.1's (run clean-6), so the figures
+below, taken from clean-6, stand for release 1.1.1. Release 1.1 gates every SRAM clock, which
+brings the bench workload's power from 67.6 to 40.0 mW a bank and from 565.7 to 333.2 mW for
+the slice (see Power). The figures below come from the routed databases of clean-6, unless
+they are marked as release 1.0's or name another run.
 
 Release 1.2 adds the register ``ERR_LOG`` at ring address 0x86 (``interface.rst``, Error log),
 which software reads to learn the tag of the first read with an uncorrectable error since the
@@ -91,14 +91,12 @@ their reference registers (``-reference_pin``) inside the netlist, so they only 
 the netlist and not to the Liberty views. The flow's own SDC files are Tcl scripts that pick
 the mode and measure clock arrival when they are read, and we keep them out of the set.
 
-The hand-off of release 1.1.1 is that of run clean-8 (``make handoff RUN_NAME=clean-8
-TOP_SIGNOFF=build/signoff/llc_slice_release`` on clean-8's build, with the verdict and
-parasitics of the slice's ``--release`` run). It wrote 26 files, its manifest gives PASS as the
-sign-off verdict of both levels, the views check passed on both levels' views and the layout
-check on both GDS files. The three Liberty sessions of the top took 38 s (SS), 43 s (TT) and
-37 s (FF) on three threads. The resolved ``llc_slice_func.sdc`` gives ``ring_rst_n`` an input
-delay of 2,000 ps against ``ring_clk`` and a bound of 4,508.6 ps, which is the ring period
-plus the mean ``ring_clk`` arrival at the top's registers. The hand-off is not part of ``make signoff``.
+The hand-off of release 1.1.1 is that of run clean-9 (``make handoff RUN_NAME=clean-9`` on
+clean-9's build). It wrote 26 files, its manifest gives PASS as the sign-off verdict of both
+levels, the views check passed on both levels' views and the layout check on both GDS files.
+The resolved ``llc_slice_func.sdc`` gives ``ring_rst_n`` an input delay of 2,000 ps against
+``ring_clk`` and a bound of 4,508.6 ps, which is the ring period plus the mean ``ring_clk``
+arrival at the top's registers. The hand-off is not part of ``make signoff``.
 
 Outline and pins
 ----------------

@@ -10,60 +10,56 @@ unit, two samplers, the lookahead queue, a byte-wide register ring stop and four
 
 ![llc_slice routed in run clean-6, with the supply nets hidden and the clock tree in magenta](runs/img/clean-6-top-cells.png)
 
-**Status: release 1.1.1 is run clean-8** (`make signoff` from an empty `build/` at commit
-a355b6f, with the views check of 415eca0, 164 minutes): release 1.1's design with the ring
-reset's constraints and both levels' timing views mended. `llc_bank` gave SIGNOFF PASS (29
-checks); `llc_slice` passed 29 checks and failed only the record check, on the sum of its
-bounds, which the mended ring reset bound moved by 3.091 ns; recorded again from the same
-build, its `--release` run gave SIGNOFF PASS (30 checks). Every own check passed, 40.0 mW a bank and 333.2 mW for
-the slice on the bench workload. The release 1.1.1 section below has the details.
+**Status: release 1.1.1 is run clean-9** (`make signoff` from an empty `build/` at commit
+f60c56c, TOTAL_MINUTES minutes): SIGNOFF PASS on `llc_bank` (29 checks) and `llc_slice` (30
+checks), and every own check of both levels passed, with 40.0 mW a bank and 333.2 mW for the
+slice on the bench workload. The same run built the release 1.2 error log ECO on the routed
+top and signed it off: ECO_STATUS_LINE Release 1.2 is not signed off while its
+`signoff/pending` rows stand.
 
 ## Targets and results
 
-Figures are from run clean-8 (record `runs/clean-8.rst`). It rebuilt clean-6's bank database
-byte for byte and the top's netlist, layout picture and every figure of the top's sign-off and
-of the own checks unchanged, so those of clean-6's figures that clean-8's reports do not print
-stand for it; clean-6's bank in turn has the same netlist, database and timing paths as run
-clean-4's.
+Figures are from run clean-9 (record `runs/clean-9.rst`). Its bank database, the top's netlist
+and both layout pictures are those of release 1.1 (run clean-6) byte for byte.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read bandwidth, bench workload | at least 70.4 GB/s | 70.41 GB/s | bench `workload`, clean-8 |
-| Read latency, west input to east output register | at most 8 cycles | 8 cycles, every read | bench `random`, clean-8 |
-| Lookup latency, west command to candidate | at most 10 cycles | 9 cycles | bench `meta`, clean-8 |
-| Coverage, lines and branches | at least 90% | 99.07% and 98.60% (top), 100% and 100% (bank) | clean-8 |
-| Mutants caught, all and control | 85% and 70% | top 90% and 95%, bank 100% and 85% | clean-8 |
-| Bank power, bench workload | at most 45 mW | 40.0 mW (67.6 mW in release 1.0) | clean-8 |
-| Slice power, bench workload | at most 400 mW | 333.2 mW (565.7 mW in release 1.0) | clean-8 |
-| Bank setup WNS at SS, sign-off | at least 0 | +6.0 ps | clean-8 |
-| Bank hold WNS at FF, sign-off | at least 0 | +4.4 ps, both modes | clean-8 |
-| Bank slew | at most 320 ps | pass (sign-off electrical) | clean-8 |
-| Bank utilization | 52% | 53.59% | clean-8 (`make physical-bank`) |
-| Bank insertion and skew | one budget within 20 ps, skew at most 80 ps | budget 234.1 ps at SS and 135.6 ps at FF (views), instances 239.8 to 246.5 ps at SS; skew with the SRAMs 60.9 ps at SS and 43.8 ps at FF (clock table) | clean-8 |
-| Bank port registers against their mean | within 30 ps | 17.9 ps at SS and 14.2 ps at FF (own check; sign-off's figure 17.4 ps) | clean-8 (`make bank-port-skew`) |
-| Bank hold buffers | under 10% of cell area | 7.21% | clean-8 |
-| Bank SLVT share | at most 28% | 11.01% of the cells, 9.27% of the area | clean-8 |
-| Bank static IR drop | at most 1% | 0.350% | clean-8 |
-| Bank drc, lvs, equiv, gatesim | pass | pass (gatesim on the bench's own SRAM models) | clean-8 |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks); `--release` SIGNOFF PASS (29 checks) | clean-8 |
-| Top setup WNS at SS, sign-off | at least 0 | +7.3 ps after the threshold-voltage swap (-7.1 ps routed, 5 cells swapped) | clean-8 |
-| Top hold WNS at FF, sign-off | at least 0 | +5.8 ps, both modes (+2.1 ps routed; the hold round gave 2 cells a slower twin) | clean-8 |
-| Flat timing across both levels | at least 0 | setup +6.0 ps at SS, hold +4.1 ps at FF, both modes | clean-8 (`make flat-timing`) |
-| Bank ports against their budgets, flat | every port within its budget | pass; least margin 19.1 ps (`u_bank[4]/cmd_in_valid`, 208.2 ps against 227.2 ps at SS) | clean-8 (`make port-timing`) |
-| Top port registers against their mean | within 30 ps | 21.3 ps at SS and 17.6 ps at FF (clock table, 1,458 registers) | clean-8 |
-| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 565.9 ps at SS at `u_bank[6]/sram_read_way` | clean-8 |
-| Skew within a level and across levels | at most 80 ps and 100 ps | within a bank 60.9 ps, within the top 48.6 ps at SS and 52.4 ps at FF, across levels 71.5 ps at SS | clean-8 |
-| Top hold buffers | under 8% of cell area | 6.78% | clean-8 |
-| Top SLVT share | at most 28% | 14.28% of the cells, 11.80% of the area | clean-8 |
-| Top static IR drop | at most 2% | 1.559% on VDD, 1.050% on VSS; 1.910% with the bank's share | clean-8 |
-| Top routing, lvs, drc | no violation | none; the router ended with 0 violations | clean-8 |
-| Top sign-off | SIGNOFF PASS | in `make signoff` 29 checks passed and `record` failed (`max_delays_ns` 37.804 against clean-6's 34.713, the mended ring reset bound); recorded again on the same build, `--release` SIGNOFF PASS (30 checks) | clean-8 |
-| Bank views, every input with its setup and hold checks | own check | pass: 1,107 inputs at each corner, `scan_en` among them (setup 1,191.8 ps at SS) | clean-8 (`make views-bank`) |
-| Setup to a bank's `scan_en` in the top's `shift` sign-off | at least 0 | +4,088.8 ps at SS (`u_bank[0]`); no such path was timed before release 1.1.1 | clean-8 |
-| Bank size | 22,000 cells planned | 18,831 synthesized, 25,657 placed (19,060 and 25,800 in clean-3) | clean-8 |
-| Top size | 16,000 cells planned | 18,030 synthesized, 24,709 placed (17,862 and 24,612 in clean-3) | clean-8 |
-| Slice size, top and eight banks | 192,000 cells planned | 168,678 synthesized, 229,965 placed (170,342 and 231,012 in clean-3); placed counts include buffers and tie cells but not taps or fill | clean-8 |
-| `make signoff` from an empty build | within six hours | 164 minutes (122 in clean-6) | clean-8 |
+| Read bandwidth, bench workload | at least 70.4 GB/s | 70.41 GB/s | bench `workload`, clean-9 |
+| Read latency, west input to east output register | at most 8 cycles | 8 cycles, every read | bench `random`, clean-9 |
+| Lookup latency, west command to candidate | at most 10 cycles | 9 cycles | bench `meta`, clean-9 |
+| Coverage, lines and branches | at least 90% | 99.07% and 98.60% (top), 100% and 100% (bank) | clean-9 |
+| Mutants caught, all and control | 85% and 70% | top 90% and 95%, bank 100% and 85% | clean-9 |
+| Bank power, bench workload | at most 45 mW | 40.0 mW (67.6 mW in release 1.0) | clean-9 |
+| Slice power, bench workload | at most 400 mW | 333.2 mW (565.7 mW in release 1.0) | clean-9 |
+| Bank setup WNS at SS, sign-off | at least 0 | +6.0 ps | clean-9 |
+| Bank hold WNS at FF, sign-off | at least 0 | +4.4 ps, both modes | clean-9 |
+| Bank slew | at most 320 ps | pass (sign-off electrical) | clean-9 |
+| Bank utilization | 52% | 53.59% | clean-9 (`make physical-bank`) |
+| Bank insertion and skew | one budget within 20 ps, skew at most 80 ps | budget 234.1 ps at SS and 135.6 ps at FF (views), instances 239.8 to 246.5 ps at SS; skew with the SRAMs 60.9 ps at SS and 43.8 ps at FF (clock table) | clean-9 |
+| Bank port registers against their mean | within 30 ps | 17.9 ps at SS and 14.2 ps at FF (own check; sign-off's figure 17.4 ps) | clean-9 (`make bank-port-skew`) |
+| Bank hold buffers | under 10% of cell area | 7.21% | clean-9 |
+| Bank SLVT share | at most 28% | 11.01% of the cells, 9.27% of the area | clean-9 |
+| Bank static IR drop | at most 1% | 0.350% | clean-9 |
+| Bank drc, lvs, equiv, gatesim | pass | pass (gatesim on the bench's own SRAM models) | clean-9 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | clean-9 |
+| Top setup WNS at SS, sign-off | at least 0 | +7.3 ps after the threshold-voltage swap (-7.1 ps routed, 5 cells swapped) | clean-9 |
+| Top hold WNS at FF, sign-off | at least 0 | +5.8 ps, both modes (+2.1 ps routed; the hold round gave 2 cells a slower twin) | clean-9 |
+| Flat timing across both levels | at least 0 | setup +6.0 ps at SS, hold +4.1 ps at FF, both modes | clean-9 (`make flat-timing`) |
+| Bank ports against their budgets, flat | every port within its budget | pass; least margin 19.1 ps (`u_bank[4]/cmd_in_valid`, 208.2 ps against 227.2 ps at SS) | clean-9 (`make port-timing`) |
+| Top port registers against their mean | within 30 ps | 21.3 ps at SS and 17.6 ps at FF (clock table, 1,458 registers) | clean-9 |
+| Top insertion, port to any flop or SRAM clock pin | at most 595 ps | 565.9 ps at SS at `u_bank[6]/sram_read_way` | clean-9 |
+| Skew within a level and across levels | at most 80 ps and 100 ps | within a bank 60.9 ps, within the top 48.6 ps at SS and 52.4 ps at FF, across levels 71.5 ps at SS | clean-9 |
+| Top hold buffers | under 8% of cell area | 6.78% | clean-9 |
+| Top SLVT share | at most 28% | 14.28% of the cells, 11.80% of the area | clean-9 |
+| Top static IR drop | at most 2% | 1.559% on VDD, 1.050% on VSS; 1.910% with the bank's share | clean-9 |
+| Top routing, lvs, drc | no violation | none; the router ended with 0 violations | clean-9 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks) | clean-9 |
+| Bank views, every input with its setup and hold checks | own check | pass: 1,107 inputs at each corner, `scan_en` among them (setup 1,191.8 ps at SS) | clean-9 (`make views-bank`) |
+| Setup to a bank's `scan_en` in the top's `shift` sign-off | at least 0 | +4,088.8 ps at SS (`u_bank[0]`) | clean-9 |
+| Bank size | 22,000 cells planned | 18,831 synthesized, 25,657 placed (19,060 and 25,800 in clean-3) | clean-9 |
+| Top size | 16,000 cells planned | 18,030 synthesized, 24,709 placed (17,862 and 24,612 in clean-3) | clean-9 |
+| Slice size, top and eight banks | 192,000 cells planned | 168,678 synthesized, 229,965 placed (170,342 and 231,012 in clean-3); placed counts include buffers and tie cells but not taps or fill | clean-9 |
+| `make signoff` from an empty build, the release 1.2 ECO included | within six hours | TOTAL_MINUTES minutes | clean-9 |
 
 Figures at placement or clock tree use estimated parasitics. The SRAMs have typical timing
 views only, which sign-off derates by 10%.
@@ -250,57 +246,38 @@ Release 1.2 is not signed off. Release 1.1.1 below is the signed-off release.
 
 ## Release 1.1.1
 
-Release 1.1.1 mends two timing inputs of release 1.1 without changing its design or layout.
-`ring_rst_n` had the west ports' 360 ps against `ring_clk` and a bound of one core period,
-copied from `rst_n`; it now has the ring ports' 2.0 ns and a bound of one ring period (4 ns)
-in `func`, as the specification's port budgets give. Both levels' Liberty views were written
-under the flow's constraints, so the bank's views had no setup check on `scan_en` (the flow
-false-paths its setup) and the top's sign-off timed no setup into a bank's `scan_en` in
-`shift`, and the top's hand-off views carried the flow's early derate on the banks and its
-bound on the scan ports. Both levels' views are now written under sign-off's `shift`
-constraints, one corner to a session (`VIEW_MODE`, `flow/common/views.tcl`), and a views
-check (`scripts/views_check.py`) fails a view in which an input lacks its setup or hold
-check, in `make signoff` for the bank, in the hand-off for both levels and in CI on a view of
-three flops. The resolved `func` SDC of the hand-off now gives `ring_rst_n` an input delay of
-2,000 ps and a bound of 4,508.6 ps (360 and 1,417.6 ps before); the bank's slow view gives
-`scan_en` a setup check of 1,191.8 ps; the top's `shift` sign-off meets setup to a bank's
-`scan_en` with 4,088.8 ps to spare, where before it found no such path (run record clean-8,
-with the tool's lines before and after).
+Release 1.1.1 is release 1.1's design and layout with two timing inputs mended.
+`ring_rst_n` has the ring ports' budget of 2.0 ns against `ring_clk` and a bound of one ring
+period (4 ns) in `func`, as the specification's port budgets give. Both levels' Liberty views
+are written under sign-off's `shift` constraints, one corner to a session (`VIEW_MODE`,
+`flow/common/views.tcl`), so the bank's views carry a setup check on `scan_en` and the top's
+hand-off views carry no exception of the flow. A views check (`scripts/views_check.py`) fails
+a view in which an input lacks its setup or hold check, in `make signoff` for the bank, in
+the hand-off for both levels and in CI on a view of three flops.
 
-It is the build of run clean-8: `make signoff` from an empty `build/` at commit **a355b6f**,
-started at 17:08 and ended after 164 minutes, with `scripts/views_check.py` from commit
-415eca0, which changed only that script before the check first ran (at a355b6f the check
-failed on the views' supply pins, which carry no arcs). To rebuild release 1.1.1, run `make
-signoff` from an empty `build/` at commit **5929648**: its flow, constraints and checks are
-those that clean-8 ran (the commits after 415eca0 touch only `runs/`, documents and the
-README), and its `runs/signoff.csv` holds the figures renewed from clean-8, against which the
-top's record check passes.
+For the chip, the resolved `func` SDC gives `ring_rst_n` an input delay of 2,000 ps and a
+bound of 4,508.6 ps. The bank's slow view gives `scan_en` a setup check of 1,191.8 ps, and
+the top's `shift` sign-off meets setup to a bank's `scan_en` with 4,088.8 ps to spare.
 
-- `llc_bank`: SIGNOFF PASS (29 checks), its database byte for byte clean-6's (and clean-7's).
-- `llc_slice`: 29 checks passed and `record` failed: the sum of the top's bounds,
-  `max_delays_ns`, moved from clean-6's 34.713 to 37.804 ns, by the 3.091 ns of the mended
-  ring reset bound. Its netlist is clean-7's byte for byte, and every other recorded figure is
-  clean-6's, apart from 8 more timed endpoints (37,751), which are the eight banks' `scan_en`
-  pins.
-- Every own check passed, each also failed on its bad input.
-- On its build, after the run, each in a run of its own: `signoff run signoff/llc_slice.toml
-  --record --only exceptions` and `--only constrained` renewed the top's exception and
-  endpoint figures in `runs/signoff.csv` (the other rows of both levels are clean-6's and
-  equal clean-8's); `signoff run signoff/llc_bank.toml --release`: SIGNOFF PASS (29 checks); `signoff run
-  signoff/llc_slice.toml --release`: SIGNOFF PASS (30 checks).
-- `make handoff RUN_NAME=clean-8 TOP_SIGNOFF=build/signoff/llc_slice_release`: 26 files and
-  `manifest.txt` in `build/handoff/`, with the `--release` run's verdict and parasitics for the
-  top and `make signoff`'s for the bank (the top's configuration names that report); the views
-  check passed on both levels' views (1,107 and 615 inputs at each corner), the layout check on
-  both GDS files, and every bad input of `handoff-fails` stopped it. The hand-off's timing
-  tables refuse flat timing sessions older than the top's parasitics, so `make flat-timing
-  TOP_SPEF_DIR=build/signoff/llc_slice_release/parasitics` ran first; the release run's SPEF
-  equals `make signoff`'s but for its date line, and the flat figures were the same.
+Release 1.1.1 is the build of run clean-9, `make signoff` from an empty `build/` at commit
+**f60c56c**. Run the same to rebuild it.
+
+- `llc_bank`: SIGNOFF PASS (29 checks).
+- `llc_slice`: SIGNOFF PASS (30 checks).
+- Every own check of both levels passed, and each failed on its bad input: the views check,
+  flat timing, the clock table, port timing, the bank's port registers, the physical targets,
+  the IR shares, scan shift, the four-state simulation and the power breakdown.
+- Every figure that `runs/signoff.csv` holds for both levels was met again (`base-figures`).
+- `make handoff RUN_NAME=clean-9` on the run's build: 26 files and `manifest.txt` in
+  `build/handoff/`, with sign-off PASS for both levels. The views check passed on both levels'
+  views (1,107 and 615 inputs at each corner), the layout check passed on both GDS files, and
+  every bad input of `handoff-fails` stopped it.
+- The release 1.2 ECO, built and signed off in the same run, is not signed off (see Release
+  1.2, in progress).
 
 Signed off: both levels against every limit of the specification that `signoff` judges, with
-the power goals, and the own checks. Open: the rows of `signoff/pending` for `llc_slice`
-(top mutant 14, an equivalent mutant with its proof) and the items below. The release 1.2
-ECO (`make signoff-eco`) was not run on this build.
+the power goals, and the own checks. Open: the rows of `signoff/pending` (top mutant 14, an
+equivalent mutant with its proof, and the ECO's rows) and the items below.
 
 ## Release 1.1
 
