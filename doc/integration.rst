@@ -28,12 +28,13 @@ they are marked as release 1.0's or name another run.
 Release 1.2 adds the register ``ERR_LOG`` at ring address 0x86 (``interface.rst``, Error log),
 which software reads to learn the tag of the first read with an uncorrectable error since the
 last clear. It is made as an ECO on release 1.1's routed top and changes no port, pin, pin
-order or outline: in runs eco-1 and eco-5, sign-off's ``frozen`` check found all four equal
-to release 1.1's, with no cell of release 1.1 moved or resized. It is signed off with
-release 1.1's constraints, so its port budgets are release 1.1's, and the own port timing
-check passes against them. The slice's power goes from 333.2 to 333.5 mW (run eco-5). Software written for release 1.1 that probes 0x86 as a bad address sees ``ERR_LOG``
-instead. Release 1.2 is not yet signed off, since the ECO's wiring still breaks spacing rules
-in the CSR block (runs eco-5 and eco-6), so the hand-off set below is still release 1.1's.
+order or outline: in run clean-9, sign-off's ``frozen`` check found all four equal to
+release 1.1.1's, with no cell of release 1.1.1 moved or resized. It is signed off with release
+1.1.1's constraints, so its port budgets are release 1.1.1's, and the own port timing check
+passes against them. The slice's power goes from 333.2 to 333.5 mW (run clean-9). Software
+written for release 1.1 that probes 0x86 as a bad address sees ``ERR_LOG`` instead. Release
+1.2 is not yet signed off, since the ECO's wiring still breaks spacing rules and shorts held
+wiring in the CSR block (run clean-9), so the hand-off set below is release 1.1.1's.
 
 Every power figure in this note is an estimate. Each SRAM's power rests on the kit's views,
 which charge every clock edge the same whether the macro is enabled or not. Sign-off also

@@ -456,6 +456,29 @@ placement parasitics, so they are estimates.
      - 0
      - pass at both levels
      - 3,470 (top), 3,315 (bank)
+   * - `clean-9 <clean-9.rst>`_
+     - ``llc_bank``, ``llc_slice``
+     - f60c56c
+     - make signoff from an empty build with the release 1.2 ECO built in it: both levels
+       SIGNOFF PASS and every own check passed, with clean-8's figures
+     - +7.3 (top), +6.0 (bank)
+     - 0
+     - +5.8 (top), +4.4 (bank)
+     - 0
+     - pass at both levels
+     - 3,470 (top), 3,315 (bank)
+   * - `clean-9 <clean-9.rst>`_
+     - ``llc_slice_eco1``
+     - f60c56c
+     - the ECO in make signoff, with three rule check rounds; no GDS in the run (its final
+       report and GDS ran at once), drc and lvs after the run on the GDS merged then
+     - +6.5 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - not run
+     - sign-off: 83 routing markers (57 corner spacing) and 10 shorts; drc 53 and lvs 7 shorts on the GDS merged after the run; 1,122 nets
+       routed again
+     - 3,519 (sign-off)
 
 Run time
 --------
@@ -595,3 +618,8 @@ took 22.9 minutes and the top's 39.7.
 Run clean-8 (164 minutes in all, on a new machine): bank flow 47 minutes, its views 4, top
 flow 50; the bank's sign-off ended 31 minutes after its views and the top's 62 minutes after
 its flow (drc 56 minutes, mutants 31, with the own checks beside it).
+
+Run clean-9 (229 minutes in all): bank flow 49 minutes, its views 1, top flow 54; the bank's
+sign-off ended 31 minutes after its views and the top's 56 minutes after its flow, with the
+own checks and the ECO beside it. The ECO took 4 minutes to its netlist, 80 to route on six
+threads and 7 for its final report, and its sign-off 34 on four jobs without drc and lvs.

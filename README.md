@@ -11,10 +11,12 @@ unit, two samplers, the lookahead queue, a byte-wide register ring stop and four
 ![llc_slice routed in run clean-6, with the supply nets hidden and the clock tree in magenta](runs/img/clean-6-top-cells.png)
 
 **Status: release 1.1.1 is run clean-9** (`make signoff` from an empty `build/` at commit
-f60c56c, TOTAL_MINUTES minutes): SIGNOFF PASS on `llc_bank` (29 checks) and `llc_slice` (30
+f60c56c, 229 minutes): SIGNOFF PASS on `llc_bank` (29 checks) and `llc_slice` (30
 checks), and every own check of both levels passed, with 40.0 mW a bank and 333.2 mW for the
 slice on the bench workload. The same run built the release 1.2 error log ECO on the routed
-top and signed it off: ECO_STATUS_LINE Release 1.2 is not signed off while its
+top and signed it off, with SIGNOFF OPEN: its routing check, drc and lvs find spacing
+markers and shorts in the CSR block, it routed 1,122 nets again against a ceiling of 620, and
+its GDS was not written in the run (the flow's final report and GDS ran at once). Release 1.2 is not signed off while its
 `signoff/pending` rows stand.
 
 ## Targets and results
@@ -59,7 +61,7 @@ and both layout pictures are those of release 1.1 (run clean-6) byte for byte.
 | Bank size | 22,000 cells planned | 18,831 synthesized, 25,657 placed (19,060 and 25,800 in clean-3) | clean-9 |
 | Top size | 16,000 cells planned | 18,030 synthesized, 24,709 placed (17,862 and 24,612 in clean-3) | clean-9 |
 | Slice size, top and eight banks | 192,000 cells planned | 168,678 synthesized, 229,965 placed (170,342 and 231,012 in clean-3); placed counts include buffers and tie cells but not taps or fill | clean-9 |
-| `make signoff` from an empty build, the release 1.2 ECO included | within six hours | TOTAL_MINUTES minutes | clean-9 |
+| `make signoff` from an empty build, the release 1.2 ECO included | within six hours | 229 minutes | clean-9 |
 
 Figures at placement or clock tree use estimated parasitics. The SRAMs have typical timing
 views only, which sign-off derates by 10%.
@@ -151,8 +153,9 @@ nets; see Release 1.2, in progress), signs it off with `signoff/llc_slice_eco1.t
 `build/signoff/llc_slice_eco1_full`, and runs the top's own checks again on the ECO's
 database into `build/own_checks/eco1`. After the top's sign-off it compares every figure that
 `runs/signoff.csv` holds for `llc_bank` and `llc_slice` with this build's sign-off
-(`base-figures`, which must fail when one recorded figure moves by 1%). The ECO's misses are
-listed with the others at the end. `make signoff BASE_REFERENCE=<build folder>` also
+(`base-figures`, which must fail when one recorded figure moves by 1%). The ECO's sign-off
+and checks add their misses to the list at the end, apart from a sign-off that ends OPEN,
+whose every failed check stands in `signoff/pending`. `make signoff BASE_REFERENCE=<build folder>` also
 compares the top and bank databases with those of another build by checksum.
 `make handoff RUN_NAME=<run>`, after `make signoff`, collects the hand-off views in
 `build/handoff/` (`scripts/handoff.mk`): GDS, LEF, Liberty, netlist, SPEF and SDC of both
@@ -225,24 +228,25 @@ on cells added and nets routed again that were set before the first routed run).
 |---|---|---|
 | Specification, reference model | done; the routed timing table of `doc/spec.rst` is from run eco-6 | `doc/interface.rst`, `doc/spec.rst`, `model/` |
 | RTL and bench patches | done; the patched bench passes on the patched RTL and fails on release 1.1's and on four broken copies | `eco/`, CI's `ci-eco` |
-| Function of the patched design | lock, design, bench, coverage and mutants pass | runs eco-1, clean-7, eco-5 |
-| Synthesis and netlist stage | done: 38 changed registers, 184 cells added, 85 removed, every changed cone proved equal to the patched netlist | runs eco-1, clean-7 |
-| Placement, clocking, scan and routing | 392 cells added (ceiling 420), none of release 1.1's moved or resized; the tag copies start on SDFHx4 SLVT flops and the copied gates are SLVT; held nets under new cells are routed again | runs eco-3 to eco-6 |
-| Timing | met at sign-off in eco-5: setup +4.9 ps at SS (release 1.1: +7.3), hold +5.4 ps at FF (+5.8); the tag copies +25.7 ps at SS where eco-1 missed by 59.2 | runs eco-5, eco-6 |
-| Equivalence, `frozen`, every other function, timing and power check of the ECO's sign-off | pass | run eco-5 |
-| Own checks on the ECO's database | all pass, each with its bad input | run eco-5 |
-| Routing rules | missed: corner and end-of-line spacing between routed and held wiring in the CSR block (141 corner spacing markers in eco-5, 178 in eco-6), which the router does not check against held wiring; lvs shorts 22 in eco-5 and 2 in eco-6, after held nets under new cells were routed again; a rule check in the stage (eco-7) is not yet signed off | runs eco-5 to eco-7 |
-| Nets routed again | missed in three attempts against the ceiling of 620: 773 (eco-1), 799 by the stage's count (eco-4) and 787 (eco-5) | `signoff/pending` |
-| Release run, records, `--release`, hand-off | not run | |
+| Function of the patched design | lock, design, bench, coverage and mutants pass | run clean-9 |
+| Synthesis and netlist stage | done: 38 changed registers, 184 cells added, 85 removed, every changed cone proved equal to the patched netlist | runs eco-1, clean-9 |
+| Placement, clocking, scan and routing | 392 cells added (ceiling 420), none of release 1.1's moved or resized; the tag copies start on SDFHx4 SLVT flops and the copied gates are SLVT; held nets under new cells are routed again, and so are the nets of the stage's rule check markers, for three rounds | run clean-9 |
+| Timing | met at sign-off: setup +6.5 ps at SS (release 1.1.1: +7.3), hold +1.4 ps at FF (+5.8); flat timing +6.0 and +1.4 ps | run clean-9 |
+| Equivalence, `frozen`, every other function, timing and power check of the ECO's sign-off | pass; 333.5 mW for the slice | run clean-9 |
+| Own checks on the ECO's database | all pass, each with its bad input | run clean-9 |
+| Routing rules | missed: 83 markers (57 corner spacing) and 10 shorts between routed and held wiring in the CSR block; the router checks neither corner nor end-of-line spacing against held wiring | run clean-9, `signoff/pending` |
+| drc and lvs | missed, on the GDS merged after the run from its final database: drc 53 spacing markers (45 of them corner-to-corner on M3), lvs 7 shorts; the run itself wrote no GDS, since the flow's final report and GDS ran at once under `make signoff`'s jobs (mended in commit 1e4d4cb, not yet run in a `make signoff`) | run clean-9, `signoff/pending` |
+| Nets routed again | missed in four attempts against the ceiling of 620: 773 (eco-1), 799 by the stage's count (eco-4), 787 (eco-5) and 1,122 (clean-9) | `signoff/pending` |
+| Records, `--release`, hand-off | not run | |
 
-The ECO takes about 36 minutes on six threads from the netlist stage's database (35.1 in
-eco-5, 37.6 in eco-6, with other work on the machine), against 44 to 55 minutes for the top's
-full flow (clean-6, clean-7). The base top rebuilt from an empty `build/` in clean-7 equals
-release 1.1 in every figure recorded for it. The ECO's runs eco-1 to eco-7 were made on
-release 1.1's constraints and views; `make signoff` builds and signs off the ECO beside the
-top's sign-off.
+`make signoff` builds the ECO from the routed top once the top's sign-off has extracted its
+parasitics, on release 1.1.1's constraints and views. In clean-9 synthesis and the netlist stage took 4
+minutes, the routing stage 80 minutes on six threads (three rule check rounds of 5 minutes,
+each followed by a route of 9 to 12) and the final report 7; the ECO's sign-off on four jobs
+took 34 minutes without drc and lvs.
 
-Release 1.2 is not signed off. Release 1.1.1 below is the signed-off release.
+Release 1.2 is not signed off while its `signoff/pending` rows stand. Release 1.1.1 below is
+the signed-off release.
 
 ## Release 1.1.1
 
@@ -409,16 +413,13 @@ The hand-off set (not committed; `doc/integration.rst` describes it):
   for the tool.
 - The kit gives one set of extraction rules, so the SPEF that sign-off writes at SS, TT and FF is
   the same file for each level (equal checksums in the hand-off manifest).
-- The ECO stage (`flow/eco`) is not part of `make signoff`, since the bank passes without
-  it. Its repair round routes only the changed nets (run bank-eco-3), but its rule check
-  left one corner spacing marker after three rounds. A try with five rounds ended with none
-  on the check but was not signed off, so no round has yet passed sign-off's
-  routing check, and drc and lvs have not been run on a round's result. The release 1.2
-  stage shares the held route, and its own rule check (run eco-7) has not been signed off.
-  On the top, a round's first pass
-  over the die reached 10% in 14.6 minutes on 4 threads with 11,786 violations (run
-  top-route-6), before the round routed only the changed nets; `top-eco` has not been run
-  since.
+- The repair ECO stage (`make -f flow/eco/eco.mk bank-eco` or `top-eco`) is not part of
+  `make signoff` or CI, since both levels pass without it. It last ran at commit cf99461 (run
+  bank-eco-3); later commits changed only its comments. Its repair round routes only the
+  changed nets, but its rule check left one corner spacing marker after three rounds, and drc
+  and lvs have not been run on a round's result. On the top, a round's first pass over the
+  die reached 10% in 14.6 minutes on 4 threads with 11,786 violations (run top-route-6),
+  before the round routed only the changed nets; `top-eco` has not been run since.
 - Six-bank behaviour is checked only in the reference model. The RTL accepts `NUM_BANKS` of
   6 or 8 and is frozen at 8, and sign-off lets no bench override a parameter, so every RTL and
   gate-level run, the coverage and the mutant scores are for eight banks. The model's
