@@ -7,11 +7,11 @@ FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_OUT := build/signoff
 LEVELS := llc_bank llc_slice
 
-.PHONY: ci ci-function ci-eco ci-model ci-views ci-flow ci-early model bank-place top-place signoff signoff-bank \
+.PHONY: ci ci-function ci-eco ci-model ci-views ci-spacing ci-flow ci-early model bank-place top-place signoff signoff-bank \
   signoff-top handoff clean
 
 # Checks of every landing, in the order that fails fastest
-ci: ci-model ci-views ci-function ci-eco ci-flow ci-early
+ci: ci-model ci-views ci-spacing ci-function ci-eco ci-flow ci-early
 
 ci-model:
 	python3 -m pytest -q model/test_llc_model.py
@@ -30,6 +30,10 @@ ci-views:
 	[ $$? -eq 1 ] && grep -q "^FAIL .* se: no setup check" $(CI_VIEWS)/false_setup_1.txt || \
 	  { echo "ci-views: FAIL, the view without se's setup check passed"; cat $(CI_VIEWS)/false_setup_1.txt; exit 1; }
 	@echo "ci-views: the view without se's setup check failed as it must"
+
+# CI writes no GDS, so the whole-die spacing check runs on a small layout of its own
+ci-spacing:
+	$(MAKE) -f scripts/physical.mk metal-spacing-case
 
 ci-function:
 	signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants
@@ -113,9 +117,11 @@ error-log-clock-check error-log-clock-check-fails:
 # with those recorded in runs/signoff.csv (base-figures). Every check runs even when an
 # earlier one fails; the list of misses, the ECO's among them, comes at the end.
 BANK_CHECKS := signoff-bank views-bank views-bank-fails bank-port-skew bank-port-skew-fails \
-  physical-bank physical-bank-fails scan-shift-bank scan-shift-bank-fails xcheck xcheck-fails
+  physical-bank physical-bank-fails metal-spacing-bank metal-spacing-bank-fails scan-shift-bank scan-shift-bank-fails \
+  xcheck xcheck-fails
 TOP_BESIDE := flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fails \
-  port-timing port-timing-fails physical-top physical-top-fails scan-shift-top scan-shift-top-fails
+  port-timing port-timing-fails physical-top physical-top-fails metal-spacing-top metal-spacing-top-fails \
+  scan-shift-top scan-shift-top-fails
 TOP_AFTER := physical-ir physical-ir-fails power-breakdown power-breakdown-fails
 OWN_CHECKS := $(filter-out signoff-% views-%,$(BANK_CHECKS)) $(TOP_BESIDE) $(TOP_AFTER)
 MISSES := build/own_checks/misses.txt
@@ -239,7 +245,8 @@ ECO_SIGNOFF ?= build/signoff/llc_slice_eco1_full
 ECO_OWN_CHECKS ?= build/own_checks/eco1
 ECO_SIGNOFF_START := build/signoff_eco1_start.stamp
 ECO_CHECK_VARS = OWN_CHECKS=$(ECO_OWN_CHECKS) TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
-  TOP_SPEF_DIR=$(ECO_SIGNOFF)/parasitics TOP_ODB=$(ECO_RESULTS)/6_final.odb SCAN_VARIANT=$(ECO_VARIANT) \
+  TOP_SPEF_DIR=$(ECO_SIGNOFF)/parasitics TOP_ODB=$(ECO_RESULTS)/6_final.odb TOP_GDS=$(ECO_RESULTS)/6_final.gds \
+  SCAN_VARIANT=$(ECO_VARIANT) \
   SLICE_REPORT=$(ECO_SIGNOFF)/report.json SLICE_SIGNOFF=$(ECO_SIGNOFF) SLICE_CONFIG=signoff/llc_slice_eco1.toml \
   XCHECK_ROOT=$(ECO_SOURCES)
 ECO_OWN_BESIDE := $(addprefix eco1-,$(TOP_BESIDE) xcheck xcheck-fails)
@@ -275,7 +282,8 @@ flat-timing flat-timing-fails clock-table clock-table-fails clock-table-sram-fai
   bank-port-skew bank-port-skew-fails:
 	$(MAKE) -f scripts/timing.mk $@
 
-physical-bank physical-bank-fails physical-top physical-top-fails physical-ir physical-ir-fails:
+physical-bank physical-bank-fails physical-top physical-top-fails physical-ir physical-ir-fails \
+  metal-spacing-bank metal-spacing-bank-fails metal-spacing-top metal-spacing-top-fails:
 	$(MAKE) -f scripts/physical.mk $@
 
 power-breakdown power-breakdown-fails:
