@@ -68,7 +68,8 @@ def check_layer(layout, top, name, store):
         judge(True, name, f"no gap below {SPACING_NM} nm among {shapes} merged shapes")
         return
     first = places[0][1]
-    judge(False, name, f"{len(places)} gaps below {SPACING_NM} nm, the smallest {places[0][0]:.1f} nm "
+    count = f"{len(places)} gap" + ("s" if len(places) > 1 else "")
+    judge(False, name, f"{count} below {SPACING_NM} nm, the smallest {places[0][0]:.1f} nm "
                        f"at ({first.x:.3f}, {first.y:.3f}) um")
     for distance, where in places[:LISTED]:
         lines.append(f"  {name} gap {distance:.1f} nm at ({where.x:.3f}, {where.y:.3f}) um")
