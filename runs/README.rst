@@ -479,6 +479,29 @@ placement parasitics, so they are estimates.
      - sign-off: 83 routing markers (57 corner spacing) and 10 shorts; drc 53 and lvs 7 shorts on the GDS merged after the run; 1,122 nets
        routed again
      - 3,519 (sign-off)
+   * - `clean-10 <clean-10.rst>`_
+     - ``llc_bank``, ``llc_slice``
+     - 940d5c3
+     - make signoff from an empty build on a new machine: both levels SIGNOFF PASS with
+       clean-9's databases and figures; the whole-die spacing check, run after it on its build,
+       passes on both
+     - +7.3 (top), +6.0 (bank)
+     - 0
+     - +5.8 (top), +4.4 (bank)
+     - 0
+     - pass at both levels
+     - 3,470 (top), 3,315 (bank)
+   * - `clean-10 <clean-10.rst>`_
+     - ``llc_slice_eco1``
+     - 940d5c3
+     - the ECO in make signoff, its GDS written in the run
+     - +6.5 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - not run
+     - sign-off: 83 routing markers (57 corner spacing) and 7 shorts; drc stopped unfinished, lvs 7 shorts;
+       one M3 gap of 14 nm in the whole-die spacing check; 1,122 nets routed again
+     - not read
 
 Run time
 --------
@@ -623,3 +646,9 @@ Run clean-9 (229 minutes in all): bank flow 49 minutes, its views 1, top flow 54
 sign-off ended 31 minutes after its views and the top's 56 minutes after its flow, with the
 own checks and the ECO beside it. The ECO took 4 minutes to its netlist, 80 to route on six
 threads and 7 for its final report, and its sign-off 34 on four jobs without drc and lvs.
+
+Run clean-10 (stopped after about 330 minutes, on a new machine): bank flow 47 minutes, its views 3,
+top flow 49; the bank's sign-off ended 29 minutes after its views and the top's 68 minutes after
+its flow. The ECO took 3 minutes to its netlist, 97 to route on six threads and 9 for its final
+report and GDS, and its sign-off on four jobs ended every check but drc in 74 minutes; the run was stopped
+in the ECO's drc, with 447 of 609 windows read after about 100 minutes.

@@ -13,11 +13,12 @@ unit, two samplers, the lookahead queue, a byte-wide register ring stop and four
 **Status: release 1.1.1 is run clean-9** (`make signoff` from an empty `build/` at commit
 f60c56c, 229 minutes): SIGNOFF PASS on `llc_bank` (29 checks) and `llc_slice` (30
 checks), and every own check of both levels passed, with 40.0 mW a bank and 333.2 mW for the
-slice on the bench workload. The same run built the release 1.2 error log ECO on the routed
-top and signed it off, with SIGNOFF OPEN: its routing check, drc and lvs find spacing
-markers and shorts in the CSR block, it routed 1,122 nets again against a ceiling of 620, and
-its GDS was not written in the run (the flow's final report and GDS ran at once). Release 1.2 is not signed off while its
-`signoff/pending` rows stand.
+slice on the bench workload. Run clean-10, `make signoff` at commit 940d5c3, repeated both
+levels byte for byte and built the release 1.2 error log ECO on the routed top with its GDS.
+The ECO's routing check and lvs find spacing markers and shorts in the CSR block, the
+whole-die spacing check finds one M3 gap of 14 nm there, and it routed 1,122 nets again against
+a ceiling of 620. The run was stopped in the ECO's drc, so the ECO's sign-off has no verdict. Release 1.2 is not signed off while its `signoff/pending`
+rows stand.
 
 ## Targets and results
 
@@ -55,6 +56,7 @@ and both layout pictures are those of release 1.1 (run clean-6) byte for byte.
 | Top SLVT share | at most 28% | 14.28% of the cells, 11.80% of the area | clean-9 |
 | Top static IR drop | at most 2% | 1.559% on VDD, 1.050% on VSS; 1.910% with the bank's share | clean-9 |
 | Top routing, lvs, drc | no violation | none; the router ended with 0 violations | clean-9 |
+| Gaps on M1 to M3 over the whole die, both levels | none below 18 nm (own check) | none (bank 239,969, 123,558 and 105,468 merged shapes; top with its banks 2,430,547, 1,121,395 and 975,049) | clean-10 (`make metal-spacing-bank`, `metal-spacing-top`) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks) | clean-9 |
 | Bank views, every input with its setup and hold checks | own check | pass: 1,107 inputs at each corner, `scan_en` among them (setup 1,191.8 ps at SS) | clean-9 (`make views-bank`) |
 | Setup to a bank's `scan_en` in the top's `shift` sign-off | at least 0 | +4,088.8 ps at SS (`u_bank[0]`) | clean-9 |
@@ -116,7 +118,9 @@ make ci
 
 It runs the reference model's self-tests, the views check on a view of three flops written by
 `sta` (`ci-views`: it must pass with every input's setup and hold checks and fail when a setup
-false path has dropped one), `signoff run --only lock,design,bench,coverage,mutants` on
+false path has dropped one), the whole-die spacing check on a small layout of its own
+(`ci-spacing`: wire ends and parallel wires on M2 and M3 must pass at 18 nm and fail at 14 nm),
+`signoff run --only lock,design,bench,coverage,mutants` on
 the top and `--only lock,design` on the bank (the bank is tested where it stands, by the
 top-level bench), `--only lock,design,bench` on the release 1.2 ECO's configuration (the
 patched bench on the patched RTL, from `make eco-sources`), the bank flow through global placement with its checks for unconstrained
@@ -139,8 +143,10 @@ setup check), flat
 timing across both levels (`scripts/timing.mk`), the clock table and the partition port
 checks, the bank's port registers against the specification's 30 ps from their mean (`make
 bank-port-skew`, from the bank's sign-off parasitics), the physical targets (utilization,
-channel widths, SLVT share, hold-buffer share, IR drop shares; `scripts/physical.mk`), the
-scan shift simulation through every chain of each level, the four-state simulation
+channel widths, SLVT share, hold-buffer share, IR drop shares; `scripts/physical.mk`), every
+gap on M1 to M3 of each level's GDS against 18 nm over the whole die (`make metal-spacing-bank`
+and `metal-spacing-top`, whose bad input is the GDS with 14 nm gaps planted beside the die),
+the scan shift simulation through every chain of each level, the four-state simulation
 (`scripts/sim.mk`), and the power of both levels by group (`scripts/power.mk`, from sign-off's
 own instance power and activity, failing when its groups miss sign-off's total). The bank's
 sign-off and checks run beside the top's flow, and the top's own checks beside the top's
@@ -228,22 +234,24 @@ on cells added and nets routed again that were set before the first routed run).
 |---|---|---|
 | Specification, reference model | done; the routed timing table of `doc/spec.rst` is from run eco-6 | `doc/interface.rst`, `doc/spec.rst`, `model/` |
 | RTL and bench patches | done; the patched bench passes on the patched RTL and fails on release 1.1's and on four broken copies | `eco/`, CI's `ci-eco` |
-| Function of the patched design | lock, design, bench, coverage and mutants pass | run clean-9 |
-| Synthesis and netlist stage | done: 38 changed registers, 184 cells added, 85 removed, every changed cone proved equal to the patched netlist | runs eco-1, clean-9 |
-| Placement, clocking, scan and routing | 392 cells added (ceiling 420), none of release 1.1's moved or resized; the tag copies start on SDFHx4 SLVT flops and the copied gates are SLVT; held nets under new cells are routed again, and so are the nets of the stage's rule check markers, for three rounds | run clean-9 |
-| Timing | met at sign-off: setup +6.5 ps at SS (release 1.1.1: +7.3), hold +1.4 ps at FF (+5.8); flat timing +6.0 and +1.4 ps | run clean-9 |
-| Equivalence, `frozen`, every other function, timing and power check of the ECO's sign-off | pass; 333.5 mW for the slice | run clean-9 |
-| Own checks on the ECO's database | all pass, each with its bad input | run clean-9 |
-| Routing rules | missed: 83 markers (57 corner spacing) and 10 shorts between routed and held wiring in the CSR block; the router checks neither corner nor end-of-line spacing against held wiring | run clean-9, `signoff/pending` |
-| drc and lvs | missed, on the GDS merged after the run from its final database: drc 53 spacing markers (45 of them corner-to-corner on M3), lvs 7 shorts; the run itself wrote no GDS, since the flow's final report and GDS ran at once under `make signoff`'s jobs (mended in commit 1e4d4cb, not yet run in a `make signoff`) | run clean-9, `signoff/pending` |
-| Nets routed again | missed in four attempts against the ceiling of 620: 773 (eco-1), 799 by the stage's count (eco-4), 787 (eco-5) and 1,122 (clean-9) | `signoff/pending` |
+| Function of the patched design | lock, design, bench, coverage and mutants pass | run clean-10 |
+| Synthesis and netlist stage | done: 38 changed registers, 184 cells added, 85 removed, every changed cone proved equal to the patched netlist | runs eco-1, clean-10 |
+| Placement, clocking, scan and routing | 392 cells added (ceiling 420), none of release 1.1's moved or resized; the tag copies start on SDFHx4 SLVT flops and the copied gates are SLVT; held nets under new cells are routed again, and so are the nets of the stage's rule check markers, for three rounds | run clean-10 |
+| Timing | met at sign-off: setup +6.5 ps at SS (release 1.1.1: +7.3), hold +1.4 ps at FF (+5.8); flat timing +6.0 and +1.4 ps | run clean-10 |
+| Equivalence, `frozen`, every other function, timing and power check of the ECO's sign-off | pass | run clean-10 |
+| Own checks on the ECO's database | flat timing, clock table, port timing, physical targets, scan shift and the four-state simulation pass, each with its bad input, and so do the ECO stage's own checks; the whole-die spacing check fails (next rows but one) | run clean-10 |
+| Routing rules | missed: 83 markers (57 corner spacing) and 7 shorts between routed and held wiring in the CSR block; the router checks neither corner nor end-of-line spacing against held wiring | run clean-10, `signoff/pending` |
+| drc and lvs | lvs missed, 7 shorts; drc stopped in clean-10 with 447 of 609 windows read, and 53 markers (45 of them corner-to-corner on M3) on the GDS merged after clean-9 | run clean-10, `signoff/pending` |
+| Whole-die spacing on M1 to M3 (own check) | missed: one M3 gap of 14.0 nm at (27.761, 243.024) um, between VSS and `net3519`, where sign-off's routing check also marks metal spacing; sign-off's drc does not see it | run clean-10, `signoff/pending` |
+| Nets routed again | missed in four attempts against the ceiling of 620: 773 (eco-1), 799 by the stage's count (eco-4), 787 (eco-5) and 1,122 (clean-9, again in clean-10) | `signoff/pending` |
 | Records, `--release`, hand-off | not run | |
 
 `make signoff` builds the ECO from the routed top once the top's sign-off has extracted its
-parasitics, on release 1.1.1's constraints and views. In clean-9 synthesis and the netlist stage took 4
-minutes, the routing stage 80 minutes on six threads (three rule check rounds of 5 minutes,
-each followed by a route of 9 to 12) and the final report 7; the ECO's sign-off on four jobs
-took 34 minutes without drc and lvs.
+parasitics, on release 1.1.1's constraints and views. In clean-10 synthesis and the netlist
+stage took 3 minutes, the routing stage 97 minutes on six threads (three rule check rounds,
+each followed by a route) and the final report and GDS 9. The ECO's sign-off on four jobs had
+ended every check but drc after 74 minutes, and its drc had read 447 of 609 windows after about
+100 minutes when the run was stopped.
 
 Release 1.2 is not signed off while its `signoff/pending` rows stand. Release 1.1.1 below is
 the signed-off release.
@@ -411,6 +419,13 @@ The hand-off set (not committed; `doc/integration.rst` describes it):
 - The threshold-voltage swap's stale reading of -5,620 ps is a fault of the timer in OpenROAD
   26Q2 (run top-vtswap-2). The script no longer depends on it, and no report of it was written
   for the tool.
+- Sign-off's drc does not hold the whole die to the kit's rules. It runs the flow's KLayout
+  deck on 36 or a fifth of a large die's 10 um windows, and that deck drops each M1, M2 and M3
+  spacing marker that touches an edge shorter than 36 nm, as a wire's 18 nm end does. The own
+  checks `metal-spacing-bank` and `metal-spacing-top` stand in for the spacing on M1 to M3
+  over the whole die (`signoff/pending`, row `drc-whole-die`). They judge each gap against
+  18 nm, the least spacing of any rule on those layers, so gaps of 18 to 31 nm at short edges
+  are not judged, and every other rule is judged on sign-off's windows alone.
 - The kit gives one set of extraction rules, so the SPEF that sign-off writes at SS, TT and FF is
   the same file for each level (equal checksums in the hand-off manifest).
 - The repair ECO stage (`make -f flow/eco/eco.mk bank-eco` or `top-eco`) is not part of
