@@ -499,7 +499,7 @@ placement parasitics, so they are estimates.
      - 0
      - +1.4 (sign-off)
      - not run
-     - sign-off: 83 routing markers (57 corner spacing) and 7 shorts; drc stopped unfinished, lvs 7 shorts;
+     - sign-off: 83 routing markers (57 corner spacing) and 7 shorts; drc 53 markers (6 M2.S.6, 45 M3.S.6, 2 M4.S.2), lvs 7 shorts;
        one M3 gap of 14 nm in the whole-die spacing check; 1,122 nets routed again
      - not read
 
@@ -647,8 +647,7 @@ sign-off ended 31 minutes after its views and the top's 56 minutes after its flo
 own checks and the ECO beside it. The ECO took 4 minutes to its netlist, 80 to route on six
 threads and 7 for its final report, and its sign-off 34 on four jobs without drc and lvs.
 
-Run clean-10 (stopped after about 330 minutes, on a new machine): bank flow 47 minutes, its views 3,
+Run clean-10 (343 minutes in all, on a new machine): bank flow 47 minutes, its views 3,
 top flow 49; the bank's sign-off ended 29 minutes after its views and the top's 68 minutes after
 its flow. The ECO took 3 minutes to its netlist, 97 to route on six threads and 9 for its final
-report and GDS, and its sign-off on four jobs ended every check but drc in 74 minutes; the run was stopped
-in the ECO's drc, with 447 of 609 windows read after about 100 minutes.
+report and GDS, and its sign-off took 124 on four jobs, most of them in drc.

@@ -23,14 +23,14 @@ Result
      - SIGNOFF PASS, 30 passed
      - pass: 2,430,547, 1,121,395 and 975,049 merged shapes with the banks, no gap below 18 nm
    * - ``llc_slice_eco1``
-     - no verdict: open on routing and lvs, every other check passed but drc, which was
-       stopped unfinished
+     - SIGNOFF OPEN, 26 passed, open: routing, drc, lvs, goals, record
      - fail: one M3 gap of 14.0 nm at (27.761, 243.024) um, in the CSR block
 
 ::
 
     SIGNOFF PASS llc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS llc_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN llc_slice_eco1 (not signed off): 26 passed; open: routing, drc, lvs, goals, record; not applicable: antenna, rebuilt, faults
 
 Both levels repeat clean-9: the bank's database (SHA-256 prefix ``fdb1404c78d4a1c7``), the
 top's netlist (``5069040b9df50ab8``) and the top's database (``2854345ff7a429ac``) are
@@ -87,9 +87,8 @@ Two of the markers sit on the whole-die check's gap, between ``VSS`` and ``net35
     fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: VSS and net3519 at 27.765 243.024 um
     fail rules/Lef58EolKeepOut/M3: 1 in .../routing/violations.txt: VSS and net3519 at 27.776 243.024 um
 
-lvs found 7 shorts, as clean-9's GDS did after that run. drc had read 447 of its 609 windows
-after about 100 minutes on four jobs when the run was stopped, so it gave no figure; on
-clean-9's GDS, after that run, it gave 53 markers and none for this gap. Every own check of the top that ran on the ECO's database in the run passed, each with its bad
+lvs found 7 shorts and drc 53 markers (6 M2.S.6, 45 M3.S.6, 2 M4.S.2), in 124 minutes of sign-off on four jobs. drc does not
+list the 14 nm gap on M3. Every own check of the top that ran on the ECO's database in the run passed, each with its bad
 input, and so did the ECO stage's own checks. The whole-die spacing check, run after them
 from the branch, failed on the gap above, and its planted bad input failed on M2 and M3.
 
@@ -111,13 +110,8 @@ top passed (mutants 90% and 95%, the same draw as before), the ECO's patched ben
 What failed or was not checked
 ------------------------------
 
-- The run was stopped at about 06:55, about 330 minutes in, in the ECO's drc, because the session
-  had to land. The run's list of misses was not written. Up to then no own check had missed.
-- The top's last checks (IR shares, power breakdown and ``base-figures``, each with its bad
-  input) had not started, since they follow the ECO. They ran by hand on this build at commit
-  940d5c3 and passed: ``base-figures`` found 18 of 18 and 19 of 19 recorded figures equal.
-  The ECO's IR share and power breakdown did not run.
-- The ECO's sign-off has no verdict (above), and release 1.2 is not signed off.
+- The run ended at 07:05, 343 minutes in. Its list of misses: empty, since the ECO's misses are its sign-off's, all in signoff/pending, and the whole-die spacing check was not yet part of it.
+- The ECO's sign-off is OPEN, and release 1.2 is not signed off.
 - The whole-die spacing check and the new bench ran from the branch, not in this run's
   ``make signoff``.
 - No hand-off, ``--record`` or ``--release`` run was made on this build.
